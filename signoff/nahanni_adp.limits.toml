@@ -85,3 +85,8 @@ max = 2
 [[goal]]
 figure = "bench_axi_beats_per_cycle"
 min = 1.0
+
+# Outline fixed at RTL freeze: 62% starting utilization, 1.6:1, die 240.84 x 151.74 um
+[[goal]]
+figure = "die_area_um2"
+max = 36546
