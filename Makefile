@@ -30,7 +30,7 @@ ROUTED_NETLIST      ?= $(BUILD)/pnr/final.v
 
 .PHONY: all synth equiv ci signoff clean macro-views FORCE
 .PHONY: xcheck xcheck-routed handoff handoff-gds handoff-lef handoff-lib handoff-spef handoff-netlist
-.PHONY: handoff-sdc handoff-adc handoff-pins handoff-check
+.PHONY: handoff-sdc handoff-adc handoff-pins handoff-check handoff-check-faults
 
 all: synth
 
@@ -156,9 +156,41 @@ handoff: $(HANDOFF_FILES)
 	cd $(HANDOFF_DIR) && sha256sum $(patsubst $(HANDOFF_DIR)/%,%,$(HANDOFF_FILES)) > MANIFEST.sha256
 
 # The views' main figures, against the layout they came from
-handoff-check: $(HANDOFF_LEF) $(HANDOFF_LIBS)
-	$(PYTHON) scripts/handoff_report.py --def $(LAYOUT_DIR)/final.def --lef $(HANDOFF_LEF) \
-	  $(foreach lib,$(HANDOFF_LIBS),--lib $(lib)) --out $(HANDOFF_DIR)/report.txt
+HANDOFF_REPORT = $(PYTHON) scripts/handoff_report.py --def $(LAYOUT_DIR)/final.def
+
+handoff-check: $(HANDOFF_LEF) $(HANDOFF_LIBS) $(HANDOFF_SPEFS) $(HANDOFF_PINS)
+	$(HANDOFF_REPORT) --lef $(HANDOFF_LEF) $(foreach lib,$(HANDOFF_LIBS),--lib $(lib)) \
+	  $(foreach spef,$(HANDOFF_SPEFS),--spef $(spef)) --pins $(HANDOFF_PINS) --out $(HANDOFF_DIR)/report.txt
+
+# The same check on damaged copies of the views, each of which it must refuse:
+# the fast model replaced by the slow one, an equalizer pin moved to the north
+# edge, a cut-off SPEF and an abstract pin moved by 0.1 um.
+FAULTS_DIR = $(HANDOFF_DIR)/faults
+LIB_ARGS   = --lib $(HANDOFF_DIR)/lib/$(TOP)_ss.lib --lib $(HANDOFF_DIR)/lib/$(TOP)_tt.lib
+SPEF_ARGS  = --spef $(HANDOFF_DIR)/spef/$(TOP)_ss.spef --spef $(HANDOFF_DIR)/spef/$(TOP)_tt.spef
+GOOD_LIBS  = $(LIB_ARGS) --lib $(HANDOFF_DIR)/lib/$(TOP)_ff.lib
+GOOD_SPEFS = $(SPEF_ARGS) --spef $(HANDOFF_DIR)/spef/$(TOP)_ff.spef
+
+define expect-refused
+	@if $(HANDOFF_REPORT) $(2) --out $(FAULTS_DIR)/report.txt > /dev/null; then \
+	  echo "handoff-check-faults: $(1) was accepted"; exit 1; fi; \
+	echo "handoff-check-faults: $(1) refused: $$(grep -m1 '^FAULT' $(FAULTS_DIR)/report.txt)"
+endef
+
+handoff-check-faults: $(HANDOFF_LEF) $(HANDOFF_LIBS) $(HANDOFF_SPEFS) $(HANDOFF_PINS)
+	@rm -rf $(FAULTS_DIR) && mkdir -p $(FAULTS_DIR)
+	sed 's/^east,\([^,]*\),eq_x_valid,/north,\1,eq_x_valid,/' $(HANDOFF_PINS) > $(FAULTS_DIR)/pins.csv
+	head -c 1000000 $(HANDOFF_DIR)/spef/$(TOP)_ff.spef > $(FAULTS_DIR)/ff.spef
+	awk '/^  PIN eq_x_valid$$/ { moved = 1 } moved && $$1 == "RECT" { $$3 += 0.1; $$5 += 0.1; moved = 0 } { print }' \
+	  $(HANDOFF_LEF) > $(FAULTS_DIR)/moved.lef
+	$(call expect-refused,equal corners,--lef $(HANDOFF_LEF) $(LIB_ARGS) --lib $(HANDOFF_DIR)/lib/$(TOP)_ss.lib \
+	  $(GOOD_SPEFS) --pins $(HANDOFF_PINS))
+	$(call expect-refused,pin on the wrong edge,--lef $(HANDOFF_LEF) $(GOOD_LIBS) $(GOOD_SPEFS) \
+	  --pins $(FAULTS_DIR)/pins.csv)
+	$(call expect-refused,cut-off SPEF,--lef $(HANDOFF_LEF) $(GOOD_LIBS) $(SPEF_ARGS) --spef $(FAULTS_DIR)/ff.spef \
+	  --pins $(HANDOFF_PINS))
+	$(call expect-refused,moved abstract pin,--lef $(FAULTS_DIR)/moved.lef $(GOOD_LIBS) $(GOOD_SPEFS) \
+	  --pins $(HANDOFF_PINS))
 
 # Memory views for sign-off
 # Run-time copies of the kit's memory Liberty without internal power, since
@@ -221,7 +253,7 @@ ci:
 
 # Whole sign-off from a clean build, with the hand-off views and the
 # project's own checks
-OWN_CHECKS += xcheck xcheck-routed handoff-check
+OWN_CHECKS += xcheck xcheck-routed handoff-check handoff-check-faults
 
 signoff:
 	rm -rf $(BUILD)/syn $(BUILD)/pnr $(BUILD)/equiv $(BUILD)/xcheck $(HANDOFF_DIR)

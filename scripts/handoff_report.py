@@ -2,16 +2,48 @@
 """Main figures of the block's abstract and timing models, held to the routed layout they came from."""
 
 import argparse
+import csv
 import re
 import sys
 
-# Clock-to-output arcs compared across corners: (output, clock)
-ARCS = [("eq_x_valid", "clk"), ("eq_coef_valid", "clk"), ("m_axi_awvalid", "axi_clk"), ("apb_pready", "apb_clk")]
+# Arcs compared across corners, one of each kind in each domain: (pin, clock, kind)
+ARCS = [("eq_x_valid", "clk", "rising_edge"), ("eq_coef_valid", "clk", "rising_edge"),
+        ("m_axi_awvalid", "axi_clk", "rising_edge"), ("apb_pready", "apb_clk", "rising_edge"),
+        ("det_valid", "clk", "setup_rising"), ("eq_y_valid", "clk", "setup_rising"),
+        ("s_axi_awvalid", "axi_clk", "setup_rising"), ("apb_psel", "apb_clk", "setup_rising")]
+
+# Edges that the specification gives each interface, by port prefix
+EDGES = [("ain_", "west"), ("eq_", "east"), ("det_", "east"), ("m_axi_", "north"),
+         ("s_axi_", "south"), ("apb_", "north")]
+
+
+def def_pin_shapes(path):
+    """Signal pins of the DEF as name -> (layer, x0, y0, x1, y1) in um."""
+    text = open(path).read()
+    units = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
+    start = text.find("\nPINS ")
+    end = text.find("\nEND PINS")
+    if start < 0 or end < 0:
+        sys.exit("handoff_report: no PINS section in %s" % path)
+    shapes = {}
+    for record in text[start:end].split(" ;")[:-1]:
+        name = re.search(r"- (\S+)", record)
+        if not name or re.search(r"\+ USE (POWER|GROUND)", record):
+            continue
+        match = re.search(r"\+ LAYER (\S+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)"
+                          r".*?\+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \) N", record, re.S)
+        if not match:
+            sys.exit("handoff_report: pin %s of %s has no single upright shape" % (name.group(1), path))
+        x0, y0, x1, y1, x, y = (int(value) for value in match.groups()[1:])
+        shapes[name.group(1).replace("\\", "")] = (match.group(1), (x + x0) / units, (y + y0) / units,
+                                                    (x + x1) / units, (y + y1) / units)
+    return shapes
 
 
 def def_figures(path):
     pins = None
     die = None
+    nets = None
     supplies = set()
     with open(path) as handle:
         for line in handle:
@@ -27,10 +59,11 @@ def def_figures(path):
                 if match:
                     supplies.add(match.group(1))
             if line.startswith("NETS "):
+                nets = int(line.split()[1])
                 break
-    if pins is None or die is None:
-        sys.exit("handoff_report: no PINS or DIEAREA in %s" % path)
-    return pins, supplies, (die[2] / units, die[3] / units)
+    if pins is None or die is None or nets is None:
+        sys.exit("handoff_report: no PINS, NETS or DIEAREA in %s" % path)
+    return pins, nets, supplies, (die[2] / units, die[3] / units)
 
 
 def lef_figures(path):
@@ -47,7 +80,8 @@ def lef_figures(path):
         if re.search(r"USE (POWER|GROUND)", body):
             supply_pins.append(name)
             continue
-        signal_pins[name] = body
+        shape = re.search(r"LAYER (\S+) ;\s*RECT\s+(-?[\d.]+)\s+(-?[\d.]+)\s+(-?[\d.]+)\s+(-?[\d.]+)", body)
+        signal_pins[name] = (shape.group(1),) + tuple(float(value) for value in shape.groups()[1:]) if shape else None
         for rect in re.findall(r"RECT\s+(-?[\d.]+)\s+(-?[\d.]+)\s+(-?[\d.]+)\s+(-?[\d.]+)", body):
             x1, y1, x2, y2 = (float(value) for value in rect)
             if x1 < -1e-6 or y1 < -1e-6 or x2 > width + 1e-6 or y2 > height + 1e-6:
@@ -57,14 +91,18 @@ def lef_figures(path):
     return width, height, signal_pins, supply_pins, beyond, obstructions
 
 
-def arc_delay(text, output, clock):
-    """The middle entry of the first cell_rise table of the output's arc from the clock."""
-    pin = re.search(r'pin\("?%s"?\)\s*\{' % re.escape(output), text)
+def arc_value(text, pin_name, clock, kind):
+    """The middle entry of the first table of a pin's arc of one kind from the clock."""
+    pin = re.search(r'pin\("?%s"?\)\s*\{' % re.escape(pin_name), text)
     if not pin:
         return None
-    body = text[pin.end():pin.end() + 20000]
-    arc = re.search(r'related_pin\s*:\s*"%s"\s*;\s*timing_type\s*:\s*rising_edge\s*;.*?cell_rise\([^)]*\)\s*\{\s*'
-                    r'values\(([^;]*)\);' % re.escape(clock), body, re.S)
+    body = text[pin.end():]
+    following = re.search(r'^\s*pin\(', body, re.M)
+    if following:
+        body = body[:following.start()]
+    arc = re.search(r'related_pin\s*:\s*"%s"\s*;\s*timing_type\s*:\s*%s\s*;.*?'
+                    r'(?:cell_rise|rise_constraint)\([^)]*\)\s*\{\s*values\(([^;]*)\);'
+                    % (re.escape(clock), kind), body, re.S)
     if not arc:
         return None
     rows = [[float(value) for value in row.split(",")] for row in re.findall(r'"([^"]+)"', arc.group(1))]
@@ -72,17 +110,74 @@ def arc_delay(text, output, clock):
     return middle[len(middle) // 2]
 
 
+def spef_figures(path):
+    """Design name, corner-free net count and whether the file ends cleanly."""
+    design = None
+    nets = 0
+    last = ""
+    with open(path) as handle:
+        for line in handle:
+            if line.startswith("*DESIGN "):
+                design = line.split('"')[1]
+            elif line.startswith("*D_NET "):
+                nets += 1
+            if line.strip():
+                last = line.strip()
+    return design, nets, last == "*END"
+
+
+def pin_map_faults(path, def_shapes):
+    """Edges of the pin map against the specification's, and against the DEF."""
+    faults = []
+    rows = list(csv.DictReader(open(path)))
+    if not rows:
+        return ["pin map %s is empty" % path], {}
+    edges = {}
+    for row in rows:
+        edges[row["port"]] = row["edge"]
+    missing = sorted(set(def_shapes) - set(edges))
+    if missing:
+        faults.append("pin map lacks %d layout pins, for example %s" % (len(missing), " ".join(missing[:3])))
+    extra = sorted(set(edges) - set(def_shapes))
+    if extra:
+        faults.append("pin map has %d pins the layout lacks, for example %s" % (len(extra), " ".join(extra[:3])))
+    counts = {}
+    for port, edge in edges.items():
+        for prefix, wanted in EDGES:
+            if port.startswith(prefix):
+                counts[prefix] = counts.get(prefix, 0) + 1
+                if edge != wanted:
+                    faults.append("pin map puts %s on the %s edge, the specification %s" % (port, edge, wanted))
+                break
+    for prefix, wanted in EDGES:
+        if not counts.get(prefix):
+            faults.append("pin map has no %s* pin" % prefix)
+
+    # Every south AXI pin lies under its north twin.
+    positions = {row["port"]: float(row["position_um"]) for row in rows}
+    for port, position in positions.items():
+        if port.startswith("s_axi_"):
+            twin = "m_axi_" + port[len("s_axi_"):]
+            if twin not in positions:
+                faults.append("%s has no north twin %s" % (port, twin))
+            elif abs(positions[twin] - position) > 1e-3:
+                faults.append("%s at x = %.3f, its twin %s at %.3f" % (port, position, twin, positions[twin]))
+    return faults, counts
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--lef", required=True)
     parser.add_argument("--lib", action="append", required=True, help="one Liberty file a corner")
+    parser.add_argument("--spef", action="append", required=True, help="one SPEF file a corner")
+    parser.add_argument("--pins", required=True, help="edge pin map")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
     faults = []
     lines = []
-    def_pins, def_supplies, die = def_figures(args.def_file)
+    def_pins, def_nets, def_supplies, die = def_figures(args.def_file)
     width, height, signal_pins, supply_pins, beyond, obstructions = lef_figures(args.lef)
 
     # Abstract
@@ -102,28 +197,71 @@ def main():
     if not obstructions:
         faults.append("abstract has no obstructions")
 
+    # Abstract pins against the layout's, name, layer and shape
+    def_shapes = def_pin_shapes(args.def_file)
+    moved = []
+    for name, shape in def_shapes.items():
+        lef_shape = signal_pins.get(name)
+        if lef_shape is None:
+            moved.append(name)
+        elif lef_shape[0] != shape[0] or any(abs(a - b) > 1e-3 for a, b in zip(lef_shape[1:], shape[1:])):
+            moved.append(name)
+    lines.append("abstract pins whose name, layer or shape differs from the layout's: %d" % len(moved))
+    if moved:
+        faults.append("%d abstract pins differ from the layout, for example %s" % (len(moved), " ".join(moved[:3])))
+    only_lef = sorted(set(signal_pins) - set(def_shapes))
+    if only_lef:
+        faults.append("%d abstract pins are not in the layout, for example %s" % (len(only_lef), " ".join(only_lef[:3])))
+
     # Timing models
-    delays = {}
+    values = {}
     for path in args.lib:
         text = open(path).read()
         lib_pins = len(re.findall(r'^\s*pin\(', text, re.M))
-        figures = []
-        for output, clock in ARCS:
-            delay = arc_delay(text, output, clock)
-            if delay is None:
-                faults.append("%s has no %s to %s arc" % (path, clock, output))
+        figures = {"rising_edge": [], "setup_rising": []}
+        for pin_name, clock, kind in ARCS:
+            value = arc_value(text, pin_name, clock, kind)
+            if value is None:
+                faults.append("%s has no %s arc from %s at %s" % (path, kind, clock, pin_name))
                 continue
-            delays.setdefault((output, clock), []).append((path, delay))
-            figures.append("%s %.1f" % (output, delay))
-        lines.append("%s: %d pins; clock to output (ps): %s" % (path, lib_pins, ", ".join(figures)))
+            values.setdefault((pin_name, clock, kind), []).append((path, value))
+            figures[kind].append("%s %.1f" % (pin_name, value))
+        lines.append("%s: %d pins; clock to output (ps): %s; setup (ps): %s"
+                     % (path, lib_pins, ", ".join(figures["rising_edge"]), ", ".join(figures["setup_rising"])))
         if lib_pins < def_pins:
             faults.append("%s has %d pins, the layout %d" % (path, lib_pins, def_pins))
 
     # Corners taken from one session give equal arcs.
-    for (output, clock), seen in delays.items():
-        values = [delay for _, delay in seen]
-        if len(values) != len(set(values)):
-            faults.append("%s to %s is equal in two corners: %s" % (clock, output, seen))
+    for (pin_name, clock, kind), seen in values.items():
+        numbers = [value for _, value in seen]
+        if len(numbers) != len(set(numbers)):
+            faults.append("%s arc from %s at %s is equal in two corners: %s" % (kind, clock, pin_name, seen))
+        if len(numbers) == len(args.lib) and kind == "rising_edge" and not numbers[0] > numbers[-1]:
+            faults.append("clock to %s is not slower in %s than in %s" % (pin_name, seen[0][0], seen[-1][0]))
+
+    # Parasitics, one file a corner
+    net_counts = []
+    for path in args.spef:
+        try:
+            design, nets, complete = spef_figures(path)
+        except OSError as error:
+            faults.append("SPEF %s cannot be read: %s" % (path, error))
+            continue
+        lines.append("%s: design %s, %d nets, %s" % (path, design, nets, "complete" if complete else "cut off"))
+        if design != "nahanni_adp" or not complete or nets < 0.99 * def_nets:
+            faults.append("SPEF %s is not a whole extraction of the block" % path)
+        net_counts.append(nets)
+    if len(set(net_counts)) > 1:
+        faults.append("the SPEF files hold different nets: %s" % net_counts)
+
+    # Edge pin map
+    map_faults, counts = pin_map_faults(args.pins, def_shapes)
+    lines.append("pin map %s: %s" % (args.pins, ", ".join("%s* %d on the %s edge" % (prefix, counts.get(prefix, 0), edge)
+                                                          for prefix, edge in EDGES)))
+    lines.append("pin map faults: %d" % len(map_faults))
+    faults.extend(map_faults[:20])
+    if len(map_faults) > 20:
+        faults.append("and %d more pin map faults" % (len(map_faults) - 20))
 
     lines.extend("FAULT " + fault for fault in faults)
     lines.append("handoff_report: %s" % ("FAIL" if faults else "PASS"))
