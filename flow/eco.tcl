@@ -2,6 +2,7 @@
 
 source $::env(FLOW_DIR)/libs.tcl
 source $::env(FLOW_DIR)/report.tcl
+source $::env(PNR_HOOKS)
 read_db $::env(PNR_DIR)/4_route.odb
 set ::clock_tree_built 1
 source $::env(FLOW_DIR)/modes.tcl
@@ -150,6 +151,30 @@ global_connect
 check_placement
 detailed_route -check_only -output_drc $reports/5_eco.drc_final.rpt
 
+# Wiring counts for the layout gate
+# The final check replaces the DRC markers of every earlier routing pass, so
+# its category holds exactly the markers of the layout that ships.
+set gate [dict create]
+set drc [$block findMarkerCategory DRC]
+if {$drc ne "NULL"} {
+  dict set gate router_markers [$drc getMarkerCount]
+}
+set unrouted 0
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
+    continue
+  }
+  set terminals [expr {[llength [$net getITerms]] + [llength [$net getBTerms]]}]
+  if {$terminals > 1 && [$net getWire] eq "NULL"} {
+    incr unrouted
+    if {$unrouted <= 20} {
+      puts "eco: unrouted net [$net getName]"
+    }
+  }
+}
+dict set gate unrouted_nets $unrouted
+dict set gate wiring_faults [wiring_fault_count]
+
 write_db $::env(PNR_DIR)/5_eco.odb
 write_def $::env(PNR_DIR)/final.def
 write_verilog $::env(PNR_DIR)/final.v
@@ -157,3 +182,29 @@ write_verilog $::env(PNR_DIR)/final.v
 extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
 stage_report 5_eco
 write_spef $::env(PNR_DIR)/final.spef
+
+# Setup and hold of each mode at each corner, with a report of its own
+foreach {scene mode corner} {slow func slow fast func fast shift_slow shift slow shift_fast shift fast} {
+  report_checks -path_delay max -scenes $scene -group_path_count 5 -format full_clock_expanded -digits 1 \
+    > $reports/5_eco.$scene.setup.rpt
+  report_checks -path_delay min -scenes $scene -group_path_count 5 -format full_clock_expanded -digits 1 \
+    > $reports/5_eco.$scene.hold.rpt
+  foreach {check side} {setup -max hold -min} {
+    set slack [worst_slack $side -scene $scene]
+    if {[string is double -strict $slack] && abs($slack) < 1e6} {
+      set slack [format %.3f $slack]
+    } else {
+      set slack none
+    }
+    dict set gate ${check}_${mode}_${corner}_ps $slack
+  }
+}
+
+# The summary appears whole or not at all.
+set summary $reports/5_eco.summary
+set out [open $summary.new w]
+dict for {name value} $gate {
+  puts $out "$name $value"
+}
+close $out
+file rename -force $summary.new $summary

@@ -62,7 +62,8 @@ $(PNR_HASH)/%.md5: % FORCE
 
 FORCE:
 
-.PHONY: floorplan place cts route eco gds final check-floorplan check-layout scan-shift pin-map layout-picture ir-estimate FORCE
+.PHONY: floorplan place cts route eco gds final check-floorplan check-layout layout-gate layout-gate-cases scan-shift pin-map
+.PHONY: layout-picture ir-estimate FORCE
 
 COMMON_INPUTS = $(FLOW_DIR)/flow.mk $(FLOW_DIR)/libs.tcl $(ADC_LEF) $(ADC_LIB_SLOW) $(ADC_LIB_FAST)
 
@@ -104,10 +105,17 @@ $(PNR_DIR)/4_route.odb: $(call hashes,$(ROUTE_INPUTS))
 	cp $(PNR_DIR)/final.spef $(PNR_DIR)/4_route.spef
 
 ECO_INPUTS = $(COMMON_INPUTS) $(FLOW_SDC) $(FLOW_SHIFT_SDC) $(FLOW_DIR)/modes.tcl $(PNR_DIR)/4_route.odb \
-  $(FLOW_DIR)/eco.tcl
+  $(FLOW_DIR)/eco.tcl $(PNR_HOOKS)
 
+# The routing stage writes final.def and final.v too. They are removed first,
+# so that a failed ECO leaves no final view or summary for a later step.
 $(PNR_DIR)/5_eco.odb: $(call hashes,$(ECO_INPUTS))
+	rm -f $(PNR_DIR)/final.def $(PNR_DIR)/final.v $(LAYOUT_SUMMARY)
 	$(PNR) -log $(PNR_DIR)/logs/5_eco.log $(FLOW_DIR)/eco.tcl
+
+LAYOUT_SUMMARY = $(PNR_DIR)/reports/5_eco.summary
+
+$(LAYOUT_SUMMARY): $(PNR_DIR)/5_eco.odb
 
 GDS_INPUTS = $(PNR_DIR)/final.def $(FLOW_DIR)/gds.py $(ADC_LEF)
 
@@ -168,6 +176,33 @@ check-floorplan: $(PNR_DIR)/2_place.odb
 
 check-layout: $(PNR_DIR)/5_eco.odb
 	$(CHECK_FLOORPLAN) --def $(PNR_DIR)/final.def --routed
+
+# Layout gate on the ECO stage's summary: router markers, unrouted nets,
+# wiring faults, and setup and hold in both modes at both corners. A miss
+# passes only where signoff/pending lists it.
+LAYOUT_GATE = $(FLOW_PYTHON) scripts/layout_gate.py
+OWN_CHECKS += layout-gate
+
+layout-gate: $(LAYOUT_SUMMARY)
+	$(LAYOUT_GATE) --summary $(LAYOUT_SUMMARY) --pending signoff/pending
+
+# The gate on written cases: each accept_* must pass, each refuse_* and a
+# missing summary must fail. A case's own pending rows sit beside it.
+LAYOUT_GATE_CASES = tests/cases/layout_gate
+
+layout-gate-cases:
+	@failed=0; \
+	for summary in $(LAYOUT_GATE_CASES)/*.summary $(LAYOUT_GATE_CASES)/refuse_absent_file.summary; do \
+	  name=$$(basename $$summary .summary); \
+	  pending=$(LAYOUT_GATE_CASES)/$$name.pending; \
+	  [ -f $$pending ] || pending=/dev/null; \
+	  echo "== $$name"; \
+	  if $(LAYOUT_GATE) --summary $$summary --pending $$pending; then verdict=accepted; else verdict=refused; fi; \
+	  case $$name in accept_*) expected=accepted;; *) expected=refused;; esac; \
+	  if [ $$verdict = $$expected ]; then echo "-- $$name: $$verdict, as expected"; \
+	  else echo "-- $$name: $$verdict, where it should be $$expected"; failed=$$((failed+1)); fi; \
+	done; \
+	[ $$failed -eq 0 ]
 
 # Scan shift through every chain of the routed netlist
 scan-shift: $(PNR_DIR)/5_eco.odb
