@@ -23,7 +23,7 @@ include tools/handoff.mk
 -include flow/flow.mk
 
 # Layout stages that the flow's include may name
-FLOW_CI_TARGET      ?= route
+FLOW_CI_TARGET      ?= eco
 FLOW_SIGNOFF_TARGET ?= final
 PLACED_DEF          ?= $(BUILD)/pnr/2_place.def
 ROUTED_NETLIST      ?= $(BUILD)/pnr/final.v
@@ -55,10 +55,14 @@ $(SYN_DIR)/$(TOP).v: $(SYN_DIR)/inputs.sha256
 synth: $(SYN_DIR)/$(TOP).v
 
 # Equivalence of the last netlist with the RTL
-# The routed netlist is taken where the layout has written one, else the
-# synthesized one.
+# The layout's final.v is taken where it exists, else the synthesized netlist.
+# The ECO stage removes the routing stage's final.v before it starts, so after
+# an ECO this is always the ECO's netlist.
+EQUIV_NETLIST = $(or $(wildcard $(ROUTED_NETLIST)),$(SYN_DIR)/$(TOP).v)
+
 equiv: $(SYN_DIR)/$(TOP).v
-	$(call run-equivalence,$(or $(wildcard $(ROUTED_NETLIST)),$(SYN_DIR)/$(TOP).v),$(wildcard $(ROUTED_NETLIST)))
+	@echo "equivalence of $(EQUIV_NETLIST) with the RTL"; sha256sum $(EQUIV_NETLIST)
+	$(call run-equivalence,$(EQUIV_NETLIST),$(wildcard $(ROUTED_NETLIST)))
 
 # Four-state reset check
 # The bench runs on the RTL and on the synthesized netlist, each from an
@@ -180,8 +184,9 @@ SUBMAKE := $(MAKE) --no-print-directory
 
 define steps-begin
 passed=0; failed=0; failures=""; \
-step() { name=$$1; shift; echo "== $$name"; \
-  if "$$@"; then passed=$$((passed+1)); else failed=$$((failed+1)); failures="$$failures $$name"; fi; }
+step() { name=$$1; shift; echo "== $$name"; start=$$(date +%s); \
+  if "$$@"; then passed=$$((passed+1)); result=passed; else failed=$$((failed+1)); failures="$$failures $$name"; result=failed; fi; \
+  echo "-- $$name $$result in $$(( $$(date +%s) - start )) s"; }
 endef
 
 define steps-end
@@ -207,6 +212,11 @@ ci:
 	  echo "== layout: the layout flow provides no '$(FLOW_CI_TARGET)' target, so it was not run"; \
 	  failed=$$((failed+1)); failures="$$failures layout"; \
 	fi; \
+	case " $$failures " in \
+	  *" layout "*) echo "== layout-gate: not run, since the layout did not finish"; \
+	    failed=$$((failed+1)); failures="$$failures layout-gate";; \
+	  *) step layout-gate $(SUBMAKE) layout-gate;; \
+	esac; \
 	step equivalence $(SUBMAKE) equiv; \
 	if [ -f $(PLACED_DEF) ]; then early=$(PLACED_DEF); else early=$(SYN_DIR)/$(TOP).v; fi; \
 	step early $(SIGNOFF_RUN) --early $$early --out $(BUILD)/ci/so-early; \
