@@ -1,6 +1,6 @@
 # Router sessions for the hand-off views, and the simulator for the four-state check
 
-HANDOFF_CPUS    ?= 12-13
+HANDOFF_CPUS    ?= $(CPUS)
 HANDOFF_THREADS ?= 2
 
 # $(1): log file, $(2): the session's settings, passed in its environment
