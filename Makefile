@@ -4,10 +4,19 @@ TOP     := nahanni_adp
 BUILD   := build
 SYN_DIR := $(BUILD)/syn
 SIGNOFF := signoff/$(TOP).toml
-JOBS    ?= 4
-CPUS    ?= 8-11
-SIGNOFF_RUN = taskset -c $(CPUS) signoff run $(SIGNOFF) -j $(JOBS)
 PYTHON  ?= python3
+
+# CPUs
+# Every pinned step runs on CPUS unless given a set of its own, and CPUS
+# defaults to the CPUs that make was started on. On a smaller machine, or
+# under a taskset around make, every step keeps to the CPUs at hand and none
+# asks for one that is absent. Thread and job counts stay fixed wherever the
+# CPUs come from, because the router repeats a result exactly only at the
+# same thread count.
+ALLOWED_CPUS := $(shell LC_ALL=C taskset -cp $$$$ | sed 's/.*: //')
+CPUS    ?= $(ALLOWED_CPUS)
+JOBS    ?= 4
+SIGNOFF_RUN = taskset -c $(CPUS) signoff run $(SIGNOFF) -j $(JOBS)
 
 RTL_FILES := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 FUNC_SDC  := constraints/$(TOP)_func.sdc

@@ -12,7 +12,7 @@ ADC_LIB_SLOW  ?= views/rx_adc_ss.lib
 ADC_LIB_FAST  ?= views/rx_adc_ff.lib
 ADC_LIB_TYPICAL ?= views/rx_adc_tt.lib
 PNR_THREADS   ?= 8
-PNR_CPUS      ?= 0-7
+PNR_CPUS      ?= $(CPUS)
 FLOW_PYTHON   ?= python3
 KLAYOUT       ?= klayout
 
