@@ -44,3 +44,4 @@ r18,route,4.4,0.0,6.3,0,0,13924.3,no marker; no register leaf carries a macro cl
 r18,eco,4.4,0.0,6.3,,0,13924.3,no endpoint under the margins; nothing changed
 r18,signoff,9.2,0.0,6.0,0,0,14009.0,whole sign-off run at 761ba68: SIGNOFF FAIL; mutants 25 of 30 caught and every other check passed
 r18,signoff,9.2,0.0,6.0,0,0,14009.0,whole sign-off run at 950d53c: SIGNOFF PASS; 29 checks passed and 5 had nothing to judge
+r18,eco,4.4,0.0,6.3,,0,13924.3,"CI on a clean clone at ee42c65 on CPUs 8-11: every stage gave r18 again bit for bit; layout gate PASS 11 of 11 (worst setup +4.419 ps func SS, worst hold +6.340 ps FF); CI passed in 1699 s (see ci_layout_gate.rst)"

@@ -1,0 +1,154 @@
+CI through the ECO stage, with a layout gate
+============================================
+
+CI used to stop the layout at the routing stage, and no step failed on the
+router's final marker count or on the stage's slack. A routed layout such as
+r17's, at -4.6 ps of setup after routing, would have passed CI. CI now runs
+the layout through the ECO stage, which writes the database, DEF and netlist
+that ship, and the equivalence step proves that ECO netlist against the RTL.
+
+What the gate judges
+--------------------
+
+The ECO stage (``flow/eco.tcl``) ends by writing
+``build/pnr/reports/5_eco.summary``, one figure a line. It counts the markers
+that the router's final check left, the signal nets with two or more pins
+and no wire, and the wiring faults (opens, dead ends, rings and joints by
+metal alone). It also gives the worst setup and hold slack of each scene,
+with a setup and a hold report per scene beside it. ``make layout-gate``
+runs ``scripts/layout_gate.py`` on that file, right after the layout in
+``make ci`` and among the own checks of ``make signoff``. A count above zero
+or a negative slack fails unless ``signoff/pending`` lists its item. A
+missing file, a missing figure, a value that is not a number or any other
+line fails too.
+
+========================  ============================  ===========
+Figure                    Pending item                  Passes when
+========================  ============================  ===========
+``router_markers``        ``layout-router-markers``     0
+``unrouted_nets``         ``layout-unrouted-nets``      0
+``wiring_faults``         ``layout-wiring-faults``      0
+``setup_MODE_CORNER_ps``  ``layout-setup-MODE-CORNER``  at least 0
+``hold_MODE_CORNER_ps``   ``layout-hold-MODE-CORNER``   at least 0
+========================  ============================  ===========
+
+MODE is ``func`` or ``shift`` and CORNER is ``slow`` (SS) or ``fast`` (FF),
+so the gate judges eleven figures. A slack written as -0.000 counts as
+negative. A pending item whose figure passes also fails the gate, so that
+a closed miss cannot stay listed.
+
+We read how the ECO stage timed the modes and corners before adding the
+summary. Its search for violators and its stage report already covered all
+four scenes, since a query without a scene searches every one. A query on
+``scan_out[0]``, which only the shift scenes time, returned paths from both
+of them. The stage report gave only the worst slack over all scenes, so the
+per-scene figures are new. The flow has no generated clock and writes no
+timing view, so no scene needed a session of its own. The per-scene slacks
+after the stage's extraction equal those of a separate session that read
+``final.spef`` at each scene.
+
+Figures on r18
+--------------
+
+``make eco`` ran again on the copied r18 database at ``PNR_THREADS=8`` on
+CPUs 8-11. It wrote ``final.v``, ``final.def``, ``final.spef`` and
+``5_eco.odb`` bit for bit as before, and the gate printed:
+
+.. code-block:: text
+
+   pass  router_markers 0
+   pass  unrouted_nets 0
+   pass  wiring_faults 0
+   pass  setup_func_slow_ps 4.419
+   pass  hold_func_slow_ps 18.422
+   pass  setup_func_fast_ps 149.556
+   pass  hold_func_fast_ps 6.340
+   pass  setup_shift_slow_ps 464.097
+   pass  hold_shift_slow_ps 18.422
+   pass  setup_shift_fast_ps 584.270
+   pass  hold_shift_fast_ps 6.340
+   layout gate: PASS, 11 of 11 passed
+
+The worst hold at SS is the same in both modes (18.422 ps) because it is a
+scan-input hold check, which the functional mode times as well.
+
+Bad inputs
+----------
+
+``make layout-gate-cases`` runs the gate on the cases in
+``tests/cases/layout_gate``, each r18's summary with one change, and on a
+summary that does not exist. Every case ended as expected:
+
+=========================  ===============================================  =======
+Case                       Change                                           Verdict
+=========================  ===============================================  =======
+``accept_r18``             none                                             PASS
+``accept_pending_setup``   setup -1.200 ps at SS (func), listed as pending  OPEN
+``refuse_router_marker``   one router marker                                FAIL
+``refuse_unrouted_net``    one unrouted net                                 FAIL
+``refuse_wiring_fault``    two wiring faults                                FAIL
+``refuse_negative_hold``   hold -0.800 ps at FF (func)                      FAIL
+``refuse_rounded_setup``   setup -0.000 ps at SS (shift)                    FAIL
+``refuse_missing_figure``  no ``hold_shift_fast_ps`` line                   FAIL
+``refuse_no_path``         ``none`` for a slack                             FAIL
+``refuse_unparsed_line``   a line of free text                              FAIL
+``refuse_stale_pending``   r18's figures, with a hold row still pending     FAIL
+``refuse_absent_file``     no summary at all                                FAIL
+=========================  ===============================================  =======
+
+The cases check the gate, not the counts. To see that the counts follow the
+layout, we moved one flop of r18 (``u_apb_bridge.held_addr[4]``) by 0.54 um
+in a scratch session. The router's final check then left 54 markers and the
+wiring check found 23 faults, and both were 0 again once the flop was put
+back. No layout with a fault has been through the ECO stage itself.
+
+CI on a clean clone
+-------------------
+
+``.ci/run`` ran on a clean clone of ``ee42c65`` with ``build`` linked to an
+empty cache folder and an empty ``HOME``, started under ``taskset -c 8-11``
+(4 of the machine's 15 CPUs). CI passed all 10 steps in 1,699 s (28 min
+19 s), with 4,413 s of CPU time, and its largest process peaked at 5.1 GB.
+
+=============  =======  ===================================================
+Step           Time     Note
+=============  =======  ===================================================
+views          1 s
+design         135 s    lock, design and bench
+mutants        523 s
+synthesis      31 s
+layout         464 s    floorplan 29 s, place 69 s, clock tree 150 s,
+                        routing 162 s, ECO 54 s
+layout-gate    2 s      PASS, 11 of 11, the figures above
+equivalence    38 s     ``build/pnr/final.v``, equivalent
+early          478 s
+floorplan      12 s
+xcheck         14 s
+=============  =======  ===================================================
+
+The ECO stage added 54 s, and the equivalence step took 38 s on the ECO's
+netlist. Most of the time goes to the mutants, the early sign-off and the
+clock tree and routing stages. The layout rebuilt from the clean clone was
+r18 again, bit for bit (``4_route.odb``, ``5_eco.odb``, ``final.def`` and
+``final.v``), with eight router threads on four CPUs. The equivalence step
+printed the hash of the netlist it proved, and that hash is the one the ECO
+stage logged for its ``final.v``.
+
+CPU sets
+--------
+
+``CPUS`` now defaults to the CPUs that make was started on, and every other
+set follows it, so a machine with fewer than 12 CPUs no longer stops
+synthesis, equivalence and the sign-off with a CPU that is absent. Under
+``taskset -c 8-9``, as a two-CPU machine, ``make -n ci`` and ``make -n
+synth`` ask only for CPUs 8 and 9. ``make synth`` there gave r18's netlist
+again (83,121 cells), and the floorplan stage gave r18's
+``1_floorplan.def``, with the thread counts unchanged.
+
+Not checked
+-----------
+
+The gate judges the flow's own timing, not the sign-off's. r18's ECO
+changed nothing, so no netlist with ECO delay cells went through the
+equivalence step in this run. ``make signoff`` was not run with the gate
+among its checks.
