@@ -4,10 +4,19 @@ TOP     := nahanni_adp
 BUILD   := build
 SYN_DIR := $(BUILD)/syn
 SIGNOFF := signoff/$(TOP).toml
-JOBS    ?= 4
-CPUS    ?= 8-11
-SIGNOFF_RUN = taskset -c $(CPUS) signoff run $(SIGNOFF) -j $(JOBS)
 PYTHON  ?= python3
+
+# CPUs
+# Every pinned step runs on CPUS unless given a set of its own, and CPUS
+# defaults to the CPUs that make was started on. On a smaller machine, or
+# under a taskset around make, every step keeps to the CPUs at hand and none
+# asks for one that is absent. Thread and job counts stay fixed wherever the
+# CPUs come from, because the router repeats a result exactly only at the
+# same thread count.
+ALLOWED_CPUS := $(shell LC_ALL=C taskset -cp $$$$ | sed 's/.*: //')
+CPUS    ?= $(ALLOWED_CPUS)
+JOBS    ?= 4
+SIGNOFF_RUN = taskset -c $(CPUS) signoff run $(SIGNOFF) -j $(JOBS)
 
 RTL_FILES := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 FUNC_SDC  := constraints/$(TOP)_func.sdc
@@ -23,7 +32,7 @@ include tools/handoff.mk
 -include flow/flow.mk
 
 # Layout stages that the flow's include may name
-FLOW_CI_TARGET      ?= route
+FLOW_CI_TARGET      ?= eco
 FLOW_SIGNOFF_TARGET ?= final
 PLACED_DEF          ?= $(BUILD)/pnr/2_place.def
 ROUTED_NETLIST      ?= $(BUILD)/pnr/final.v
@@ -55,10 +64,14 @@ $(SYN_DIR)/$(TOP).v: $(SYN_DIR)/inputs.sha256
 synth: $(SYN_DIR)/$(TOP).v
 
 # Equivalence of the last netlist with the RTL
-# The routed netlist is taken where the layout has written one, else the
-# synthesized one.
+# The layout's final.v is taken where it exists, else the synthesized netlist.
+# The ECO stage removes the routing stage's final.v before it starts, so after
+# an ECO this is always the ECO's netlist.
+EQUIV_NETLIST = $(or $(wildcard $(ROUTED_NETLIST)),$(SYN_DIR)/$(TOP).v)
+
 equiv: $(SYN_DIR)/$(TOP).v
-	$(call run-equivalence,$(or $(wildcard $(ROUTED_NETLIST)),$(SYN_DIR)/$(TOP).v),$(wildcard $(ROUTED_NETLIST)))
+	@echo "equivalence of $(EQUIV_NETLIST) with the RTL"; sha256sum $(EQUIV_NETLIST)
+	$(call run-equivalence,$(EQUIV_NETLIST),$(wildcard $(ROUTED_NETLIST)))
 
 # Four-state reset check
 # The bench runs on the RTL and on the synthesized netlist, each from an
@@ -212,8 +225,9 @@ SUBMAKE := $(MAKE) --no-print-directory
 
 define steps-begin
 passed=0; failed=0; failures=""; \
-step() { name=$$1; shift; echo "== $$name"; \
-  if "$$@"; then passed=$$((passed+1)); else failed=$$((failed+1)); failures="$$failures $$name"; fi; }
+step() { name=$$1; shift; echo "== $$name"; start=$$(date +%s); \
+  if "$$@"; then passed=$$((passed+1)); result=passed; else failed=$$((failed+1)); failures="$$failures $$name"; result=failed; fi; \
+  echo "-- $$name $$result in $$(( $$(date +%s) - start )) s"; }
 endef
 
 define steps-end
@@ -239,6 +253,11 @@ ci:
 	  echo "== layout: the layout flow provides no '$(FLOW_CI_TARGET)' target, so it was not run"; \
 	  failed=$$((failed+1)); failures="$$failures layout"; \
 	fi; \
+	case " $$failures " in \
+	  *" layout "*) echo "== layout-gate: not run, since the layout did not finish"; \
+	    failed=$$((failed+1)); failures="$$failures layout-gate";; \
+	  *) step layout-gate $(SUBMAKE) layout-gate;; \
+	esac; \
 	step equivalence $(SUBMAKE) equiv; \
 	if [ -f $(PLACED_DEF) ]; then early=$(PLACED_DEF); else early=$(SYN_DIR)/$(TOP).v; fi; \
 	step early $(SIGNOFF_RUN) --early $$early --out $(BUILD)/ci/so-early; \
