@@ -258,6 +258,7 @@ ci:
 	    failed=$$((failed+1)); failures="$$failures layout-gate";; \
 	  *) step layout-gate $(SUBMAKE) layout-gate;; \
 	esac; \
+	step layout-gate-cases $(SUBMAKE) layout-gate-cases; \
 	step equivalence $(SUBMAKE) equiv; \
 	if [ -f $(PLACED_DEF) ]; then early=$(PLACED_DEF); else early=$(SYN_DIR)/$(TOP).v; fi; \
 	step early $(SIGNOFF_RUN) --early $$early --out $(BUILD)/ci/so-early; \
