@@ -216,7 +216,11 @@ APB (north edge, ``apb_clk``)
 
 This is an APB4 completer. ``apb_paddr[1:0]`` are ignored, so every access
 is a 32-bit word access. ``apb_prdata`` is defined only on a read that
-completes without error. The budget is 4 ns outside the block.
+completes without error. ``apb_pslverr`` is high in the ``apb_pready``
+cycle of an access that completes with an error. In every other cycle it
+keeps the value it had in the last ``apb_pready`` cycle, and an APB reset
+clears it, so it is low after the reset until the first access completes.
+The budget is 4 ns outside the block.
 
 Clocks, resets, test and analog
 -------------------------------
@@ -713,6 +717,17 @@ behind an update depends on ``TAPS``, and it is given here by its rule.
        fourth when that edge falls within one ``clk`` cycle of the
        release)
 
+After an APB reset the bridge takes no access before the third
+``apb_clk`` edge after its logic release, because its acknowledge
+synchronizer restarts at 1 and needs two edges to show the ``clk`` side's
+acknowledge low. Take a reset during which the bridge was idle and whose
+pin rises away from an edge, so that the logic is released at the second
+edge after the rise. An access whose setup phase starts in the first
+cycle after the rise is then taken at the fifth edge, and a register
+access completes with ``apb_pready`` high in the cycle that begins at the
+eighth edge after the rise (the ninth when the pin rises close to an edge
+and the release comes at the third).
+
 Head/zone select
 ================
 
@@ -901,8 +916,9 @@ is free, every listed outcome is correct and a test must accept each.
      - Free: it takes effect if its request had reached the ``clk`` logic,
        otherwise not. A test reads the register back.
    * - APB access in the first cycle after ``apb_rst_n`` rises
-     - Completes normally, possibly after waiting for the acknowledge of
-       an access cut by the reset.
+     - Completes normally, at the edge that `APB timing`_ gives when the
+       bridge was idle as the reset started, and otherwise possibly after
+       waiting for the acknowledge of an access cut by the reset.
    * - Update or set transfer in progress when ``rst_n`` falls
      - The transfer is cut off. The entry holds either the old or the new
        set (free), never a mix.
