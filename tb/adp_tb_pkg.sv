@@ -28,6 +28,7 @@ package adp_tb_pkg;
   localparam int UPDATE_BOUND = 256;
   localparam int SELECT_EDGE_RUNNING = 12;
   localparam int SELECT_EDGE_STOPPED = 9;
+  localparam int FIRST_ACCESS_READY_EDGE = 8;
   localparam int SELECT_AFTER_UPDATE = 4;
   localparam real SELECT_BOUND_NS = 19.0;
   localparam int SELECT_CLEAR_SPAN = 48;

@@ -104,6 +104,7 @@ module nahanni_adp_tb;
   int axi_low_edges = 0;
   int axi_high_edges = 0;
   int apb_low_edges = 0;
+  int apb_high_edges = 0;
   longint clk_reset_fall_cycle = -1000;
   longint clk_reset_rise_cycle = -1000;
   real clk_reset_fall_time = -1.0e9;
@@ -157,8 +158,34 @@ module nahanni_adp_tb;
 
   always @(posedge apb_clk) begin
     apb_cycle++;
-    if (!apb_rst_n) apb_low_edges++;
-    else apb_low_edges = 0;
+    if (!apb_rst_n) begin
+      apb_low_edges++;
+      apb_high_edges = 0;
+    end else begin
+      apb_low_edges = 0;
+      apb_high_edges++;
+    end
+  end
+
+  // apb_pslverr keeps the last completion's response, and is low after an APB
+  // reset until the first completion. Nothing is judged before the first reset
+  // has surely acted, nor from the pin's fall until the third edge after its rise.
+  bit apb_response_known = 0;
+  logic apb_response_last = 0;
+
+  always @(negedge apb_clk) begin
+    if (!apb_rst_n) begin
+      if (apb_low_edges >= 2) begin
+        apb_response_known = 1;
+        apb_response_last = 0;
+      end
+    end else if (apb_response_known && apb_high_edges >= 3) begin
+      if (apb_pready === 1)
+        apb_response_last = apb_pslverr;
+      else if (apb_pslverr !== apb_response_last)
+        fail($sformatf("apb_pslverr is %b with apb_pready low, the last completion answered %b", apb_pslverr,
+                       apb_response_last));
+    end
   end
 
   always @(negedge rst_n) begin
@@ -1466,6 +1493,7 @@ module nahanni_adp_tb;
     logic [31:0] rdata;
     bit error;
     bit aborted;
+    int first_ready_edge;
     start_up();
     fill_entry(11);
     set_step(9, 7);
@@ -1519,13 +1547,20 @@ module nahanni_adp_tb;
       fail($sformatf("TRIM reads %h after a write cut by apb_rst_n", rdata));
     model.trim = int'(rdata);
 
-    // reset while idle, then more updates
+    // Reset while idle, then a read whose setup phase starts in the first
+    // cycle after the pin rises. The pin rises 2.9 ns after an edge, so the
+    // logic is released at the second edge and apb_pready is due at the eighth.
     wait_clk(40);
+    wait_apb(4);
     apb_rst_n = 0;
     repeat (4) @(posedge apb_clk);
     if (apb_pready !== 0) fail("apb_pready high in APB reset");
     #2.9 apb_rst_n = 1;
     apb_check(REG_ID);
+    first_ready_edge = int'($ceil((apb_ready_time - apb_period - apb_release_time) / apb_period));
+    if (first_ready_edge != FIRST_ACCESS_READY_EDGE)
+      fail($sformatf("first access after apb_rst_n: apb_pready at edge %0d after the pin rose, due at edge %0d",
+                     first_ready_edge, FIRST_ACCESS_READY_EDGE));
     wait_updates(1);
     wait_position(400, 1200);
     check_counters();
