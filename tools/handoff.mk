@@ -1,4 +1,4 @@
-# Router sessions for the hand-off views, and the simulator for the four-state check
+# Router sessions for the hand-off views, and the simulator for the own tests
 
 HANDOFF_CPUS    ?= 12-13
 HANDOFF_THREADS ?= 2
@@ -13,3 +13,6 @@ endef
 # Four-state simulation from an unknown start, timing checks off
 XCHECK_CPUS ?= $(HANDOFF_CPUS)
 XCHECK_SIM  ?= taskset -c $(XCHECK_CPUS) poppy sim -nospecify --threads 2
+
+# RTL simulation of the capture-to-error latency test, timing checks off
+ERROR_LAG_SIM ?= taskset -c $(XCHECK_CPUS) poppy sim -nospecify --threads 2 --timescale 1ns/1ps
