@@ -29,7 +29,7 @@ PLACED_DEF          ?= $(BUILD)/pnr/2_place.def
 ROUTED_NETLIST      ?= $(BUILD)/pnr/final.v
 
 .PHONY: all synth equiv ci signoff clean macro-views FORCE
-.PHONY: xcheck xcheck-routed handoff handoff-gds handoff-lef handoff-lib handoff-spef handoff-netlist
+.PHONY: xcheck xcheck-routed error-lag handoff handoff-gds handoff-lef handoff-lib handoff-spef handoff-netlist
 .PHONY: handoff-sdc handoff-adc handoff-pins handoff-check
 
 all: synth
@@ -75,6 +75,30 @@ xcheck: $(SYN_DIR)/$(TOP).v
 
 xcheck-routed: $(ROUTED_NETLIST)
 	$(XCHECK) --design rtl/adp_pkg.sv --design $(ROUTED_NETLIST) --flavours L,SL --work $(XCHECK_DIR)/routed
+
+# Capture-to-weighted-error latency
+# The test reads the error unit's e_w register, which the sign-off's bench may
+# not reach, so it runs here on the RTL, once for each EQ_LAG. Every run
+# must end in a pass.
+ERROR_LAG_DIR    := $(BUILD)/error_lag
+ERROR_LAG_LAGS   := 4 10 15
+ERROR_LAG_CELLS  := $(foreach group,INVBUF_RVT_TT_201020 AO_RVT_TT_201020 SEQ_RVT_TT_220101,\
+  $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_$(group).v)
+ERROR_LAG_MODELS := $(foreach macro,fakeram7_64x256 fakeregfile_32x46 fakeregfile_128x64 rx_adc,models/$(macro).sv)
+
+error-lag:
+	@mkdir -p $(ERROR_LAG_DIR)
+	@failed=0; \
+	for lag in $(ERROR_LAG_LAGS); do \
+	  log=$(ERROR_LAG_DIR)/eq_lag_$$lag.log; \
+	  $(ERROR_LAG_SIM) $(addprefix -v ,$(ERROR_LAG_CELLS)) $(ERROR_LAG_MODELS) $(RTL_FILES) tests/error_lag_tb.sv \
+	    --top error_lag_tb +eq_lag=$$lag > $$log 2>&1; status=$$?; \
+	  grep -E '^(FIGURE|NOTE|ERROR)' $$log | sed "s/^/eq_lag_$$lag: /"; \
+	  if [ $$status -ne 0 ] || ! grep -q '^ERROR LAG PASS' $$log; then \
+	    echo "eq_lag_$$lag: failed, see $$log"; failed=1; \
+	  fi; \
+	done; \
+	[ $$failed -eq 0 ]
 
 # Hand-off views
 # Every view comes from the routed layout. The router writes the abstract,
@@ -217,11 +241,12 @@ ci:
 	  failed=$$((failed+1)); failures="$$failures floorplan"; \
 	fi; \
 	step xcheck $(SUBMAKE) xcheck; \
+	step error-lag $(SUBMAKE) error-lag; \
 	$(steps-end)
 
 # Whole sign-off from a clean build, with the hand-off views and the
 # project's own checks
-OWN_CHECKS += xcheck xcheck-routed handoff-check
+OWN_CHECKS += xcheck xcheck-routed error-lag handoff-check
 
 signoff:
 	rm -rf $(BUILD)/syn $(BUILD)/pnr $(BUILD)/equiv $(BUILD)/xcheck $(HANDOFF_DIR)
