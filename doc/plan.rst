@@ -208,6 +208,17 @@ At the largest ``EQ_LAG`` of 15 the weighted error exists at cycle 124,
 four cycles inside the limit. ``EQ_LAG`` + ``ERR_PIPE`` is 20 against the
 allowed 24.
 
+No port shows the cycle in which e_w is formed. Windows, drains, lost pairs
+and the window settings are decided for each pair at the ``det_`` register
+and travel down with it, so moving a pair's decisions or a window edge
+shows that register's alignment and not the error pipeline. The only port
+that e_w reaches is ``eq_coef``, whose beats add the accumulate, drain and
+update pipelines to it. We therefore measure the latency on the RTL with
+``make error-lag``, which marks one ADC sample, returns it through an
+equalizer and a detector at the specification's latencies and reads the
+error unit's e_w register. It found the marked pair's e_w at edge 113, 119
+and 124 after its capture for ``EQ_LAG`` 4, 10 and 15, as the table gives.
+
 The x samples wait in a hold buffer of flops until their y arrives, for up
 to ``EQ_LAG`` + 4 = 19 cycles. Each delay-line word then joins y(n) with
 x(n - 5), and the read runs 102 words behind the write, so the line uses
