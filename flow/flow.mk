@@ -130,14 +130,19 @@ $(PNR_DIR)/edge_pins.csv: $(PNR_DIR)/final.def scripts/pinmap.py
 	$(FLOW_PYTHON) scripts/pinmap.py --def $(PNR_DIR)/final.def --out $@
 
 # Static IR estimate on the routed layout at the typical corner, with a flat
-# activity and the specification's macro powers, before the workload exists
+# activity and the specification's macro powers, before the workload exists.
+# IR_DEF and IR_DIR let it run on a trial layout, and IR_BUMPS_OPTIONS passes
+# other bump sites to the source writer.
 IR_ACTIVITY ?= 0.1
+IR_DEF ?= $(PNR_DIR)/final.def
+IR_DIR ?= $(PNR_DIR)/ir
+IR_BUMPS_OPTIONS ?=
 
-$(PNR_DIR)/ir/summary.txt: $(PNR_DIR)/final.def $(FLOW_DIR)/ir_estimate.tcl $(FLOW_DIR)/bumps.py $(ADC_LIB_TYPICAL)
+$(IR_DIR)/summary.txt: $(IR_DEF) $(FLOW_DIR)/ir_estimate.tcl $(FLOW_DIR)/bumps.py $(ADC_LIB_TYPICAL)
 	@mkdir -p $(@D)
-	$(FLOW_PYTHON) $(FLOW_DIR)/bumps.py --def $(PNR_DIR)/final.def --adc-lef $(ADC_LEF) \
+	$(FLOW_PYTHON) $(FLOW_DIR)/bumps.py --def $(IR_DEF) --adc-lef $(ADC_LEF) $(IR_BUMPS_OPTIONS) \
 	  --out $(@D)/power_sources.toml --vsrc $(@D)/vsrc_
-	IR_DEF=$(PNR_DIR)/final.def IR_DIR=$(@D) IR_ACTIVITY=$(IR_ACTIVITY) IR_CLOCK_TREE=1 \
+	IR_DEF=$(IR_DEF) IR_DIR=$(@D) IR_ACTIVITY=$(IR_ACTIVITY) IR_CLOCK_TREE=1 \
 	  $(PNR) -log $(@D)/ir.log $(FLOW_DIR)/ir_estimate.tcl
 	grep -A 9 '^Net ' $(@D)/ir.log > $@
 
@@ -153,7 +158,7 @@ eco: $(PNR_DIR)/5_eco.odb
 gds: $(PNR_DIR)/final.gds
 pin-map: $(PNR_DIR)/edge_pins.csv
 layout-picture: runs/layout.png
-ir-estimate: $(PNR_DIR)/ir/summary.txt
+ir-estimate: $(IR_DIR)/summary.txt
 final: $(PNR_DIR)/final.gds $(PNR_DIR)/edge_pins.csv
 
 # The early sign-off reads the placed design, with its chains stitched
