@@ -2,10 +2,10 @@ ADC views
 =========
 
 The read-channel ADC (``rx_adc``, instance ``u_adc``) is a black box from the
-analog team. We have no layout or netlist of it, only the figures in the
-specification's ADC section, so we write its LEF, its Liberty at three corners
-and a behavioural model ourselves. Everything below that the specification does
-not state is an assumption of ours, and is marked as one.
+analog team. The project has no layout or netlist of it, only the figures in
+the specification's ADC section, so the project writes its LEF, its Liberty at
+three corners and a behavioural model. Everything below that the specification
+does not state is an assumption of this project, and is marked as one.
 
 All four views come from ``views/rx_adc_views.py``. Run it from the repository
 root as ``python3 views/rx_adc_views.py``, which rewrites ``views/rx_adc.lef``,
@@ -120,8 +120,8 @@ uses it for both setup and hold at that corner.
      - 20 ps
      - specification, same at every corner
 
-The specification gives the arc as a maximum at SS and a minimum at FF. At TT we
-scale the SS figure by the kit flip-flop's TT to SS ratio (``DFFHQNx1``, clock
+The specification gives the arc as a maximum at SS and a minimum at FF. At TT the view
+scales the SS figure by the kit flip-flop's TT to SS ratio (``DFFHQNx1``, clock
 to output at 20 ps slew and 2.88 fF: 59.7 ps against 89.0 ps, 0.67), which gives
 175 ps. Note that hold at SS is therefore checked against 260 ps. The FF view's
 70 ps is the bound that matters for hold into the capture registers.

@@ -303,7 +303,7 @@ whether or not a pair is valid, so an invalid pair still supplies its x
 samples and its decisions to the products and contexts of later valid
 pairs.
 
-We count the progress of adaptation in *pair time*. Whether adaptation
+The progress of adaptation is counted in *pair time*. Whether adaptation
 runs, and where a window starts and ends, is decided for each pair while
 its decisions are in the ``det_`` input register, that is in cycle
 *n* + ``EQ_LAG`` + 104. So an event that takes effect in the ``clk``

@@ -213,7 +213,7 @@ and the window settings are decided for each pair at the ``det_`` register
 and travel down with it, so moving a pair's decisions or a window edge
 shows that register's alignment and not the error pipeline. The only port
 that e_w reaches is ``eq_coef``, whose beats add the accumulate, drain and
-update pipelines to it. We therefore measure the latency on the RTL with
+update pipelines to it. The latency is therefore measured on the RTL with
 ``make error-lag``, which marks one ADC sample, returns it through an
 equalizer and a detector at the specification's latencies and reads the
 error unit's e_w register. It found the marked pair's e_w at edge 113, 119
@@ -619,7 +619,7 @@ outside the ADC.
 Bump sites
 ----------
 
-We assume VDD and VSS bumps alternate in a checkerboard of sites 25 um
+The grid assumes VDD and VSS bumps that alternate in a checkerboard of sites 25 um
 apart up columns that are 50 um apart, centred on the die, so that each
 net has a bump every 50 um on a staggered lattice. A bump has a 16 um pad
 and feeds the M9 straps of its net under the pad.
@@ -633,7 +633,7 @@ that corner.
 The ADC is fed by a cluster of four bumps over it, 25 um apart, which
 replaces the array there: VDDA on one diagonal, VDD and VSS on the other.
 The cluster reaches the ADC through a redistribution layer that the block
-does not contain. We assume that this layer joins each of the four bumps
+does not contain. The analysis assumes that this layer joins each of the four bumps
 to every M9 strap of its net over the ADC, right above each of the ADC's
 own pin straps of that net. The ADC's share of the drop rests on this
 assumption (see below), and both it and the array must be confirmed

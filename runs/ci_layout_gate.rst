@@ -37,8 +37,8 @@ so the gate judges eleven figures. A slack written as -0.000 counts as
 negative. A pending item whose figure passes also fails the gate, so that
 a closed miss cannot stay listed.
 
-We read how the ECO stage timed the modes and corners before adding the
-summary. Its search for violators and its stage report already covered all
+How the ECO stage timed the modes and corners was read before the
+summary was added. Its search for violators and its stage report already covered all
 four scenes, since a query without a scene searches every one. A query on
 ``scan_out[0]``, which only the shift scenes time, returned paths from both
 of them. The stage report gave only the worst slack over all scenes, so the
@@ -97,7 +97,7 @@ Case                       Change                                           Verd
 =========================  ===============================================  =======
 
 The cases check the gate, not the counts. To see that the counts follow the
-layout, we moved one flop of r18 (``u_apb_bridge.held_addr[4]``) by 0.54 um
+layout, one flop of r18 (``u_apb_bridge.held_addr[4]``) was moved by 0.54 um
 in a scratch session. The router's final check then left 54 markers and the
 wiring check found 23 faults, and both were 0 again once the flop was put
 back. No layout with a fault has been through the ECO stage itself.
