@@ -4,20 +4,26 @@ Nahanni-ADP integration
 
 Nahanni-ADP reaches the SoC as one flat hard macro (``nahanni_adp``,
 ``CLASS BLOCK``) with the read-channel ADC inside it. The top places it,
-joins its signal pins at the four edges and feeds its three supplies from
-the bump array above it. Everything it needs comes from ``make handoff``,
-which writes the views from the routed layout into ``build/handoff/``.
-What the ports and registers do is specified in the interface
-specification (Nahanni-ADP interface). This page covers what the top must
-know to place, wire, time and power the block.
+joins its signal pins at the four edges, feeds its three supplies from the
+bumps above it and times it through its Liberty models. Everything it needs
+comes from ``make handoff``, which writes the views from the routed layout
+into ``build/handoff/``. What the ports and registers do is specified in the
+interface specification (Nahanni-ADP interface). This page covers what the
+top must know to place, wire, clock, time, test and power the block.
+
+The figures on this page come from layout r18 as the whole sign-off run
+r20 rebuilt it from an empty build folder at commit 47ff123 (record in
+``runs/``), and from that run's hand-off views. The README's Status names
+the release build that repeats it.
 
 Outline and edges
 =================
 
-The die is 237.816 x 149.580 um with the origin at its lower-left corner.
-Signals use M1 to M7 inside the block, and the abstract blocks M1 to M9 over
-the whole die, so the top routes nothing across it. Every signal pin is a
-0.024 um wide shape reaching 0.042 um into the die from its edge.
+The die is 240.84 x 151.74 um (36,545 um\ :sup:`2`) with the origin at its
+lower-left corner, and the core lies 1.08 um inside it. Signals use M1 to M7
+inside the block, and the abstract blocks M1 to M9 over the whole die, so
+the top routes nothing across it. Every signal pin is a 0.024 um wide shape
+reaching 0.084 um into the die from its edge.
 
 .. list-table::
    :header-rows: 1
@@ -25,39 +31,41 @@ the whole die, so the top routes nothing across it. Every signal pin is a
    * - Edge
      - Layer
      - Pins
-     - Interfaces
+     - Interfaces, with their span along the edge
    * - north
      - M5
      - 557
-     - buffer manager (``m_axi_``), APB, ``axi_clk`` and ``axi_rst_n``,
-       ``apb_clk`` and ``apb_rst_n``, scan and ``test_mode``
+     - buffer manager (``m_axi_``, x = 60.5 to 100.6 um), APB (``apb_``,
+       40.7 to 57.2 um), ``axi_clk`` and ``axi_rst_n``, scan and
+       ``test_mode`` (31.1 to 40.5 um)
    * - south
      - M5
      - 418
-     - host interface (``s_axi_``)
+     - host interface (``s_axi_``, x = 60.5 to 100.6 um)
    * - east
      - M4
      - 126
-     - equalizer (``eq_``) and SOVA detector (``det_``)
+     - equalizer (``eq_``) and SOVA detector (``det_``), y = 40.1 to 112.1 um
    * - west
      - M4
      - 6
-     - ``clk``, ``rst_n`` and the ADC's analog inputs ``ain_p[1:0]``, ``ain_n[1:0]``
+     - ``clk`` (y = 100.8 um), ``rst_n`` (50.8 um) and the ADC's analog
+       inputs ``ain_p[1:0]``, ``ain_n[1:0]`` (73.9 to 78.1 um)
 
 The AXI pass-through is wired straight across. Every bit of a south port
 lies at exactly the x of its north twin (``s_axi_awaddr[5]`` under
-``m_axi_awaddr[5]``), from x = 59.8 um to 99.9 um, so the buffer manager
-and the host interface keep their own bit order. The analog inputs sit at
-y = 72.8 um to 77.0 um on the west edge, in front of the ADC, and must be
+``m_axi_awaddr[5]``), so the buffer manager and the host interface keep
+their own bit order. The analog inputs sit in front of the ADC and must be
 routed as the read preamplifier's differential pairs.
 
 The edge pin map (``pins/nahanni_adp_edge_pins.csv``) lists every pin with
 its edge, its position along that edge in um (x on north and south, y on
 east and west), its direction and its layer. It is written from the routed
-DEF, so it always matches the abstract.
+DEF, and ``make handoff-check`` holds it to the abstract and to the edges
+above.
 
-Clocks and budgets
-==================
+Clocks
+======
 
 The three clocks are mutually asynchronous. Every crossing between them is
 synchronized inside the block, so the top needs no relation between them.
@@ -66,30 +74,63 @@ synchronized inside the block, so the top needs no relation between them.
    :header-rows: 1
 
    * - Clock
+     - Pin
      - Functional period
      - Setup uncertainty
      - Shift period
      - Domain
    * - ``clk``
+     - west
      - 689.65 ps (1.45 GHz)
      - 20.7 ps
      - 10 ns
      - capture, error, correlators, accumulators, update, registers, ADC
    * - ``axi_clk``
+     - north
      - 1666.66 ps (600 MHz)
      - 50 ps
      - 10 ns
      - AXI pass-through
    * - ``apb_clk``
+     - north
      - 10 ns (100 MHz)
      - 300 ps
      - 10 ns
      - APB bridge
 
 Hold uncertainty is 8 ps and the on-chip variation derate is 5% on every
-clock. Each interface gives the neighbour the budget below, as input and
-output delay against the mean clock arrival at the block's port registers.
-For example, ``eq_x`` leaves a port flop next to the east edge, and the
+clock. Each clock has its own tree inside the block, from its pin to the
+registers and macros. The top must balance its clock at the block's pin
+against the block's insertion delay below, the mean arrival at the block's
+registers as the sign-off's clocks check measured it in r20. The port registers of each
+clock lie within 9 ps of its mean at every corner.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Insertion at SS
+     - at TT
+     - at FF
+   * - ``clk``
+     - 358 ps
+     - 259 ps
+     - 201 ps
+   * - ``axi_clk``
+     - 205 ps
+     - 150 ps
+     - 118 ps
+   * - ``apb_clk``
+     - 89 ps
+     - 62 ps
+     - 47 ps
+
+Port budgets
+============
+
+Each interface gives the neighbour the budget below, as input and output
+delay against the mean clock arrival at the block's port registers. For
+example, ``eq_x`` leaves a port flop next to the east edge, and the
 equalizer may spend 276 ps of the 689.65 ps cycle on the wire and its own
 setup.
 
@@ -97,46 +138,51 @@ setup.
    :header-rows: 1
 
    * - Ports
+     - Mode
      - Clock
      - Input delay
      - Output delay
    * - ``eq_``, ``det_``
+     - both
      - ``clk``
      - 276 ps
      - 276 ps
    * - ``m_axi_``, ``s_axi_``
+     - both
      - ``axi_clk``
      - 830 ps
      - 830 ps
    * - ``apb_``
+     - both
      - ``apb_clk``
      - 4 ns
      - 4 ns
-   * - ``scan_in``, ``scan_out`` (shift mode)
-     - clock of the chain
+   * - ``scan_in[n]``, ``scan_out[n]``
+     - shift
+     - the clock of chain *n*
      - 4 ns
      - 4 ns
+   * - ``rst_n``, ``axi_rst_n``, ``apb_rst_n``
+     - shift
+     - their own clock
+     - 4 ns
+     - none
 
-Every input is assumed to be driven by a ``BUFx2_ASAP7_75t_R`` and every
-output to see 5 fF. The constraints of both modes are handed over as
-written (``sdc/``). The port budgets use the sign-off command's
-``at_mean_arrival`` helper, which the ports file sources, so a top that
-reads them must have that helper too.
-
-The Liberty models carry the clock insertion of the block's own tree. An
-arc from ``clk`` to an output therefore starts at the clock pin. In the
-models written from layout r18 the middle entry of the ``clk`` to
-``eq_x_valid`` table is 641 ps at SS, 489 ps at TT and 367 ps at FF, so the
-top must balance its clock to the block's pin against that insertion and
-not against the flops behind it. The shift mode is not modelled.
+The functional budgets stay the same in the shift mode, where every clock
+runs at 10 ns. Every input is assumed to be driven by a ``BUFx2_ASAP7_75t_R``
+and every output to see 5 fF. The constraints of both modes are handed over as
+written (``sdc/``: ``nahanni_adp_func.sdc`` and ``nahanni_adp_shift.sdc``,
+which source the ports and crossings files). The port budgets use the
+sign-off command's ``at_mean_arrival`` helper, which the ports file sources,
+so a top that reads them must have that helper too.
 
 Resets
 ======
 
 Each domain has its own active-low reset pin, synchronized on both edges
-inside the block. The clocks must run while a reset is asserted, and a
-pulse must cover at least two rising edges of its clock. The logic reset
-starts and ends on a clock edge:
+inside the block, and each may be asserted alone. The clocks must run while
+a reset is asserted, and a pulse must cover at least two rising edges of its
+clock. The logic reset starts and ends on a clock edge:
 
 .. list-table::
    :header-rows: 1
@@ -163,12 +209,76 @@ starts and ends on a clock edge:
      - only the APB bridge returns to idle with ``apb_pready`` low, and
        registers and memories keep their values
 
-No port accepts or offers a transfer from the edge where its domain's
-logic reset starts. The outcome of an APB access that straddles a
-``clk`` reset, and of an access in the first cycle after each reset, is
-given in the interface specification (sections APB timing and Resets of
-one domain). ``test_mode`` = 1 bypasses the synchronizers so that scan
-controls reset, and must be low in the functional mode.
+No port accepts or offers a transfer from the edge where its domain's logic
+reset starts. The outcome of an APB access that straddles a ``clk`` reset,
+and of an access in the first cycle after each reset, is given in the
+interface specification (sections APB timing and Resets of one domain).
+``test_mode`` = 1 bypasses the synchronizers so that scan controls reset,
+and must be low in the functional mode.
+
+Scan
+====
+
+The block has full scan in 24 chains, each within one clock domain. The
+clock gates have their test enable on ``scan_en``. In shift mode
+``scan_en`` and ``test_mode`` are 1 and every clock runs at 10 ns from the
+tester. The scan ports are on the north edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Clock
+     - Flops
+     - Length
+   * - 20 (``scan_in[4]`` to ``scan_in[23]`` and their outputs)
+     - ``clk``
+     - 13,986
+     - 699 or 700
+   * - 3 (1 to 3)
+     - ``axi_clk``
+     - 1,664
+     - 554 or 555
+   * - 1 (0)
+     - ``apb_clk``
+     - 88
+     - 88
+
+The lengths are those of r20's chain list (``build/pnr/scan_chains.txt``),
+and ``make scan-shift`` returned every bit of every chain after its length
+in r20. A shift of the longest chain takes 700 cycles. The chains invert, since
+the kit's scan flop has only an inverted output, so a pattern generator
+must read the chain order and polarity from the routed netlist
+(``netlist/nahanni_adp.v``). ``make scan-shift`` shifts a pattern through
+every chain of that netlist in simulation.
+
+Timing at the top
+=================
+
+The block's Liberty models (one a corner) carry every path from a port to
+the first register inside and from the last register to a port, with the
+block's clock insertion. An arc from ``clk`` to an output starts at the
+clock pin. In the r20 models the middle entry of the ``clk`` to
+``eq_x_valid`` table is 641 ps at SS, 489 ps at TT and 367 ps at
+FF. Paths inside the block are signed off and need no timing at the top.
+
+Three things must be timed flat, with the routed netlist and the SPEF of
+each corner:
+
+* hold into the block at FF, because hold inside a block read flat has
+  come out 4 to 6 ps worse than the block alone on this kit (reported for
+  other blocks, not measured on this one), and the block's least hold
+  slack at FF is +6.0 ps (r20, ``apb_paddr[4]`` into the APB bridge),
+* the shift mode, which the models leave out,
+* any path that the top adds between the block's AXI ports, since the
+  pass-through is two register slices and its ports are budgeted apart.
+
+The models were written from constraints without ``set_driving_cell``,
+because the writer would otherwise count the clock port's driver into every
+arc (about 25 ps on ASAP7, reported for the kit and not measured here), and the top would then read hold from the block
+as better than it is. Each corner also has a session of its own, because
+with several corners loaded every model took the slow corner's
+clock-to-output, which hides hold at the top.
 
 Supplies
 ========
@@ -181,62 +291,111 @@ Supplies
      - Pins in the abstract
    * - ``VDD``
      - all logic, the SRAMs and the ADC's digital part (5 mW)
-     - M8 and M9 mesh over the whole die
+     - the grid's shapes on M1 to M9, with the M8 and M9 mesh over the whole die
    * - ``VSS``
      - shared ground, joined in metal with the ADC's ground
-     - M8 and M9 mesh over the whole die
+     - the grid's shapes on M1 to M9, with the M8 and M9 mesh over the whole die
    * - ``VDDA``
-     - the ADC's analog supply (35 mW), at the same nominal voltage
-     - M8 and M9 straps over the ADC only
+     - the ADC's analog supply (35 mW), at the same nominal 0.7 V
+     - M9 straps over the ADC only
 
-``VDDA`` never joins ``VDD``, inside the block or at the top. Its straps
-cover the ADC's footprint and nothing else, and it must come from bumps of
-its own.
+``VDDA`` never joins ``VDD``, inside the block or at the top. Over the ADC
+every third M9 strap is ``VDDA`` (11 straps, 0.9 um wide), and each reaches
+the ADC's three ``VDDA`` pin straps on M8 through V8 arrays. It must come
+from bumps of its own. The sign-off's LVS found each of the ADC's supply
+pins on its own net, with no short and no open, in r20 (``VDDA``, ``VDD``
+and ``VSS`` of ``u_adc`` each on its own net in the netlist that the LVS
+traced).
 
-The grid was designed and its static drop analysed on one assumption about
-the SoC's bump array: ``VDD`` and ``VSS`` bumps each on a 50 um pitch,
-staggered so that the two nets alternate every 25 um up a column and the
-columns are 50 um apart, centred on the block, with 16 um pads that meet
-the block's M9 straps right below them. Every corner of the block then
-has a bump of each net within 44 um.
+Bump sites
+----------
 
-The ADC is fed by a cluster of four bumps over it, on a 25 um square that
-replaces the array there (``VDDA`` on one diagonal, ``VDD`` and ``VSS`` on
-the other). We assume that the SoC's redistribution layer joins each of
-these bumps to every M9 strap of its net over the ADC, right above each of
-the ADC's own supply straps of that net. This is an assumption, not part
-of the block: without it the cluster feeds only the straps under its pads,
-and the drop at the ADC rises to about 3.3% on ``VDD`` and ``VSS`` and
-2.7% on ``VDDA``, above the 2% limit. The SoC must confirm the
-redistribution layer or provide an equivalent feed.
+The drop analysis assumes this bump array over the block. The sign-off's
+power sources (``signoff/nahanni_adp.sources.toml``) are the feed points
+of these sites, written by the floorplan step from the floorplan DEF, and
+the sign-off refuses a copy that differs from what that step writes.
 
-The sign-off's power sources (``signoff/nahanni_adp.sources.toml``) are the
-feed points of these bump sites, written by the floorplan step. A top with
-a coarser array, or without the cluster over the ADC, must repeat the drop
-analysis, because the block's 2% limit on each net counts from those bump
-sites. The drop at the top adds to the block's, so the SoC's budget must
-leave room for both.
+* ``VDD`` and ``VSS`` bumps each on a 50 um pitch, staggered so that the
+  two nets alternate every 25 um up a column, with columns 50 um apart,
+  centred on the block. Each bump has a 16 um pad that meets the block's M9
+  straps of its net right below it, and each strap under a pad is fed at
+  points 4 um apart.
+* Over the ADC a cluster of four bumps on a 25 um square replaces the array
+  (``VDDA`` on one diagonal, ``VDD`` and ``VSS`` on the other).
+* The SoC's redistribution layer is assumed to join each bump of the
+  cluster to every M9 strap of its net over the ADC, right above each of
+  the ADC's own pin straps of that net. The sources over the ADC are those
+  points.
+
+The last point is an assumption about the SoC, not part of the block. With
+sources under the pads alone, the sign-off's IR check on layout r18 (run
+r19) read 4.26% on ``VDD``, 3.37% on ``VSS`` and 2.93% on ``VDDA``, each at the
+ADC. The cause is the ADC's own pin straps: each net reaches the ADC
+through three 2 um M8 straps across its 48 um width, the pads cover 16 um
+of that width and none covers the ADC's centre, and the sign-off counts
+the ADC's whole 40 mW on every net it touches, so each net carries 57 mA
+along 0.9 um M9 straps and those M8 straps. M8 over the ADC has no room
+for more metal. Six redrawn grids over the ADC were tried against pads
+alone; the best read 1.99%, 2.33% and 1.17% in the flow's own IR estimate
+and 3.03%, 3.33% and 2.59% in the sign-off's solver, so none met 2% on all
+three nets, and the block keeps the grid above and the assumption. The
+SoC must confirm the redistribution layer or give an equivalent feed to
+the ADC's straps.
+
+The block's share
+-----------------
+
+The 2% limit on each net counts from the bump sites above. The drop at the
+top comes on top of the block's own, so the SoC's budget must leave room
+for both. In r20 the block used:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Net
+     - Block's worst drop
+     - Share of the 2% used
+     - Left for the top
+   * - ``VDD``
+     - 1.45% (10.2 mV)
+     - 73%
+     - 0.55% (3.8 mV)
+   * - ``VSS``
+     - 1.46% (10.2 mV)
+     - 73%
+     - 0.54% (3.8 mV)
+   * - ``VDDA``
+     - 0.40% (2.8 mV)
+     - 20%
+     - 1.60% (11.2 mV)
+
+The figures are a static analysis at the typical corner with the power
+that the sign-off's power check estimated (179.5 mW in all, the ADC's
+40 mW included); no dynamic drop was analysed. A top with a coarser array,
+or without the cluster over the ADC, must repeat the drop analysis.
 
 ADC views
 =========
 
-The ADC (``rx_adc``, instance ``u_adc``) is a black box that we describe
-ourselves from the specification's figures. Its LEF, its Liberty at SS, TT
+The ADC (``rx_adc``, instance ``u_adc``) is a black box whose views this
+project wrote from the specification's figures. Its LEF, its Liberty at SS, TT
 and FF, its behavioural model and the document that gives every figure
-and assumption behind them (ADC views) are handed over in ``adc/``. The
-assumptions a top must check against the analog team's real macro are
-listed there, in particular the pin positions, the M8 supply straps and
-the timing arcs at TT, which the specification does not give. The block's
-own Liberty already contains the ADC's timing, so the top needs the ADC
-views only to check the block or to replace the ADC with the real macro.
+and assumption behind them (ADC views) are handed over in ``adc/``. Each
+view's header also says which of its figures are the analog team's and
+which are this project's assumptions. The assumptions a top must check against the analog team's
+real macro are the pin layers and positions, the M8 supply straps, the
+pin capacitances and output transitions, and the whole TT view, which
+scales the SS timing. The block's own Liberty already contains the ADC's
+timing, so the top needs the ADC views only to check the block or to
+replace the ADC with the real macro.
 
 Hand-off files
 ==============
 
-``make handoff`` writes these files under ``build/handoff/`` from the
-routed layout in ``build/pnr/`` (``final.def``, ``final.gds`` and
-``final.v``), together with ``MANIFEST.sha256``. Each file also has a
-target of its own (for example ``make handoff-lef`` or the file's path).
+``make handoff`` writes these files under ``build/handoff/`` from the routed
+layout in ``build/pnr/`` (``final.def``, ``final.gds`` and ``final.v``),
+together with ``MANIFEST.sha256``. Each file also has a target of its own
+(for example ``make handoff-lef`` or the file's path).
 
 .. list-table::
    :header-rows: 1
@@ -272,27 +431,13 @@ target of its own (for example ``make handoff-lef`` or the file's path).
      - the edge pin map
      - the layout flow's pin map, copied
 
-Two details of the timing views need care. The models are written from
-constraints without ``set_driving_cell``, because the writer would
-otherwise count the clock port's driver into every arc (about 25 ps on
-ASAP7), and the top then reads hold from the block as better than it is.
-Each corner also has a session of its own, because with several corners
-loaded every model took the slow corner's clock-to-output, which hides hold
-at the top. The kit's RC rules hold a single model, so the three SPEF files
-carry the same extraction, and the corners differ in the cells only.
+The kit's RC rules hold a single model, so the three SPEF files carry the
+same extraction, and the corners differ in the cells only.
 
-``make handoff-check`` compares the views with the layout they came from:
-the abstract's size, signal and supply pins against the DEF, pins that
-reach beyond the outline, and a clock-to-output arc in each domain, which
-must differ between every two corners.
-
-Open items
-==========
-
-The block is not signed off, so the views are not yet a release. On layout
-r18, ``make handoff`` wrote every file and ``make handoff-check`` passed:
-no abstract pin reaches beyond the outline, and each domain's
-clock-to-output arc differs between the corners (``m_axi_awvalid`` 561,
-390 and 258 ps at SS, TT and FF). The four-state reset check passed on the
-routed netlist (``make xcheck-routed``), with no control output unknown.
-The sign-off's open items are listed in the README.
+``make handoff-check`` holds the views to the layout they came from: the
+abstract's size, and every signal pin's name, layer and shape, against the
+DEF, its supply pins, a clock-to-output and a setup arc in each domain that
+must differ between every two corners, a whole SPEF at each corner, and the
+pin map's edges against the specification's. ``make handoff-check-faults``
+shows it refusing damaged copies (equal corners, a pin on the wrong edge, a
+cut-off SPEF and a moved abstract pin).
