@@ -11,10 +11,11 @@ into ``build/handoff/``. What the ports and registers do is specified in the
 interface specification (Nahanni-ADP interface). This page covers what the
 top must know to place, wire, clock, time, test and power the block.
 
-The figures on this page come from layout r18 as the whole sign-off run
-r20 rebuilt it from an empty build folder at commit 47ff123 (record in
-``runs/``), and from that run's hand-off views. The README's Status names
-the release build that repeats it.
+The figures on this page come from the release 1.0 build: ``make
+signoff`` on a fresh clone of commit 5ebc738 (tag ``v1.0``) with an empty
+build folder, its hand-off views and its sign-off (record Release 1.0 in
+``runs/``). Its layout, views and figures equal those of the closure run
+r20 at 47ff123.
 
 Outline and edges
 =================
@@ -35,9 +36,10 @@ reaching 0.084 um into the die from its edge.
    * - north
      - M5
      - 557
-     - buffer manager (``m_axi_``, x = 60.5 to 100.6 um), APB (``apb_``,
-       40.7 to 57.2 um), ``axi_clk`` and ``axi_rst_n``, scan and
-       ``test_mode`` (31.1 to 40.5 um)
+     - buffer manager (``m_axi_``, x = 60.5 to 100.6 um), APB (``apb_``
+       with ``apb_clk`` and ``apb_rst_n``, 40.7 to 57.2 um), ``axi_rst_n``
+       and ``axi_clk`` (57.4 and 57.6 um), scan and ``test_mode`` (31.1 to
+       40.5 um)
    * - south
      - M5
      - 418
@@ -45,7 +47,8 @@ reaching 0.084 um into the die from its edge.
    * - east
      - M4
      - 126
-     - equalizer (``eq_``) and SOVA detector (``det_``), y = 40.1 to 112.1 um
+     - equalizer (``eq_``, y = 40.1 to 112.1 um) and SOVA detector
+       (``det_``, 77.6 to 85.6 um, among the ``eq_`` pins)
    * - west
      - M4
      - 6
@@ -102,8 +105,8 @@ Hold uncertainty is 8 ps and the on-chip variation derate is 5% on every
 clock. Each clock has its own tree inside the block, from its pin to the
 registers and macros. The top must balance its clock at the block's pin
 against the block's insertion delay below, the mean arrival at the block's
-registers as the sign-off's clocks check measured it in r20. The port registers of each
-clock lie within 9 ps of its mean at every corner.
+registers as the sign-off's clocks check measured it at release. The port
+registers of each clock lie within 9 ps of its mean at every corner.
 
 .. list-table::
    :header-rows: 1
@@ -206,8 +209,10 @@ clock. The logic reset starts and ends on a clock edge:
    * - ``apb_rst_n``
      - 2nd ``apb_clk`` edge, at most 3rd
      - 2nd ``apb_clk`` edge, at most 3rd
-     - only the APB bridge returns to idle with ``apb_pready`` low, and
-       registers and memories keep their values
+     - only the APB bridge returns to idle with ``apb_pready`` and
+       ``apb_pslverr`` low, and registers and memories keep their values;
+       the first access after the pin rises is taken at the fifth
+       ``apb_clk`` edge at the earliest, and completes at the eighth
 
 No port accepts or offers a transfer from the edge where its domain's logic
 reset starts. The outcome of an APB access that straddles a ``clk`` reset,
@@ -244,10 +249,11 @@ tester. The scan ports are on the north edge.
      - 88
      - 88
 
-The lengths are those of r20's chain list (``build/pnr/scan_chains.txt``),
-and ``make scan-shift`` returned every bit of every chain after its length
-in r20. A shift of the longest chain takes 700 cycles. The chains invert, since
-the kit's scan flop has only an inverted output, so a pattern generator
+The lengths are those of the release build's chain list
+(``build/pnr/scan_chains.txt``), and ``make scan-shift`` returned every bit
+of every chain after its length at release. A shift of the longest chain
+takes 700 cycles. The chains invert, since the kit's scan flop has only an
+inverted output, so a pattern generator
 must read the chain order and polarity from the routed netlist
 (``netlist/nahanni_adp.v``). ``make scan-shift`` shifts a pattern through
 every chain of that netlist in simulation.
@@ -258,7 +264,7 @@ Timing at the top
 The block's Liberty models (one a corner) carry every path from a port to
 the first register inside and from the last register to a port, with the
 block's clock insertion. An arc from ``clk`` to an output starts at the
-clock pin. In the r20 models the middle entry of the ``clk`` to
+clock pin. In the release models the middle entry of the ``clk`` to
 ``eq_x_valid`` table is 641 ps at SS, 489 ps at TT and 367 ps at
 FF. Paths inside the block are signed off and need no timing at the top.
 
@@ -268,15 +274,15 @@ each corner:
 * hold into the block at FF, because hold inside a block read flat has
   come out 4 to 6 ps worse than the block alone on this kit (reported for
   other blocks, not measured on this one), and the block's least hold
-  slack at FF is +6.0 ps (r20, ``apb_paddr[4]`` into the APB bridge),
+  slack at FF is +6.0 ps (release, ``apb_paddr[4]`` into the APB bridge),
 * the shift mode, which the models leave out,
 * any path that the top adds between the block's AXI ports, since the
   pass-through is two register slices and its ports are budgeted apart.
 
 The models were written from constraints without ``set_driving_cell``,
 because the writer would otherwise count the clock port's driver into every
-arc (about 25 ps on ASAP7, reported for the kit and not measured here), and the top would then read hold from the block
-as better than it is. Each corner also has a session of its own, because
+arc (about 25 ps on ASAP7, reported for the kit and not measured here),
+and the top would then read hold from the block as better than it is. Each corner also has a session of its own, because
 with several corners loaded every model took the slow corner's
 clock-to-output, which hides hold at the top.
 
@@ -303,7 +309,7 @@ Supplies
 every third M9 strap is ``VDDA`` (11 straps, 0.9 um wide), and each reaches
 the ADC's three ``VDDA`` pin straps on M8 through V8 arrays. It must come
 from bumps of its own. The sign-off's LVS found each of the ADC's supply
-pins on its own net, with no short and no open, in r20 (``VDDA``, ``VDD``
+pins on its own net, with no short and no open, at release (``VDDA``, ``VDD``
 and ``VSS`` of ``u_adc`` each on its own net in the netlist that the LVS
 traced).
 
@@ -347,7 +353,7 @@ The block's share
 
 The 2% limit on each net counts from the bump sites above. The drop at the
 top comes on top of the block's own, so the SoC's budget must leave room
-for both. In r20 the block used:
+for both. At release the block used:
 
 .. list-table::
    :header-rows: 1
@@ -382,8 +388,8 @@ project wrote from the specification's figures. Its LEF, its Liberty at SS, TT
 and FF, its behavioural model and the document that gives every figure
 and assumption behind them (ADC views) are handed over in ``adc/``. Each
 view's header also says which of its figures are the analog team's and
-which are this project's assumptions. The assumptions a top must check against the analog team's
-real macro are the pin layers and positions, the M8 supply straps, the
+which are this project's assumptions. The assumptions a top must check
+against the analog team's real macro are the pin layers and positions, the M8 supply straps, the
 pin capacitances and output transitions, and the whole TT view, which
 scales the SS timing. The block's own Liberty already contains the ADC's
 timing, so the top needs the ADC views only to check the block or to

@@ -134,6 +134,34 @@ r18 again, bit for bit (``4_route.odb``, ``5_eco.odb``, ``final.def`` and
 printed the hash of the netlist it proved, and that hash is the one the ECO
 stage logged for its ``final.v``.
 
+CI at 5ebc738
+-------------
+
+``.ci/run`` ran again on a clean clone of ``5ebc738``, the commit built for
+release 1.0, with ``build`` linked to an empty cache folder and started
+under ``taskset -c 10-13``. CI now has 12 steps, with the gate's bad cases
+and the capture-to-error latency test, and passed all 12 in 598 s (10 min).
+This machine is not the one of the run above, and every step was faster.
+Its ``final.def`` and ``final.v`` equal, byte for byte, those of r20 and of
+the release build, which ran at other CPU sets with the same thread counts.
+
+=================  =======  ===============================================
+Step               Time     Note
+=================  =======  ===============================================
+views              1 s
+design             53 s     lock, design and bench
+mutants            218 s
+synthesis          10 s
+layout             148 s    floorplan to ECO
+layout-gate        1 s      PASS, 11 of 11, the same figures as above
+layout-gate-cases  1 s      12 cases, each accepted or refused as expected
+equivalence        12 s     ECO netlist, equivalent
+early              146 s
+floorplan          4 s
+xcheck             3 s
+error-lag          1 s      113, 119 and 124 cycles at EQ_LAG 4, 10, 15
+=================  =======  ===============================================
+
 CPU sets
 --------
 
@@ -151,4 +179,5 @@ Not checked
 The gate judges the flow's own timing, not the sign-off's. r18's ECO
 changed nothing, so no netlist with ECO delay cells went through the
 equivalence step in this run. ``make signoff`` was not run with the gate
-among its checks.
+among its checks at ee42c65; it was at 47ff123 (r20) and 5ebc738 (release
+1.0), where the gate passed 11 of 11.
