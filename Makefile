@@ -30,6 +30,7 @@ include tools/tools.mk
 include tools/handoff.mk
 -include tools/pnr.mk
 -include flow/flow.mk
+include eco/eco.mk
 
 # Layout stages that the flow's include may name
 FLOW_CI_TARGET      ?= eco
@@ -136,7 +137,8 @@ HANDOFF_FILES    = $(HANDOFF_GDS) $(HANDOFF_LEF) $(HANDOFF_LIBS) $(HANDOFF_SPEFS
                    $(HANDOFF_SDCS) $(HANDOFF_ADC) $(HANDOFF_PINS)
 
 # The ECO stage writes the netlist with the final database.
-$(LAYOUT_DIR)/final.v: $(LAYOUT_DIR)/5_eco.odb
+LAYOUT_DB ?= 5_eco.odb
+$(LAYOUT_DIR)/final.v: $(LAYOUT_DIR)/$(LAYOUT_DB)
 
 $(HANDOFF_GDS): $(LAYOUT_DIR)/final.gds
 	@mkdir -p $(@D)
