@@ -25,7 +25,7 @@ ECO_SIGNOFF_RUN = taskset -c $(CPUS) signoff run $(ECO_SIGNOFF) -j $(JOBS)
 ECO_START_DIR ?= $(PNR_DIR)
 
 .PHONY: eco-src eco-synth eco-layout eco-gds eco-pins eco-equiv eco-layout-gate eco-xcheck eco-handoff
-.PHONY: eco-handoff-check eco-signoff eco-diff
+.PHONY: eco-handoff-check eco-signoff
 
 # The patched copy. Each build starts from the frozen files and applies every
 # patch; a patch that does not apply exactly stops the build. Files whose
@@ -81,11 +81,6 @@ $(ECO_PNR_DIR)/edge_pins.csv: $(ECO_PNR_DIR)/final.def scripts/pinmap.py
 
 eco-layout: eco-src $(ECO_PNR_DIR)/6_apb_eco.odb
 eco-gds: eco-layout $(ECO_PNR_DIR)/final.gds $(ECO_PNR_DIR)/edge_pins.csv
-
-# What the ECO changed against release 1.0's layout: cells added, removed and
-# moved, and nets whose wiring differs
-eco-diff: $(ECO_PNR_DIR)/final.def
-	$(PYTHON) scripts/def_diff.py --start $(ECO_START_DIR)/final.def --final $(ECO_PNR_DIR)/final.def
 
 # The layout gate on the ECO stage's summary
 eco-layout-gate: $(ECO_PNR_DIR)/reports/6_apb_eco.summary
