@@ -272,6 +272,12 @@ ci:
 	    failed=$$((failed+1)); failures="$$failures mutants";; \
 	  *) step mutants $(SIGNOFF_RUN) --only mutants --out $(BUILD)/ci/so-mutants;; \
 	esac; \
+	step eco-bench $(SUBMAKE) eco-bench; \
+	case " $$failures " in \
+	  *" eco-bench "*) echo "== eco-mutants: not run, since the patched bench did not pass"; \
+	    failed=$$((failed+1)); failures="$$failures eco-mutants";; \
+	  *) step eco-mutants $(SUBMAKE) eco-mutants;; \
+	esac; \
 	step synthesis $(SUBMAKE) synth; \
 	if $(SUBMAKE) -n $(FLOW_CI_TARGET) > /dev/null 2>&1; then \
 	  step layout $(SUBMAKE) $(FLOW_CI_TARGET); \
@@ -286,6 +292,13 @@ ci:
 	esac; \
 	step layout-gate-cases $(SUBMAKE) layout-gate-cases; \
 	step equivalence $(SUBMAKE) equiv; \
+	case " $$failures " in \
+	  *" layout "*) echo "== eco-layout: not run, since the layout did not finish"; \
+	    failed=$$((failed+3)); failures="$$failures eco-layout eco-layout-gate eco-equivalence";; \
+	  *) step eco-layout $(SUBMAKE) eco-layout; \
+	    step eco-layout-gate $(SUBMAKE) eco-layout-gate; \
+	    step eco-equivalence $(SUBMAKE) eco-equiv;; \
+	esac; \
 	if [ -f $(PLACED_DEF) ]; then early=$(PLACED_DEF); else early=$(SYN_DIR)/$(TOP).v; fi; \
 	step early $(SIGNOFF_RUN) --early $$early --out $(BUILD)/ci/so-early; \
 	if $(SUBMAKE) -n check-floorplan > /dev/null 2>&1; then \

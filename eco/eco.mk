@@ -1,12 +1,8 @@
-# Release 1.1: apb_pslverr low outside the completing cycle, made as a
-# functional ECO on release 1.0's routed layout
+# Release 1.1: the apb_pslverr ECO on release 1.0's routed layout
 #
-# The frozen design (rtl/, tb/, constraints/ and the flow) stays as release
-# 1.0 built it, so that make signoff still rebuilds release 1.0 byte for
-# byte. The change is a set of patches in eco/patches, applied in name order
-# to a copy of rtl/, tb/ and constraints/ in $(ECO_SRC). The copy is
-# synthesized on its own, and the ECO stage edits release 1.0's routed
-# database (the ECO stage's 5_eco.odb) in place of a new layout.
+# rtl/, tb/ and constraints/ stay as release 1.0 built them, so that make
+# signoff still rebuilds release 1.0 byte for byte. The change is a set of
+# patches in eco/patches, applied in name order to a copy in $(ECO_SRC).
 
 ECO_DIR      := $(BUILD)/eco
 ECO_SRC      := $(ECO_DIR)/src
@@ -24,8 +20,8 @@ ECO_SIGNOFF_RUN = taskset -c $(CPUS) signoff run $(ECO_SIGNOFF) -j $(JOBS)
 # Release 1.0's routed database, where the ECO starts
 ECO_START_DIR ?= $(PNR_DIR)
 
-.PHONY: eco-src eco-synth eco-layout eco-gds eco-pins eco-equiv eco-layout-gate eco-xcheck eco-handoff
-.PHONY: eco-handoff-check eco-signoff
+.PHONY: eco-src eco-synth eco-layout eco-gds eco-equiv eco-layout-gate eco-xcheck eco-error-lag eco-check-layout
+.PHONY: eco-scan-shift eco-bench eco-mutants eco-handoff eco-handoff-check eco-signoff
 
 # The patched copy. Each build starts from the frozen files and applies every
 # patch; a patch that does not apply exactly stops the build. Files whose
@@ -92,9 +88,29 @@ eco-equiv: eco-synth $(ECO_PNR_DIR)/final.v
 	$(SUBMAKE) equiv SYN_DIR=$(ECO_SYN_DIR) SYNTH_FILES="$(ECO_RTL)" ROUTED_NETLIST=$(ECO_PNR_DIR)/final.v \
 	  EQUIV_DIR=$(realpath $(BUILD))/eco/equiv
 
-# Four-state reset check on the ECO's netlist
-eco-xcheck: $(ECO_PNR_DIR)/final.v
-	$(XCHECK) --design rtl/adp_pkg.sv --design $(ECO_PNR_DIR)/final.v --flavours L,SL --work $(XCHECK_DIR)/eco
+# The release's own checks, on the patched copy and the ECO's layout
+eco-xcheck: eco-synth $(ECO_PNR_DIR)/final.v
+	$(SUBMAKE) xcheck SYN_DIR=$(ECO_SYN_DIR) RTL_FILES="$(ECO_RTL)" XCHECK_DIR=$(ECO_DIR)/xcheck
+	$(XCHECK) --design $(ECO_SRC)/rtl/adp_pkg.sv --design $(ECO_PNR_DIR)/final.v --flavours L,SL \
+	  --work $(ECO_DIR)/xcheck/routed
+
+eco-error-lag: eco-src
+	$(SUBMAKE) error-lag RTL_FILES="$(ECO_RTL)" ERROR_LAG_DIR=$(ECO_DIR)/error_lag
+
+eco-check-layout: $(ECO_PNR_DIR)/final.def
+	$(CHECK_FLOORPLAN) --def $(ECO_PNR_DIR)/final.def --routed
+
+eco-scan-shift: $(ECO_PNR_DIR)/final.v
+	$(FLOW_PYTHON) scripts/scan_shift.py --netlist $(ECO_PNR_DIR)/final.v --chains $(ECO_START_DIR)/scan_chains.txt \
+	  $(foreach model,fakeregfile_32x46 fakeregfile_128x64 fakeram7_64x256 rx_adc,--models models/$(model).sv) \
+	  --cells $(PLATFORM_DIR)/verilog/stdcell --work $(ECO_PNR_DIR)/scan_shift --simulator "$(SCAN_SIM)"
+
+# The patched bench and its mutants, as CI runs them
+eco-bench: eco-src
+	$(ECO_SIGNOFF_RUN) --only lock,design,bench --out $(BUILD)/ci/so-eco-bench
+
+eco-mutants: eco-src
+	$(ECO_SIGNOFF_RUN) --only mutants --out $(BUILD)/ci/so-eco-mutants
 
 # Hand-off from the ECO's database
 ECO_HANDOFF_VARS = LAYOUT_DIR=$(ECO_PNR_DIR) LAYOUT_DB=6_apb_eco.odb HANDOFF_DIR=$(ECO_HANDOFF) \
@@ -108,7 +124,8 @@ eco-handoff-check: eco-gds
 
 # The ECO's build and its whole sign-off, on release 1.0's layout as make
 # signoff leaves it
-ECO_OWN_CHECKS = eco-equiv eco-layout-gate eco-xcheck eco-handoff-check
+ECO_OWN_CHECKS = eco-equiv eco-layout-gate eco-check-layout eco-scan-shift eco-xcheck eco-error-lag \
+  eco-handoff-check
 
 eco-signoff:
 	rm -rf $(ECO_DIR)

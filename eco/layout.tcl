@@ -1,16 +1,4 @@
-# Release 1.1 ECO on release 1.0's routed layout: gate apb_pslverr with apb_pready
-#
-# Release 1.0 drives the port apb_pslverr from the bridge's response register
-# through the port's output buffer, and apb_pready from its own output buffer,
-# whose input is ready & apb_reset_n. The patched RTL gives
-#   apb_pslverr = apb_pslverr_held & apb_pready
-# so the ECO puts one two-input AND between the response net and the
-# apb_pslverr output buffer, with apb_pready's buffer input as its second
-# input. That needs one cell and one new net; the response net loses a load
-# and gains one, and the pready net gains one, so three nets are routed.
-# Every object is found by query from the two ports. The AND takes the place
-# of fill cells whose widths add up to its own, nearest the three pins it
-# joins, so no other cell moves and no new fill is needed.
+# Release 1.1 ECO on release 1.0's routed layout: apb_pslverr gated with apb_pready
 
 source $::env(FLOW_DIR)/libs.tcl
 source $::env(FLOW_DIR)/report.tcl
@@ -57,6 +45,11 @@ proc port_slacks {tag} {
 port_slacks before
 
 # Objects, found from the ports
+# Release 1.0 drives apb_pslverr from the bridge's response register through
+# the port's output buffer. The patched RTL ANDs that response with apb_pready,
+# whose own output buffer takes ready & apb_reset_n, so one AND2 goes between
+# the response net and the apb_pslverr buffer, with the pready net as its other
+# input.
 proc port_buffer {port} {
   set block [ord::get_db_block]
   set bterm [$block findBTerm $port]
@@ -97,8 +90,10 @@ puts "eco: apb_pready buffer [$ready_buffer getName], pready net [$ready_net get
   [[$ready_driver getInst] getName]/[[$ready_driver getMTerm] getName]"
 if {[$block findInst $and_name] ne "NULL"} { fail "$and_name is already in the start database" }
 
-# Site: a run of abutting fill cells in one row whose widths add up to the
-# AND's, as near as possible to the mean of the three pins it joins
+# Site
+# The AND takes the place of abutting fill cells in one row whose widths add
+# up to its own, nearest the three pins it joins, so that no other cell moves
+# and no new fill is needed.
 set and_master [[ord::get_db] findMaster $and_master_name]
 set and_width [$and_master getWidth]
 set points {}
@@ -174,7 +169,8 @@ $error_buffer_in connect $gated_net
 global_connect
 check_placement
 
-# The three nets are routed again; no other wire is taken up.
+# Routing
+# Only the response net, the pready net and the new net lose their wires.
 set rerouted [list $held_net $ready_net $gated_net]
 foreach net $rerouted {
   set wire [$net getWire]
@@ -188,8 +184,9 @@ global_route -end_incremental
 detailed_route -output_drc $reports/6_apb_eco.drc.rpt -bottom_routing_layer M2 -top_routing_layer M7 \
   -droute_time_limit 3600
 
-# Fill: the AND covers exactly the cells it replaced, so this adds none; any
-# cell that it does add is counted below.
+# Fill
+# The AND covers exactly the cells it replaced, so this should add none. Any
+# that it adds is counted in the log.
 set fill_before [llength [$block getInsts]]
 filler_placement $fill_patterns
 set fill_added [expr {[llength [$block getInsts]] - $fill_before}]
