@@ -12,7 +12,7 @@ interface specification (Nahanni-ADP interface). This page covers what the
 top must know to place, wire, clock, time, test and power the block.
 
 The figures on this page come from the release 1.0 build: ``make
-signoff`` on a fresh clone of commit 5ebc738 (tag ``v1.0``) with an empty
+signoff`` on a fresh clone of commit 5ebc738 with an empty
 build folder, its hand-off views and its sign-off (record Release 1.0 in
 ``runs/``). Its layout, views and figures equal those of the closure run
 r20 at 47ff123.

@@ -1,10 +1,10 @@
 Release 1.0: the release build at 5ebc738
 =========================================
 
-The release run. A fresh clone of commit ``5ebc738`` (tag ``v1.0``), with
-``build`` linked to an empty cache folder, ran ``make signoff`` once, started
-under ``taskset -c 0-9`` so that every step kept to CPUs 0-9 at its fixed
-thread count. Right after it, on the same build, ``signoff run
+The release run. A fresh clone of commit
+``5ebc738959c96de4800467215442ffa286022168``, with ``build`` linked to an
+empty cache folder, ran ``make signoff`` once, started under ``taskset -c
+0-9`` so that every step kept to CPUs 0-9 at its fixed thread count. Right after it, on the same build, ``signoff run
 signoff/nahanni_adp.toml --release -j 4 --out build/signoff-release`` applied
 the release bars. Nothing was changed between the two, or between them and
 this record. Both ended in ``SIGNOFF PASS``, and every own check passed.
