@@ -6,8 +6,7 @@ design = "eco/design.json"
 [frozen]
 start = "build/pnr/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
-except = ["eco_apb_pslverr_gate", "FILLER_535_836"]
-reason = "the change's one AND2 and the one DECAPx2 that it replaces; every other cell keeps its place"
+reason = "release 1.1 adds one AND2 on apb_pslverr in place of one DECAPx2, and no start cell moves"
 
 [[goal]]
 figure = "cells_added"
