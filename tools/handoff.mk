@@ -10,6 +10,13 @@ define run-handoff-session
 	  > $(1) 2>&1 || { tail -20 $(1); exit 1; }
 endef
 
+# $(1): log file, $(2): script, $(3): the session's settings
+define run-router-script
+	@mkdir -p $(dir $(1))
+	$(3) taskset -c $(HANDOFF_CPUS) laypnr -exit -no_splash -threads $(HANDOFF_THREADS) $(2) \
+	  > $(1) 2>&1 || { tail -20 $(1); exit 1; }
+endef
+
 # Four-state simulation from an unknown start, timing checks off
 XCHECK_CPUS ?= $(HANDOFF_CPUS)
 XCHECK_SIM  ?= taskset -c $(XCHECK_CPUS) poppy sim -nospecify --threads 2
