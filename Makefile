@@ -40,7 +40,7 @@ ROUTED_NETLIST      ?= $(BUILD)/pnr/final.v
 
 .PHONY: all synth equiv ci signoff clean macro-views FORCE
 .PHONY: xcheck xcheck-routed error-lag handoff handoff-gds handoff-lef handoff-lib handoff-spef handoff-netlist
-.PHONY: handoff-sdc handoff-adc handoff-pins handoff-check handoff-check-faults
+.PHONY: handoff-sdc handoff-adc handoff-pins handoff-check handoff-sdc-check handoff-check-faults adc-dout-slack
 
 all: synth
 
@@ -120,6 +120,7 @@ error-lag:
 # without set_driving_cell, which it would count into every clock arc.
 LAYOUT_DIR      ?= $(BUILD)/pnr
 HANDOFF_DIR     ?= $(BUILD)/handoff
+HANDOFF_SDC_DIR ?= constraints
 HANDOFF_CORNERS := ss tt ff
 HANDOFF_EXTRACT_OPTIONS ?=
 ADC_VIEWS       := views/rx_adc.lef $(foreach corner,$(HANDOFF_CORNERS),views/rx_adc_$(corner).lib) models/rx_adc.sv doc/adc.rst
@@ -129,7 +130,8 @@ HANDOFF_LEF     := $(HANDOFF_DIR)/lef/$(TOP).lef
 HANDOFF_LIBS    := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/lib/$(TOP)_$(corner).lib)
 HANDOFF_SPEFS   := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/spef/$(TOP)_$(corner).spef)
 HANDOFF_NETLIST := $(HANDOFF_DIR)/netlist/$(TOP).v
-HANDOFF_SDCS    := $(patsubst constraints/%,$(HANDOFF_DIR)/sdc/%,$(SDC_FILES))
+HANDOFF_MODES   := func shift
+HANDOFF_SDCS    := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/sdc/$(TOP)_$(mode)_$(corner).sdc))
 MODEL_SDCS      := $(patsubst constraints/%,$(HANDOFF_DIR)/model_sdc/%,$(SDC_FILES))
 HANDOFF_ADC     := $(addprefix $(HANDOFF_DIR)/adc/,$(notdir $(ADC_VIEWS)))
 HANDOFF_PINS    := $(HANDOFF_DIR)/pins/$(TOP)_edge_pins.csv
@@ -152,11 +154,33 @@ $(HANDOFF_PINS): $(LAYOUT_DIR)/edge_pins.csv
 	@mkdir -p $(@D)
 	cp $< $@
 
-$(HANDOFF_DIR)/sdc/%.sdc: constraints/%.sdc
-	@mkdir -p $(@D)
-	cp $< $@
+# Stand-alone constraints
+# The project's constraints count the port budgets from the register nearest
+# each clock's mean arrival, which the sign-off's helper finds in the session.
+# The hand-off names that register instead, in one file a mode and corner,
+# because the nearest register differs between corners. The timer finds it on
+# the hand-off netlist and parasitics, so that a top reading them gets the
+# same slacks.
+HANDOFF_SOURCE_SDCS = $(wildcard $(HANDOFF_SDC_DIR)/*.sdc)
+HANDOFF_TIMER ?= taskset -c $(HANDOFF_CPUS) sta -no_splash -exit
 
-$(HANDOFF_DIR)/model_sdc/%.sdc: constraints/%.sdc
+# $(1): log file, $(2): script, $(3): the session's settings
+define run-timer-session
+	@mkdir -p $(dir $(1))
+	$(3) $(HANDOFF_TIMER) $(2) > $(1) 2>&1 || { tail -20 $(1); exit 1; }
+endef
+
+define handoff-sdc-rule
+$(HANDOFF_DIR)/sdc/$(TOP)_$(1)_%.sdc: $(HANDOFF_DIR)/spef/$(TOP)_%.spef $(LAYOUT_DIR)/final.v views/rx_adc_%.lib \
+    flow/handoff_sdc.tcl $(HANDOFF_SOURCE_SDCS)
+	$$(call run-timer-session,$(HANDOFF_DIR)/logs/sdc_$(1)_$$*.log,flow/handoff_sdc.tcl,HANDOFF_MODE=$(1) \
+	  HANDOFF_CORNER=$$* HANDOFF_SDC_DIR=$(HANDOFF_SDC_DIR) HANDOFF_NETLIST=$(LAYOUT_DIR)/final.v \
+	  HANDOFF_SPEF=$(HANDOFF_DIR)/spef/$(TOP)_$$*.spef ADC_LIB=views/rx_adc_$$*.lib HANDOFF_SDC_OUT=$$@)
+	@test -s $$@
+endef
+$(foreach mode,$(HANDOFF_MODES),$(eval $(call handoff-sdc-rule,$(mode))))
+
+$(HANDOFF_DIR)/model_sdc/%.sdc: $(HANDOFF_SDC_DIR)/%.sdc
 	@mkdir -p $(@D)
 	grep -v '^[[:space:]]*set_driving_cell' $< > $@
 
@@ -197,13 +221,55 @@ handoff: $(HANDOFF_FILES)
 # The views' main figures, against the layout they came from
 HANDOFF_REPORT = $(PYTHON) scripts/handoff_report.py --def $(LAYOUT_DIR)/final.def
 
-handoff-check: $(HANDOFF_LEF) $(HANDOFF_LIBS) $(HANDOFF_SPEFS) $(HANDOFF_PINS)
+handoff-check: $(HANDOFF_LEF) $(HANDOFF_LIBS) $(HANDOFF_SPEFS) $(HANDOFF_PINS) handoff-sdc-check
 	$(HANDOFF_REPORT) --lef $(HANDOFF_LEF) $(foreach lib,$(HANDOFF_LIBS),--lib $(lib)) \
 	  $(foreach spef,$(HANDOFF_SPEFS),--spef $(spef)) --pins $(HANDOFF_PINS) --out $(HANDOFF_DIR)/report.txt
 
+# The stand-alone constraints against the project's own
+# Each mode and corner gets two fresh timer sessions on the hand-off netlist,
+# parasitics and ADC view with the kit's Liberty: one reads the hand-off file
+# alone, the other the project's constraints with the sign-off's helper. Every
+# port's worst setup and hold slack must agree within 0.1 ps, and neither
+# session may warn of anything but the warnings listed with their reasons.
+HANDOFF_SDC_WARNINGS ?= tests/cases/handoff_sdc_warnings.txt
+SDC_CHECK_DIR  = $(HANDOFF_DIR)/sdc_check
+SDC_CASES      = $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(mode)_$(corner)))
+SDC_CHECK_RUNS = $(foreach case,$(SDC_CASES),$(SDC_CHECK_DIR)/handoff_$(case).slacks $(SDC_CHECK_DIR)/project_$(case).slacks)
+SDC_CHECK      = $(PYTHON) scripts/handoff_sdc_check.py --expected $(HANDOFF_SDC_WARNINGS)
+case-mode      = $(word 1,$(subst _, ,$(1)))
+case-corner    = $(word 2,$(subst _, ,$(1)))
+
+# $(1): case, $(2): SDC, $(3): run stem. A session that fails leaves its log
+# and no slacks, which the comparison reports.
+define sdc-check-session
+	@mkdir -p $(dir $(3))
+	@rm -f $(3).slacks
+	-CHECK_CORNER=$(call case-corner,$(1)) CHECK_SDC=$(2) CHECK_SLACKS=$(3).slacks \
+	  CHECK_NETLIST=$(HANDOFF_NETLIST) CHECK_SPEF=$(HANDOFF_DIR)/spef/$(TOP)_$(call case-corner,$(1)).spef \
+	  CHECK_ADC_LIB=$(HANDOFF_DIR)/adc/rx_adc_$(call case-corner,$(1)).lib \
+	  $(HANDOFF_TIMER) flow/handoff_sdc_check.tcl > $(3).log 2>&1
+endef
+
+SDC_CHECK_INPUTS = $(HANDOFF_NETLIST) $(HANDOFF_SPEFS) $(HANDOFF_ADC) flow/handoff_sdc_check.tcl
+
+$(SDC_CHECK_DIR)/handoff_%.slacks: $(HANDOFF_SDCS) $(SDC_CHECK_INPUTS)
+	$(call sdc-check-session,$*,$(HANDOFF_DIR)/sdc/$(TOP)_$*.sdc,$(SDC_CHECK_DIR)/handoff_$*)
+
+$(SDC_CHECK_DIR)/project_%.slacks: $(HANDOFF_SOURCE_SDCS) $(SDC_CHECK_INPUTS)
+	$(call sdc-check-session,$*,$(HANDOFF_SDC_DIR)/$(TOP)_$(call case-mode,$*).sdc,$(SDC_CHECK_DIR)/project_$*)
+
+handoff-sdc-check: $(HANDOFF_SDCS) $(SDC_CHECK_INPUTS)
+	@rm -f $(SDC_CHECK_RUNS)
+	@$(SUBMAKE) -j $(JOBS) $(SDC_CHECK_RUNS)
+	$(SDC_CHECK) $(foreach case,$(SDC_CASES),--case $(call case-mode,$(case)) $(call case-corner,$(case)) \
+	  $(HANDOFF_DIR)/sdc/$(TOP)_$(case).sdc $(SDC_CHECK_DIR)/handoff_$(case) $(SDC_CHECK_DIR)/project_$(case)) \
+	  --out $(HANDOFF_DIR)/sdc_report.txt
+
 # The same check on damaged copies of the views, each of which it must refuse:
 # the fast model replaced by the slow one, an equalizer pin moved to the north
-# edge, a cut-off SPEF and an abstract pin moved by 0.1 um.
+# edge, a cut-off SPEF and an abstract pin moved by 0.1 um. The stand-alone
+# constraints get two more: an equalizer input budget of 275 ps in place of
+# 276, and a file that sources the sign-off's helper again.
 FAULTS_DIR = $(HANDOFF_DIR)/faults
 LIB_ARGS   = --lib $(HANDOFF_DIR)/lib/$(TOP)_ss.lib --lib $(HANDOFF_DIR)/lib/$(TOP)_tt.lib
 SPEF_ARGS  = --spef $(HANDOFF_DIR)/spef/$(TOP)_ss.spef --spef $(HANDOFF_DIR)/spef/$(TOP)_tt.spef
@@ -216,7 +282,8 @@ define expect-refused
 	echo "handoff-check-faults: $(1) refused: $$(grep -m1 '^FAULT' $(FAULTS_DIR)/report.txt)"
 endef
 
-handoff-check-faults: $(HANDOFF_LEF) $(HANDOFF_LIBS) $(HANDOFF_SPEFS) $(HANDOFF_PINS)
+handoff-check-faults: $(HANDOFF_LEF) $(HANDOFF_LIBS) $(HANDOFF_SPEFS) $(HANDOFF_PINS) $(HANDOFF_SDCS) \
+    $(SDC_CHECK_DIR)/handoff_func_ss.slacks $(SDC_CHECK_DIR)/project_func_ss.slacks
 	@rm -rf $(FAULTS_DIR) && mkdir -p $(FAULTS_DIR)
 	sed 's/^east,\([^,]*\),eq_x_valid,/north,\1,eq_x_valid,/' $(HANDOFF_PINS) > $(FAULTS_DIR)/pins.csv
 	head -c 1000000 $(HANDOFF_DIR)/spef/$(TOP)_ff.spef > $(FAULTS_DIR)/ff.spef
@@ -230,6 +297,41 @@ handoff-check-faults: $(HANDOFF_LEF) $(HANDOFF_LIBS) $(HANDOFF_SPEFS) $(HANDOFF_
 	  --pins $(HANDOFF_PINS))
 	$(call expect-refused,moved abstract pin,--lef $(FAULTS_DIR)/moved.lef $(GOOD_LIBS) $(GOOD_SPEFS) \
 	  --pins $(HANDOFF_PINS))
+	sed 's/^\(set_input_delay .* -max \)276 \(\[get_ports {eq_y\* det_\*}\]\)/\1275 \2/' \
+	  $(HANDOFF_DIR)/sdc/$(TOP)_func_ss.sdc > $(FAULTS_DIR)/budget.sdc
+	@! cmp -s $(FAULTS_DIR)/budget.sdc $(HANDOFF_DIR)/sdc/$(TOP)_func_ss.sdc
+	$(call sdc-check-session,func_ss,$(FAULTS_DIR)/budget.sdc,$(FAULTS_DIR)/budget)
+	{ echo 'source /opt/signoff/sdc.tcl'; cat $(HANDOFF_DIR)/sdc/$(TOP)_func_ss.sdc; } > $(FAULTS_DIR)/helper.sdc
+	$(call expect-sdc-refused,changed budget,--case func ss $(FAULTS_DIR)/budget.sdc $(FAULTS_DIR)/budget \
+	  $(SDC_CHECK_DIR)/project_func_ss)
+	$(call expect-sdc-refused,sourced helper,--case func ss $(FAULTS_DIR)/helper.sdc $(SDC_CHECK_DIR)/handoff_func_ss \
+	  $(SDC_CHECK_DIR)/project_func_ss)
+
+define expect-sdc-refused
+	@if $(SDC_CHECK) $(2) --out $(FAULTS_DIR)/sdc_report.txt > /dev/null; then \
+	  echo "handoff-check-faults: $(1) was accepted"; exit 1; fi; \
+	echo "handoff-check-faults: $(1) refused: $$(grep -m1 '^FAULT' $(FAULTS_DIR)/sdc_report.txt)"
+endef
+
+# ADC data slack
+# The sign-off's table gives the worst path into each capture flop, and that
+# path starts at the capture unit's reset register, so the ADC's own data
+# paths are reported here. One router session a corner times them on the
+# final database with its parasitics and the functional constraints.
+ADC_DOUT_DIR     ?= $(BUILD)/adc_dout
+ADC_DOUT_CORNERS := ss ff
+ADC_DOUT_PARTS    = $(foreach corner,$(ADC_DOUT_CORNERS),$(ADC_DOUT_DIR)/dout_$(corner).txt)
+
+$(ADC_DOUT_DIR)/dout_%.txt: $(LAYOUT_DIR)/$(LAYOUT_DB) $(LAYOUT_DIR)/final.spef flow/adc_dout_slack.tcl \
+    views/rx_adc.lef views/rx_adc_%.lib $(HANDOFF_SOURCE_SDCS)
+	$(call run-router-script,$(ADC_DOUT_DIR)/dout_$*.log,flow/adc_dout_slack.tcl,DOUT_CORNER=$* \
+	  DOUT_DB=$(LAYOUT_DIR)/$(LAYOUT_DB) DOUT_SPEF=$(LAYOUT_DIR)/final.spef DOUT_SDC=$(HANDOFF_SDC_DIR)/$(TOP)_func.sdc \
+	  ADC_LEF=views/rx_adc.lef ADC_LIB=views/rx_adc_$*.lib DOUT_REPORT=$@)
+	@test -s $@
+
+adc-dout-slack: $(ADC_DOUT_PARTS)
+	cat $(ADC_DOUT_PARTS) > $(ADC_DOUT_DIR)/adc_dout_slack.rpt
+	@grep -h '^worst' $(ADC_DOUT_PARTS)
 
 # Memory views for sign-off
 # Run-time copies of the kit's memory Liberty without internal power, since

@@ -25,7 +25,7 @@ ECO_SIGNOFF_RUN = taskset -c $(CPUS) signoff run $(ECO_SIGNOFF) -j $(JOBS)
 ECO_START_DIR ?= $(PNR_DIR)
 
 .PHONY: eco-src eco-synth eco-layout eco-gds eco-pins eco-equiv eco-layout-gate eco-xcheck eco-handoff
-.PHONY: eco-handoff-check eco-signoff
+.PHONY: eco-handoff-check eco-adc-dout-slack eco-signoff
 
 # The patched copy. Each build starts from the frozen files and applies every
 # patch; a patch that does not apply exactly stops the build. Files whose
@@ -98,13 +98,17 @@ eco-xcheck: $(ECO_PNR_DIR)/final.v
 
 # Hand-off from the ECO's database
 ECO_HANDOFF_VARS = LAYOUT_DIR=$(ECO_PNR_DIR) LAYOUT_DB=6_apb_eco.odb HANDOFF_DIR=$(ECO_HANDOFF) \
-  HANDOFF_SDC_DIR=$(ECO_SRC)/constraints
+  HANDOFF_SDC_DIR=$(ECO_SRC)/constraints HANDOFF_SDC_WARNINGS=tests/cases/handoff_sdc_warnings_eco.txt
 
 eco-handoff: eco-gds
 	$(SUBMAKE) handoff $(ECO_HANDOFF_VARS)
 
 eco-handoff-check: eco-gds
 	$(SUBMAKE) handoff-check handoff-check-faults $(ECO_HANDOFF_VARS)
+
+# The ADC's data paths on the ECO's database
+eco-adc-dout-slack: eco-layout
+	$(SUBMAKE) adc-dout-slack $(ECO_HANDOFF_VARS) ADC_DOUT_DIR=$(ECO_DIR)/adc_dout
 
 # The ECO's build and its whole sign-off, on release 1.0's layout as make
 # signoff leaves it

@@ -1,0 +1,157 @@
+#!/usr/bin/env python3
+"""Port slacks of the stand-alone hand-off constraints against the project's own, mode by mode and corner by corner."""
+
+import argparse
+import math
+import os
+import re
+import sys
+
+TOLERANCE_PS = 0.1
+
+
+def read_slacks(path):
+    """Port -> (setup, hold) in ps, None where the port is unconstrained."""
+    slacks = {}
+    for line in open(path):
+        fields = line.split()
+        if len(fields) != 3:
+            raise ValueError("%s: unparsed line: %s" % (path, line.strip()))
+        values = []
+        for text in fields[1:]:
+            value = float(text)
+            values.append(None if math.isnan(value) or math.isinf(value) or abs(value) > 1e20 else value)
+        slacks[fields[0]] = tuple(values)
+    if not slacks:
+        raise ValueError("%s: no ports" % path)
+    return slacks
+
+
+def read_expected(path):
+    """Expected warnings as (code, modes, reason)."""
+    expected = []
+    for line in open(path):
+        line = line.strip()
+        if not line or line.startswith("#"):
+            continue
+        code, modes, reason = line.split(None, 2)
+        expected.append((code, modes.split(","), reason))
+    return expected
+
+
+def session_faults(log, mode, expected, done_marker):
+    """Errors, unexpected warnings and a missing end of session in one timer log."""
+    faults = []
+    seen = {}
+    text = open(log).read()
+    for line in text.splitlines():
+        match = re.match(r"(Warning|Error)\s*(\d+)?", line)
+        if not match:
+            if re.match(r"(error|Error)\b", line):
+                faults.append("error: " + line)
+            continue
+        kind, code = match.groups()
+        if kind == "Error":
+            faults.append("error: " + line)
+            continue
+        allowed = [entry for entry in expected if entry[0] == code and mode in entry[1]]
+        if not allowed:
+            faults.append("unexpected warning: " + line)
+        else:
+            seen[code] = seen.get(code, 0) + 1
+    if done_marker not in text:
+        faults.append("the session did not finish (no '%s')" % done_marker)
+    return faults, seen
+
+
+def foreign_files(sdc):
+    """Commands in a hand-off SDC that reach for a file or the arrival helper."""
+    faults = []
+    for number, line in enumerate(open(sdc), 1):
+        code = line.split("#", 1)[0]
+        if re.search(r"\b(source|read_sdc|include|open|load|package)\b", code):
+            faults.append("%s:%d reads another file: %s" % (sdc, number, line.strip()))
+        elif re.search(r"(at_mean_arrival|mean_clock_arrival|/opt/|\.\./)", code):
+            faults.append("%s:%d needs something outside the hand-off: %s" % (sdc, number, line.strip()))
+    return faults
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--case", nargs=5, action="append", required=True,
+                        metavar=("MODE", "CORNER", "HANDOFF_SDC", "HANDOFF_RUN", "PROJECT_RUN"),
+                        help="one mode and corner; a run is the stem of its .slacks and .log files")
+    parser.add_argument("--expected", required=True, help="expected warnings: code, modes, reason")
+    parser.add_argument("--done", default="slacks written", help="last line of a finished session")
+    parser.add_argument("--out", required=True)
+    args = parser.parse_args()
+
+    expected = read_expected(args.expected)
+    faults = []
+    rows = []
+    warnings = {}
+    for mode, corner, sdc, handoff_run, project_run in args.case:
+        case = "%s %s" % (mode, corner)
+        if not os.path.isfile(sdc):
+            faults.append("%s: no hand-off SDC %s" % (case, sdc))
+            continue
+        faults += ["%s: %s" % (case, fault) for fault in foreign_files(sdc)]
+        for side, run in (("hand-off", handoff_run), ("project", project_run)):
+            if not os.path.isfile(run + ".log"):
+                faults.append("%s %s: no session log" % (case, side))
+                continue
+            found, seen = session_faults(run + ".log", mode, expected, args.done)
+            faults += ["%s %s: %s" % (case, side, fault) for fault in found]
+            for code, count in seen.items():
+                warnings[(case, side, code)] = count
+        try:
+            handoff = read_slacks(handoff_run + ".slacks")
+            project = read_slacks(project_run + ".slacks")
+        except (OSError, ValueError) as error:
+            faults.append("%s: %s" % (case, error))
+            continue
+        if set(handoff) != set(project):
+            faults.append("%s: the port lists differ" % case)
+        worst = {"setup": 0.0, "hold": 0.0}
+        where = {"setup": "", "hold": ""}
+        constrained = 0
+        for port in sorted(project):
+            if port not in handoff:
+                continue
+            mine = handoff[port]
+            theirs = project[port]
+            if theirs != (None, None) or mine != (None, None):
+                constrained += 1
+            for index, check in enumerate(("setup", "hold")):
+                if (mine[index] is None) != (theirs[index] is None):
+                    faults.append("%s: %s %s constrained on one side only (hand-off %s, project %s)"
+                                  % (case, port, check, mine[index], theirs[index]))
+                    continue
+                if mine[index] is None:
+                    continue
+                difference = abs(mine[index] - theirs[index])
+                if difference >= worst[check]:
+                    worst[check] = difference
+                    where[check] = port
+                if difference > TOLERANCE_PS:
+                    faults.append("%s: %s %s slack %.3f ps with the hand-off, %.3f ps with the project's"
+                                  % (case, port, check, mine[index], theirs[index]))
+        rows.append((mode, corner, constrained, worst["setup"], where["setup"], worst["hold"], where["hold"]))
+
+    with open(args.out, "w") as report:
+        report.write("mode   corner  ports  setup diff (ps)  at                    hold diff (ps)  at\n")
+        for mode, corner, ports, setup, setup_at, hold, hold_at in rows:
+            report.write("%-6s %-7s %5d  %15.4f  %-20s  %14.4f  %s\n" % (mode, corner, ports, setup, setup_at, hold, hold_at))
+        report.write("\nexpected warnings seen\n")
+        for (case, side, code), count in sorted(warnings.items()):
+            reason = next(entry[2] for entry in expected if entry[0] == code)
+            report.write("%s %s: %d x %s (%s)\n" % (case, side, count, code, reason))
+        for fault in faults:
+            report.write("FAULT " + fault + "\n")
+        report.write("HANDOFF SDC %s\n" % ("FAIL" if faults or not rows else "PASS"))
+    print(open(args.out).read(), end="")
+    return 1 if faults or not rows else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
