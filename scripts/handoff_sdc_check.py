@@ -113,7 +113,7 @@ def main():
         if set(handoff) != set(project):
             faults.append("%s: the port lists differ" % case)
         worst = {"setup": 0.0, "hold": 0.0}
-        where = {"setup": "", "hold": ""}
+        where = {"setup": "-", "hold": "-"}
         constrained = 0
         for port in sorted(project):
             if port not in handoff:
@@ -130,7 +130,7 @@ def main():
                 if mine[index] is None:
                     continue
                 difference = abs(mine[index] - theirs[index])
-                if difference >= worst[check]:
+                if difference > worst[check]:
                     worst[check] = difference
                     where[check] = port
                 if difference > TOLERANCE_PS:
