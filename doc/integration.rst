@@ -155,7 +155,9 @@ setup.
      - ``axi_clk``
      - 830 ps
      - 830 ps
-   * - ``apb_``
+   * - ``apb_paddr``, ``apb_psel``, ``apb_penable``, ``apb_pwrite``,
+       ``apb_pwdata``, ``apb_pstrb``, ``apb_pready``, ``apb_prdata``,
+       ``apb_pslverr``
      - both
      - ``apb_clk``
      - 4 ns
@@ -173,11 +175,76 @@ setup.
 
 The functional budgets stay the same in the shift mode, where every clock
 runs at 10 ns. Every input is assumed to be driven by a ``BUFx2_ASAP7_75t_R``
-and every output to see 5 fF. The constraints of both modes are handed over as
-written (``sdc/``: ``nahanni_adp_func.sdc`` and ``nahanni_adp_shift.sdc``,
-which source the ports and crossings files). The port budgets use the
-sign-off command's ``at_mean_arrival`` helper, which the ports file sources,
-so a top that reads them must have that helper too.
+and every output to see 5 fF.
+
+The APB group names the data and control ports only. The clock port
+``apb_clk`` takes no input delay, and ``apb_rst_n`` keeps its own bound in
+each mode (a 10 ns maximum delay in the functional mode, the shift budget
+above). Release 1.0's constraints still put both into the APB input budget.
+The timer left out the two lines on ``apb_clk`` with a warning (STA-0441), and
+``apb_rst_n`` took a 4 ns input delay besides its own bound.
+Release 1.0's database does not rebuild byte for byte with the corrected file,
+so the correction is carried by release 1.1's constraints (the ECO's patched
+copy) and by the constraints handed over with it.
+
+Stand-alone constraints
+-----------------------
+
+The project's own constraints count each budget from the register nearest
+the clock's mean arrival, which the sign-off command's helper finds in the
+timing session. The hand-off resolves that reference against the routed
+layout, so a top needs no helper. Each file in ``sdc/`` holds one mode at one
+corner (``nahanni_adp_func_ss.sdc`` to ``nahanni_adp_shift_ff.sdc``), with the
+ports and crossings files inlined and no ``source`` command. It names the
+register clock pin as the ``-reference_pin`` of every budget and ends with
+``set_propagated_clock [all_clocks]``. The pins are listed at the top of each
+file.
+
+The register nearest the mean differs between corners, because the tree's
+branches do not scale alike from SS to FF. A file must therefore be read
+with the netlist and parasitics of its own corner. Taking another corner's
+pin moved the port slacks by up to 2.3 ps at SS on release 1.0. Releases 1.0
+and 1.1 take the same pins:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Mode
+     - SS
+     - TT
+     - FF
+   * - ``clk``
+     - func
+     - ``g_tap[18].u_slice.ew_a[0][7]$_DFF_P_/CLK``
+     - ``g_tap[11].u_slice.prod_lo[1][5]$_DFF_P_/CLK``
+     - ``u_error.y_s[0][1][2]$_DFF_P_/CLK``
+   * - ``clk``
+     - shift
+     - ``g_tap[0].u_slice.grad[1][4]$_DFFE_PP_/CLK``
+     - ``g_tap[13].u_slice.grad[0][15]$_DFFE_PP_/CLK``
+     - ``g_tap[0].u_slice.g_grad[1].pair_sum[17]$_DFF_P_/CLK``
+   * - ``axi_clk``
+     - both
+     - ``u_axi.u_w_out.main_data[0]$_DFFE_PP_/CLK``
+     - ``u_axi.u_aw_out.main_data[4]$_DFFE_PP_/CLK``
+     - ``u_axi.u_w_out.skid_data[58]$_DFFE_PP_/CLK``
+   * - ``apb_clk``
+     - both
+     - ``u_apb_bridge.held_wdata[26]$_DFFE_PP_/CLK``
+     - ``u_apb_bridge.held_wdata[30]$_DFFE_PP_/CLK``
+     - ``u_apb_bridge.held_strb[0]$_DFFE_PP_/CLK``
+
+The shift mode can take another ``clk`` register. Its clock gates have the
+test enable held at 1, and with the kit's Liberty the timer then passes no
+clock edge through them, so the gated registers leave the mean.
+
+The pins are found by OpenSTA on the hand-off netlist and the hand-off SPEF of
+the corner, with the kit's Liberty. Another timer or another extraction can
+place a different register nearest the mean. The sign-off's run on release
+1.0, which extracts the layout afresh, named
+``g_tap[9].u_slice.prod_hi[1][12]$_DFF_P_/CLK`` for ``clk`` at SS, for
+example.
 
 Resets
 ======
@@ -427,9 +494,10 @@ together with ``MANIFEST.sha256``. Each file also has a target of its own
    * - ``netlist/nahanni_adp.v``
      - the routed netlist, with the stitched scan chains
      - the layout flow's netlist, copied
-   * - ``sdc/``
-     - functional and shift constraints and the files they source
-     - the committed constraints, copied
+   * - ``sdc/nahanni_adp_{func,shift}_{ss,tt,ff}.sdc``
+     - stand-alone constraints, one file a mode and corner
+     - the project's constraints with the reference registers found by the
+       timer on the hand-off netlist and SPEF, one session a mode and corner
    * - ``adc/``
      - the ADC's LEF, Liberty, model and its document
      - copied from the committed views
@@ -444,6 +512,16 @@ same extraction, and the corners differ in the cells only.
 abstract's size, and every signal pin's name, layer and shape, against the
 DEF, its supply pins, a clock-to-output and a setup arc in each domain that
 must differ between every two corners, a whole SPEF at each corner, and the
-pin map's edges against the specification's. ``make handoff-check-faults``
-shows it refusing damaged copies (equal corners, a pin on the wrong edge, a
-cut-off SPEF and a moved abstract pin).
+pin map's edges against the specification's.
+
+It also times the stand-alone constraints. For each mode and corner a fresh
+timer session reads the hand-off netlist, the SPEF and the ADC's Liberty from
+the hand-off with the kit's cell and memory Liberty, and then one hand-off
+file alone. A second session reads the project's constraints, with the
+helper, on the same files. The worst setup and hold slack at every port must
+agree within 0.1 ps, no hand-off file may read another file, and neither
+session may warn of anything but the warnings listed with their reasons in
+the check's list (``tests/cases/``). ``make handoff-check-faults`` shows it
+refusing damaged copies (equal corners, a pin on the wrong edge, a cut-off
+SPEF, a moved abstract pin, an equalizer input budget of 275 ps in place of
+276 ps, and a hand-off file that sources the helper).
