@@ -12,9 +12,14 @@ reason = "release 1.1 adds one AND2 on apb_pslverr in place of one DECAPx2, and 
 figure = "cells_added"
 max = 1
 
+# The replaced DECAPx2 is fill, which the frozen figures don't count.
 [[goal]]
 figure = "cells_removed"
-max = 1
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
 
 [[goal]]
 figure = "cells_moved"
