@@ -217,10 +217,12 @@ APB (north edge, ``apb_clk``)
 This is an APB4 completer. ``apb_paddr[1:0]`` are ignored, so every access
 is a 32-bit word access. ``apb_prdata`` is defined only on a read that
 completes without error. ``apb_pslverr`` is high in the ``apb_pready``
-cycle of an access that completes with an error. In every other cycle it
-keeps the value it had in the last ``apb_pready`` cycle, and an APB reset
-clears it, so it is low after the reset until the first access completes.
-The budget is 4 ns outside the block.
+cycle of an access that completes with an error, and low in every other
+cycle, during any reset too, as the AMBA APB Protocol Specification
+recommends in its section on the error response. This holds from release
+1.1. In release 1.0 ``apb_pslverr`` keeps the value of the last completion
+between accesses, and it is low after an APB reset until the first access
+completes. The budget is 4 ns outside the block.
 
 Clocks, resets, test and analog
 -------------------------------
