@@ -767,6 +767,15 @@ invalid set) it is three cycles earlier, at edge 9 or 10. So beat 0 starts at mo
 ``apb_clk`` edge that starts the setup phase. Behind an update, beat 0
 is on ``eq_coef`` four cycles after that update's last beat.
 
+A select clears the context sums and target gradients in the 43 cycles
+from its start. A select that is held behind it (see the table of
+`Where requests meet`_) starts in the cycle after that clearing ends at
+the earliest. Its beat 0 is therefore on ``eq_coef`` 44 cycles after beat
+0 of the earlier select, or at the edge that the rules above give for its
+own ``ZONE`` write if that is later. This holds at every ``COEF_SETTLE``
+value, because the earlier select ends (``CHANGE_BUSY`` falls) before its
+clearing does.
+
 A select costs the pairs of the discarded partial window plus the pairs
 from its pair time to *s*. With no drain or update in progress that is
 B + ``COEF_SETTLE`` + ``EQ_LAG`` + 108 pairs, 135 at the reset values.
