@@ -11,11 +11,24 @@ into ``build/handoff/``. What the ports and registers do is specified in the
 interface specification (Nahanni-ADP interface). This page covers what the
 top must know to place, wire, clock, time, test and power the block.
 
+Release 1.1 changes one port. ``apb_pslverr`` is high only in the
+``apb_pready`` cycle of an access that completes with an error, and low in
+every other cycle, reset included. In release 1.0 it kept the last
+completion's value between accesses (Nahanni-ADP interface, APB). The change
+was made as an ECO on release 1.0's routed layout: one AND2 gates the
+bridge's response bit with ``apb_pready`` ahead of the ``apb_pslverr``
+output buffer, in the place of one DECAPx2 fill cell, and three nets were
+routed again. No other cell moved, and the pins, outline, clock trees and
+power grid are those of release 1.0. Release 1.1's hand-off comes from
+``make eco-handoff``, which writes the same set of files from the ECO's
+layout into ``build/eco/handoff/``.
+
 The figures on this page come from the release 1.0 build: ``make
 signoff`` on a fresh clone of commit 5ebc738 with an empty
 build folder, its hand-off views and its sign-off (record Release 1.0 in
 ``runs/``). Its layout, views and figures equal those of the closure run
-r20 at 47ff123.
+r20 at 47ff123. Release 1.1's figures are the same except where this page
+names them.
 
 Outline and edges
 =================
@@ -237,7 +250,10 @@ and 1.1 take the same pins:
 
 The shift mode can take another ``clk`` register. Its clock gates have the
 test enable held at 1, and with the kit's Liberty the timer then passes no
-clock edge through them, so the gated registers leave the mean.
+clock edge through them, so the gated registers leave the mean. Their shift
+paths are then untimed in such a timer, although the sign-off times them.
+A top that times the shift mode in OpenSTA with the kit's Liberty must
+check those paths by other means.
 
 The pins are found by OpenSTA on the hand-off netlist and the hand-off SPEF of
 the corner, with the kit's Liberty. Another timer or another extraction can

@@ -47,4 +47,4 @@ r18,signoff,9.2,0.0,6.0,0,0,14009.0,whole sign-off run at 950d53c: SIGNOFF PASS;
 r18,eco,4.4,0.0,6.3,,0,13924.3,"CI on a clean clone at ee42c65 on CPUs 8-11: every stage gave r18 again bit for bit; layout gate PASS 11 of 11 (worst setup +4.419 ps func SS, worst hold +6.340 ps FF); CI passed in 1699 s (see ci_layout_gate.rst)"
 r19,ir,,,,,,,"ADC feed from the pads alone, trials on r18: the sign-off on r18 with pads-only sources read 4.26% VDD, 3.37% VSS, 2.93% VDDA; best of six grid trials in the flow estimate 1.99/2.33/1.17% (sign-off solver 3.03/3.33/2.59%); none met 2% on all nets, r18 grid and the stated redistribution-layer assumption kept (see r19_adc_feed.rst)"
 r20,signoff,9.2,0.0,6.0,0,0,14009.0,"r18 rebuilt from an empty build by make signoff at 47ff123: whole sign-off SIGNOFF PASS, 29 checks passed and 5 had nothing to judge; goals 6 of 6 with die area 36,545 um2 (at most 36,546); mutants 27 of 30 and 18 of 20; every figure as r18 (see r20_closure_signoff.rst)"
-release-1.0,signoff,9.2,0.0,6.0,0,0,14009.0,"make signoff on a fresh clone of 5ebc738 (tag v1.0) with an empty build: every step and own check passed, SIGNOFF PASS with the record compared (2118 s); then --release on the same build: SIGNOFF PASS (2338 s); layout byte for byte that of r20 (see release_1.0.rst)"
+release-1.0,signoff,9.2,0.0,6.0,0,0,14009.0,"make signoff on a fresh clone of 5ebc738 with an empty build: every step and own check passed, SIGNOFF PASS with the record compared (2118 s); then --release on the same build: SIGNOFF PASS (2338 s); layout byte for byte that of r20 (see release_1.0.rst)"
