@@ -48,3 +48,6 @@ r18,eco,4.4,0.0,6.3,,0,13924.3,"CI on a clean clone at ee42c65 on CPUs 8-11: eve
 r19,ir,,,,,,,"ADC feed from the pads alone, trials on r18: the sign-off on r18 with pads-only sources read 4.26% VDD, 3.37% VSS, 2.93% VDDA; best of six grid trials in the flow estimate 1.99/2.33/1.17% (sign-off solver 3.03/3.33/2.59%); none met 2% on all nets, r18 grid and the stated redistribution-layer assumption kept (see r19_adc_feed.rst)"
 r20,signoff,9.2,0.0,6.0,0,0,14009.0,"r18 rebuilt from an empty build by make signoff at 47ff123: whole sign-off SIGNOFF PASS, 29 checks passed and 5 had nothing to judge; goals 6 of 6 with die area 36,545 um2 (at most 36,546); mutants 27 of 30 and 18 of 20; every figure as r18 (see r20_closure_signoff.rst)"
 release-1.0,signoff,9.2,0.0,6.0,0,0,14009.0,"make signoff on a fresh clone of 5ebc738 with an empty build: every step and own check passed, SIGNOFF PASS with the record compared (2118 s); then --release on the same build: SIGNOFF PASS (2338 s); layout byte for byte that of r20 (see release_1.0.rst)"
+trial-apb-ports,eco,2.7,0.0,6.9,,0,13839.7,"release 1.0's flow in a clone of 4326af1 with only the APB port group corrected: same floorplan, placement differs (97,361 cells against 97,469), routed layout differs, so the correction goes into release 1.1's constraints (see r21_apb_eco.rst)"
+r21,signoff,9.2,0.0,6.0,0,0,14009.1,"first whole sign-off of the apb_pslverr ECO with release 1.0's testbench: the bench fails on the new rule as it must, the frozen check fails on exception names that match no change, no record row yet; every other check passes (see r21_apb_eco.rst)"
+r22,signoff,9.2,0.0,6.0,0,0,14009.1,"make eco-signoff with the patched testbench and --record: 13 of 13 steps, SIGNOFF PASS (31 passed, antenna and levels N/A, record written); 1 cell added, 3 nets rerouted, no start cell moved; mutants 27 of 30 and 18 of 20 (see r21_apb_eco.rst)"
