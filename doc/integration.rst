@@ -27,8 +27,9 @@ The figures on this page come from the release 1.0 build: ``make
 signoff`` on a fresh clone of commit 5ebc738 with an empty
 build folder, its hand-off views and its sign-off (record Release 1.0 in
 ``runs/``). Its layout, views and figures equal those of the closure run
-r20 at 47ff123. Release 1.1's figures are the same except where this page
-names them.
+r20 at 47ff123. Release 1.1's figures come from its release run on a fresh
+clone of commit 686af68 (record Release 1.1 in ``runs/``), and are the same
+except where this page names them.
 
 Outline and edges
 =================

@@ -162,6 +162,40 @@ xcheck             3 s
 error-lag          1 s      113, 119 and 124 cycles at EQ_LAG 4, 10, 15
 =================  =======  ===============================================
 
+CI at 686af68, with release 1.1
+-------------------------------
+
+CI now also runs release 1.1's testbench with its mutants on the ECO's
+configuration, the ECO stage on the layout that CI has just routed, the
+ECO's layout gate and the equivalence of the ECO's netlist with the patched
+RTL. ``.ci/run`` ran on a clean clone of ``686af68`` (release 1.1), with
+``build`` linked to an empty cache folder and started under ``taskset -c
+10-13``, while the release run used CPUs 0-9. It passed all 17 steps in
+991 s (17 min). The release 1.0 layout and the ECO's ``final.def`` and
+``final.v`` equal, byte for byte, those of r22 and of the release run.
+
+=================  =======  ===============================================
+Step               Time     Note
+=================  =======  ===============================================
+views              0 s
+design             60 s     lock, design and bench, release 1.0
+mutants            247 s    release 1.0
+eco-bench          48 s     lock, design and bench on the patched copy
+eco-mutants        223 s    27 of 30 and 18 of 20
+synthesis          10 s
+layout             161 s    floorplan to ECO
+layout-gate        1 s      PASS, 11 of 11
+layout-gate-cases  2 s      12 cases, each accepted or refused as expected
+equivalence        13 s     ECO netlist, equivalent
+eco-layout         20 s     release 1.1's ECO stage on CI's layout
+eco-layout-gate    2 s      PASS, 11 of 11
+eco-equivalence    34 s     patched synthesis and the ECO's netlist, equivalent
+early              161 s
+floorplan          5 s
+xcheck             3 s
+error-lag          1 s
+=================  =======  ===============================================
+
 CPU sets
 --------
 
