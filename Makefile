@@ -31,6 +31,7 @@ include tools/handoff.mk
 -include tools/pnr.mk
 -include flow/flow.mk
 include eco/eco.mk
+include eco12/eco12.mk
 
 # Layout stages that the flow's include may name
 FLOW_CI_TARGET      ?= eco

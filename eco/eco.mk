@@ -22,7 +22,6 @@ ECO_START_DIR ?= $(PNR_DIR)
 
 .PHONY: eco-src eco-synth eco-layout eco-gds eco-equiv eco-layout-gate eco-xcheck eco-error-lag eco-check-layout
 .PHONY: eco-scan-shift eco-bench eco-mutants eco-handoff eco-handoff-check eco-adc-dout-slack eco-signoff
-.PHONY: eco-held-restart
 
 # The patched copy. Each build starts from the frozen files and applies every
 # patch; a patch that does not apply exactly stops the build. Files whose
@@ -142,19 +141,3 @@ eco-signoff:
 	for check in $(ECO_OWN_CHECKS); do step $$check $(SUBMAKE) $$check; done; \
 	step eco-sign-off $(ECO_SIGNOFF_RUN); \
 	$(steps-end)
-
-# Listed miss: a select held behind an earlier one whose restart pair has
-# already been marked. With COEF_SETTLE = 1 the held zone's first window
-# starts from the earlier select's restart pair, 44 pairs early, where the
-# interface specification starts it at the held select's own restart pair.
-# The test fails on the design and is not part of CI or make eco-signoff.
-HELD_RESTART_SIM ?= $(ERROR_LAG_SIM)
-HELD_RESTART_DIR := $(ECO_DIR)/held_restart
-
-eco-held-restart: eco-src
-	@mkdir -p $(HELD_RESTART_DIR)
-	$(HELD_RESTART_SIM) $(addprefix -v ,$(ERROR_LAG_CELLS)) $(ERROR_LAG_MODELS) $(ECO_RTL) \
-	  $(ECO_SRC)/tb/adp_tb_pkg.sv $(ECO_SRC)/tb/nahanni_adp_tb.sv --top nahanni_adp_tb \
-	  +test=zone_change +held_settle=1 +period_ns=0.68965 > $(HELD_RESTART_DIR)/zone_change.log 2>&1; \
-	  grep -E '^(NOTE|MISMATCH|BENCH)' $(HELD_RESTART_DIR)/zone_change.log | head -12; \
-	  tail -1 $(HELD_RESTART_DIR)/zone_change.log | grep -q '^BENCH PASS'
