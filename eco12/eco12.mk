@@ -43,3 +43,5 @@ eco12-src:
 eco12-synth: eco12-src
 	$(SUBMAKE) synth SYN_DIR=$(ECO12_SYN_DIR) SYNTH_FILES="$(ECO12_RTL)" FUNC_SDC=$(ECO12_SDC) \
 	  SDC_FILES="$(ECO12_SDC_FILES)"
+
+include eco12/held.mk
