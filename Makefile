@@ -381,6 +381,12 @@ ci:
 	    failed=$$((failed+1)); failures="$$failures eco-mutants";; \
 	  *) step eco-mutants $(SUBMAKE) eco-mutants;; \
 	esac; \
+	step eco12-bench $(SUBMAKE) eco12-bench; \
+	case " $$failures " in \
+	  *" eco12-bench "*) echo "== eco12-mutants: not run, since the patched bench did not pass"; \
+	    failed=$$((failed+1)); failures="$$failures eco12-mutants";; \
+	  *) step eco12-mutants $(SUBMAKE) eco12-mutants;; \
+	esac; \
 	step synthesis $(SUBMAKE) synth; \
 	if $(SUBMAKE) -n $(FLOW_CI_TARGET) > /dev/null 2>&1; then \
 	  step layout $(SUBMAKE) $(FLOW_CI_TARGET); \
@@ -401,6 +407,13 @@ ci:
 	  *) step eco-layout $(SUBMAKE) eco-layout; \
 	    step eco-layout-gate $(SUBMAKE) eco-layout-gate; \
 	    step eco-equivalence $(SUBMAKE) eco-equiv;; \
+	esac; \
+	case " $$failures " in \
+	  *" layout "*|*" eco-layout "*) echo "== eco12-layout: not run, since the layout it starts from did not finish"; \
+	    failed=$$((failed+3)); failures="$$failures eco12-layout eco12-layout-gate eco12-equivalence";; \
+	  *) step eco12-layout $(SUBMAKE) eco12-layout; \
+	    step eco12-layout-gate $(SUBMAKE) eco12-layout-gate; \
+	    step eco12-equivalence $(SUBMAKE) eco12-equiv;; \
 	esac; \
 	if [ -f $(PLACED_DEF) ]; then early=$(PLACED_DEF); else early=$(SYN_DIR)/$(TOP).v; fi; \
 	step early $(SIGNOFF_RUN) --early $$early --out $(BUILD)/ci/so-early; \

@@ -6,11 +6,14 @@ design = "eco12/design.json"
 [frozen]
 start = "build/eco/pnr/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
-reason = "release 1.2 adds the fix's gates in place of fill, and no start cell moves"
+reason = "release 1.2 adds one OA21 on the delay line's fill count in place of fill cells, and no start cell moves"
 
+# Stated before the run from the synthesized netlists' difference: one gate
+# for the new fill count reset, the capture reset's net, the two QN nets that
+# feed the gate and the gate's own net.
 [[goal]]
 figure = "cells_added"
-max = 0
+max = 1
 
 [[goal]]
 figure = "cells_removed"
@@ -26,7 +29,9 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 0
+max = 4
+
+# The replaced fill cells are not counted by the frozen figures.
 
 # The bench must fail on the patched copy without the fix.
 [[fault]]
