@@ -81,7 +81,8 @@
       "+test=reset_axi",
       "+test=drain_edges",
       "+test=marginal_step",
-      "+test=axi_stalls"
+      "+test=axi_stalls",
+      "+test=held_select"
     ]
   },
   "spec": "doc/interface.rst",
