@@ -30,6 +30,22 @@ set ::clock_tree_built 1
 set mode_file $source_dir/${top}_$mode.sdc
 read_sdc $mode_file
 
+# Clock gates held by their test enable
+# With SE at 1 the kit's clock gate leaves OpenSTA only its CLK to GCLK arc
+# for the falling edge, so the registers behind the gate get no rising edge
+# and their shift paths go untimed. Such a test enable is held at 0 before the
+# reference pins are found, and the same lines go into the file.
+set held_gates {}
+foreach pin [get_pins -of_objects [get_cells -filter "ref_name =~ ICG*"] -filter "lib_pin_name == SE"] {
+  if {[sta::pin_sim_logic_value $pin] eq "1"} {
+    lappend held_gates [get_full_name $pin]
+  }
+}
+set held_gates [lsort -dictionary $held_gates]
+if {$held_gates ne {}} {
+  set_case_analysis 0 [get_pins $held_gates]
+}
+
 # Reference pins
 # Each clock whose budgets count from its mean arrival gets the register pin
 # that the project's constraints take at this corner.
@@ -65,6 +81,25 @@ foreach line $lines {
       dict set references $clock [get_full_name [lindex $words $at+1]]
     }
   }
+}
+
+if {$held_gates ne {}} {
+  set last [lindex [lsearch -all -regexp $lines {^set_case_analysis }] end]
+  if {$last eq ""} {
+    error "$mode_file holds clock gates without a case analysis of its own"
+  }
+  set block [list "" "# Clock gates" \
+    "# The test enable of each clock gate is held at 0 against the 1 that scan_en" \
+    "# carries. With the kit's Liberty, OpenSTA gives a gate whose SE is 1 no" \
+    "# rising edge from CLK to GCLK, and the registers behind it would go" \
+    "# untimed. At 0 the gate passes both edges on its unconditional arc, and" \
+    "# only the checks on its own enable change. OpenSTA warns once a gate" \
+    "# (warning 1521)."]
+  foreach pin $held_gates {
+    lappend block "set_case_analysis 0 \[get_pins {$pin}\]"
+    puts "held gate $mode $corner $pin"
+  }
+  set lines [linsert $lines [expr {$last + 1}] {*}$block]
 }
 
 set text [join $lines \n]
