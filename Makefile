@@ -232,32 +232,42 @@ handoff-check: $(HANDOFF_LEF) $(HANDOFF_LIBS) $(HANDOFF_SPEFS) $(HANDOFF_PINS) h
 # alone, the other the project's constraints with the sign-off's helper. Every
 # port's worst setup and hold slack must agree within 0.1 ps, and neither
 # session may warn of anything but the warnings listed with their reasons.
+# The project's session holds the clock gates' test enables at 0, as the
+# hand-off files do, so that both time the same registers. In the shift mode
+# the hand-off session must also clock every scan flop of the netlist on a
+# rising edge and time its scan input, and the timer's own check may find no
+# unconstrained endpoint and no unclocked register.
 HANDOFF_SDC_WARNINGS ?= tests/cases/handoff_sdc_warnings.txt
+HANDOFF_CLOCKED_MODES := shift
 SDC_CHECK_DIR  = $(HANDOFF_DIR)/sdc_check
 SDC_CASES      = $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(mode)_$(corner)))
 SDC_CHECK_RUNS = $(foreach case,$(SDC_CASES),$(SDC_CHECK_DIR)/handoff_$(case).slacks $(SDC_CHECK_DIR)/project_$(case).slacks)
-SDC_CHECK      = $(PYTHON) scripts/handoff_sdc_check.py --expected $(HANDOFF_SDC_WARNINGS)
+SDC_CHECK      = $(PYTHON) scripts/handoff_sdc_check.py --expected $(HANDOFF_SDC_WARNINGS) \
+  --netlist $(HANDOFF_NETLIST) $(addprefix --clocked ,$(HANDOFF_CLOCKED_MODES))
 case-mode      = $(word 1,$(subst _, ,$(1)))
 case-corner    = $(word 2,$(subst _, ,$(1)))
 
-# $(1): case, $(2): SDC, $(3): run stem. A session that fails leaves its log
-# and no slacks, which the comparison reports.
+# $(1): case, $(2): SDC, $(3): run stem, $(4): more settings. A session that
+# fails leaves its log and no slacks, which the comparison reports.
 define sdc-check-session
 	@mkdir -p $(dir $(3))
-	@rm -f $(3).slacks
+	@rm -f $(3).slacks $(3).clocking $(3).clocking.check
 	-CHECK_CORNER=$(call case-corner,$(1)) CHECK_SDC=$(2) CHECK_SLACKS=$(3).slacks \
 	  CHECK_NETLIST=$(HANDOFF_NETLIST) CHECK_SPEF=$(HANDOFF_DIR)/spef/$(TOP)_$(call case-corner,$(1)).spef \
-	  CHECK_ADC_LIB=$(HANDOFF_DIR)/adc/rx_adc_$(call case-corner,$(1)).lib \
+	  CHECK_ADC_LIB=$(HANDOFF_DIR)/adc/rx_adc_$(call case-corner,$(1)).lib $(4) \
 	  $(HANDOFF_TIMER) flow/handoff_sdc_check.tcl > $(3).log 2>&1
 endef
 
 SDC_CHECK_INPUTS = $(HANDOFF_NETLIST) $(HANDOFF_SPEFS) $(HANDOFF_ADC) flow/handoff_sdc_check.tcl
 
 $(SDC_CHECK_DIR)/handoff_%.slacks: $(HANDOFF_SDCS) $(SDC_CHECK_INPUTS)
-	$(call sdc-check-session,$*,$(HANDOFF_DIR)/sdc/$(TOP)_$*.sdc,$(SDC_CHECK_DIR)/handoff_$*)
+	$(call sdc-check-session,$*,$(HANDOFF_DIR)/sdc/$(TOP)_$*.sdc,$(SDC_CHECK_DIR)/handoff_$*,$(call clocking-setting,$*,$(SDC_CHECK_DIR)/handoff_$*))
 
 $(SDC_CHECK_DIR)/project_%.slacks: $(HANDOFF_SOURCE_SDCS) $(SDC_CHECK_INPUTS)
-	$(call sdc-check-session,$*,$(HANDOFF_SDC_DIR)/$(TOP)_$(call case-mode,$*).sdc,$(SDC_CHECK_DIR)/project_$*)
+	$(call sdc-check-session,$*,$(HANDOFF_SDC_DIR)/$(TOP)_$(call case-mode,$*).sdc,$(SDC_CHECK_DIR)/project_$*,CHECK_GATE_TEST_LOW=1)
+
+# $(1): case, $(2): run stem
+clocking-setting = $(if $(filter $(call case-mode,$(1)),$(HANDOFF_CLOCKED_MODES)),CHECK_CLOCKING=$(2).clocking)
 
 handoff-sdc-check: $(HANDOFF_SDCS) $(SDC_CHECK_INPUTS)
 	@rm -f $(SDC_CHECK_RUNS)

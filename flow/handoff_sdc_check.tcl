@@ -19,6 +19,14 @@ read_verilog $::env(CHECK_NETLIST)
 link_design nahanni_adp
 read_spef $::env(CHECK_SPEF)
 
+# The project's constraints hold the clock gates' test enables as the
+# hand-off file does, so that both give every gated register its clock edge
+# before the mean arrival is found. In the functional mode they are at 0
+# already.
+if {[info exists ::env(CHECK_GATE_TEST_LOW)]} {
+  set_case_analysis 0 [get_pins -of_objects [get_cells -filter "ref_name =~ ICG*"] -filter "lib_pin_name == SE"]
+}
+
 # The project's constraints ask for the arrival after the tree, and the
 # stand-alone ones ignore the flag.
 set ::clock_tree_built 1
@@ -34,4 +42,41 @@ foreach port [concat [all_inputs] [all_outputs]] {
   puts $out [format "%s %s %s" [get_full_name $port] [get_property $port slack_max] [get_property $port slack_min]]
 }
 close $out
+
+# Clocking
+# check_setup's own counts, and the scan flops whose clock pin sees a rising
+# edge and whose scan input has a setup slack. OpenSTA's -no_clock takes a
+# register that only a falling edge reaches as clocked, so the rising edge is
+# counted here as well.
+if {[info exists ::env(CHECK_CLOCKING)]} {
+  check_setup -verbose -no_clock -unconstrained_endpoints > $::env(CHECK_CLOCKING).check
+  set scan_flops [get_cells -filter "ref_name =~ SDF*"]
+  set clocked 0
+  set timed 0
+  foreach flop $scan_flops {
+    set name [get_full_name $flop]
+    set arrival [get_property [get_pins $name/CLK] arrival_max_rise]
+    if {[string is double -strict $arrival] && abs($arrival) < 1e20} {
+      incr clocked
+    }
+    set slack [get_property [get_pins $name/SI] slack_max]
+    if {[string is double -strict $slack] && abs($slack) < 1e20} {
+      incr timed
+    }
+  }
+  set unclocked 0
+  foreach pin [all_registers -clock_pins] {
+    set arrival [get_property $pin arrival_max_rise]
+    if {!([string is double -strict $arrival] && abs($arrival) < 1e20)} {
+      incr unclocked
+    }
+  }
+  set out [open $::env(CHECK_CLOCKING) w]
+  puts $out "scan_flops [llength $scan_flops]"
+  puts $out "scan_flops_clocked $clocked"
+  puts $out "scan_inputs_timed $timed"
+  puts $out "register_clock_pins [llength [all_registers -clock_pins]]"
+  puts $out "register_clock_pins_without_rise $unclocked"
+  close $out
+}
 puts "slacks written: [llength [concat [all_inputs] [all_outputs]]] ports"

@@ -76,6 +76,73 @@ def foreign_files(sdc):
     return faults
 
 
+def count_scan_flops(netlist):
+    """Scan flop instances in a netlist, by their cell names."""
+    count = 0
+    for line in open(netlist):
+        if re.match(r"\s*SDF\w+\s", line):
+            count += 1
+    if not count:
+        raise ValueError("%s: no scan flops" % netlist)
+    return count
+
+
+def read_check(path):
+    """check_setup's warnings: (kind, count, pins), one for each warning."""
+    warnings = []
+    for line in open(path):
+        if not line.strip():
+            continue
+        match = re.match(r"Warning: There (?:is|are) (\d+) (unconstrained endpoint|unclocked register/latch pin)s?\.$",
+                         line.strip())
+        if match:
+            warnings.append((match.group(2), int(match.group(1)), []))
+        elif line.startswith("  ") and warnings:
+            warnings[-1][2].append(line.strip())
+        else:
+            raise ValueError("%s: unparsed line: %s" % (path, line.strip()))
+    return warnings
+
+
+def read_clocking(stem, scan_flops):
+    """The timer's clocking figures of one session, and their faults."""
+    figures = {}
+    for line in open(stem + ".clocking"):
+        fields = line.split()
+        if len(fields) != 2 or not fields[1].isdigit():
+            raise ValueError("%s.clocking: unparsed line: %s" % (stem, line.strip()))
+        figures[fields[0]] = int(fields[1])
+    for name in ("scan_flops", "scan_flops_clocked", "scan_inputs_timed", "register_clock_pins",
+                 "register_clock_pins_without_rise"):
+        if name not in figures:
+            raise ValueError("%s.clocking: no %s" % (stem, name))
+    figures["unconstrained"] = 0
+    figures["unconstrained_scan"] = 0
+    figures["unclocked"] = 0
+    for kind, count, pins in read_check(stem + ".clocking.check"):
+        if len(pins) != count:
+            raise ValueError("%s.clocking.check: %d pins listed under a count of %d" % (stem, len(pins), count))
+        if kind == "unconstrained endpoint":
+            figures["unconstrained"] += count
+            figures["unconstrained_scan"] += sum(1 for pin in pins if pin.endswith("/SI") or pin.startswith("scan_out"))
+        else:
+            figures["unclocked"] += count
+    faults = []
+    if figures["unconstrained"]:
+        faults.append("%d unconstrained endpoints, %d of them scan inputs or outputs"
+                      % (figures["unconstrained"], figures["unconstrained_scan"]))
+    if figures["unclocked"]:
+        faults.append("%d unclocked register pins" % figures["unclocked"])
+    if figures["register_clock_pins_without_rise"]:
+        faults.append("%d register clock pins without a rising clock edge" % figures["register_clock_pins_without_rise"])
+    if figures["scan_flops"] != scan_flops:
+        faults.append("the timer finds %d scan flops, the netlist holds %d" % (figures["scan_flops"], scan_flops))
+    for name, what in (("scan_flops_clocked", "clocked on a rising edge"), ("scan_inputs_timed", "timed at the scan input")):
+        if figures[name] != scan_flops:
+            faults.append("%d of %d scan flops %s" % (figures[name], scan_flops, what))
+    return figures, faults
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--case", nargs=5, action="append", required=True,
@@ -83,13 +150,22 @@ def main():
                         help="one mode and corner; a run is the stem of its .slacks and .log files")
     parser.add_argument("--expected", required=True, help="expected warnings: code, modes, reason")
     parser.add_argument("--done", default="slacks written", help="last line of a finished session")
+    parser.add_argument("--netlist", required=True, help="the hand-off netlist, for its scan flop count")
+    parser.add_argument("--clocked", action="append", default=[], metavar="MODE",
+                        help="a mode whose hand-off files must clock and time every scan flop")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
     expected = read_expected(args.expected)
     faults = []
     rows = []
+    clocking = []
     warnings = {}
+    try:
+        scan_flops = count_scan_flops(args.netlist)
+    except (OSError, ValueError) as error:
+        faults.append("netlist: %s" % error)
+        scan_flops = None
     for mode, corner, sdc, handoff_run, project_run in args.case:
         case = "%s %s" % (mode, corner)
         if not os.path.isfile(sdc):
@@ -104,6 +180,14 @@ def main():
             faults += ["%s %s: %s" % (case, side, fault) for fault in found]
             for code, count in seen.items():
                 warnings[(case, side, code)] = count
+        if mode in args.clocked and scan_flops is not None:
+            try:
+                figures, found = read_clocking(handoff_run, scan_flops)
+            except (OSError, ValueError) as error:
+                faults.append("%s clocking: %s" % (case, error))
+            else:
+                faults += ["%s: %s" % (case, fault) for fault in found]
+                clocking.append((mode, corner, scan_flops, figures))
         try:
             handoff = read_slacks(handoff_run + ".slacks")
             project = read_slacks(project_run + ".slacks")
@@ -142,15 +226,24 @@ def main():
         report.write("mode   corner  ports  setup diff (ps)  at                    hold diff (ps)  at\n")
         for mode, corner, ports, setup, setup_at, hold, hold_at in rows:
             report.write("%-6s %-7s %5d  %15.4f  %-20s  %14.4f  %s\n" % (mode, corner, ports, setup, setup_at, hold, hold_at))
+        if clocking:
+            report.write("\nmode   corner  scan flops  clocked  inputs timed  unconstrained  of them scan"
+                         "  unclocked  no rising edge\n")
+            for mode, corner, count, figures in clocking:
+                report.write("%-6s %-7s %10d  %7d  %12d  %13d  %12d  %9d  %14d\n"
+                             % (mode, corner, count, figures["scan_flops_clocked"], figures["scan_inputs_timed"],
+                                figures["unconstrained"], figures["unconstrained_scan"], figures["unclocked"],
+                                figures["register_clock_pins_without_rise"]))
         report.write("\nexpected warnings seen\n")
         for (case, side, code), count in sorted(warnings.items()):
             reason = next(entry[2] for entry in expected if entry[0] == code)
             report.write("%s %s: %d x %s (%s)\n" % (case, side, count, code, reason))
         for fault in faults:
             report.write("FAULT " + fault + "\n")
-        report.write("HANDOFF SDC %s\n" % ("FAIL" if faults or not rows else "PASS"))
+        failed = faults or not rows
+        report.write("HANDOFF SDC %s\n" % ("FAIL" if failed else "PASS"))
     print(open(args.out).read(), end="")
-    return 1 if faults or not rows else 0
+    return 1 if failed else 0
 
 
 if __name__ == "__main__":
