@@ -279,8 +279,11 @@ handoff-sdc-check: $(HANDOFF_SDCS) $(SDC_CHECK_INPUTS)
 # The same check on damaged copies of the views, each of which it must refuse:
 # the fast model replaced by the slow one, an equalizer pin moved to the north
 # edge, a cut-off SPEF and an abstract pin moved by 0.1 um. The stand-alone
-# constraints get two more: an equalizer input budget of 275 ps in place of
-# 276, and a file that sources the sign-off's helper again.
+# constraints get three more: an equalizer input budget of 275 ps in place of
+# 276, a file that sources the sign-off's helper again, and release 1.1's
+# shift file at SS, which leaves the clock gates' test enables at the 1 of
+# scan_en and must be refused for its unclocked scan flops.
+HANDOFF_HELD_GATES_SDC ?= tests/cases/nahanni_adp_shift_ss_release_1.1.sdc
 FAULTS_DIR = $(HANDOFF_DIR)/faults
 LIB_ARGS   = --lib $(HANDOFF_DIR)/lib/$(TOP)_ss.lib --lib $(HANDOFF_DIR)/lib/$(TOP)_tt.lib
 SPEF_ARGS  = --spef $(HANDOFF_DIR)/spef/$(TOP)_ss.spef --spef $(HANDOFF_DIR)/spef/$(TOP)_tt.spef
@@ -294,7 +297,8 @@ define expect-refused
 endef
 
 handoff-check-faults: $(HANDOFF_LEF) $(HANDOFF_LIBS) $(HANDOFF_SPEFS) $(HANDOFF_PINS) $(HANDOFF_SDCS) \
-    $(SDC_CHECK_DIR)/handoff_func_ss.slacks $(SDC_CHECK_DIR)/project_func_ss.slacks
+    $(SDC_CHECK_DIR)/handoff_func_ss.slacks $(SDC_CHECK_DIR)/project_func_ss.slacks \
+    $(SDC_CHECK_DIR)/project_shift_ss.slacks
 	@rm -rf $(FAULTS_DIR) && mkdir -p $(FAULTS_DIR)
 	sed 's/^east,\([^,]*\),eq_x_valid,/north,\1,eq_x_valid,/' $(HANDOFF_PINS) > $(FAULTS_DIR)/pins.csv
 	head -c 1000000 $(HANDOFF_DIR)/spef/$(TOP)_ff.spef > $(FAULTS_DIR)/ff.spef
@@ -317,10 +321,17 @@ handoff-check-faults: $(HANDOFF_LEF) $(HANDOFF_LIBS) $(HANDOFF_SPEFS) $(HANDOFF_
 	  $(SDC_CHECK_DIR)/project_func_ss)
 	$(call expect-sdc-refused,sourced helper,--case func ss $(FAULTS_DIR)/helper.sdc $(SDC_CHECK_DIR)/handoff_func_ss \
 	  $(SDC_CHECK_DIR)/project_func_ss)
+	$(call sdc-check-session,shift_ss,$(HANDOFF_HELD_GATES_SDC),$(FAULTS_DIR)/held_gates,CHECK_CLOCKING=$(FAULTS_DIR)/held_gates.clocking)
+	$(call expect-sdc-refused,clock gates held by scan_en,--case shift ss $(HANDOFF_HELD_GATES_SDC) \
+	  $(FAULTS_DIR)/held_gates $(SDC_CHECK_DIR)/project_shift_ss,unconstrained endpoints)
 
+# $(3), where given, is what the first fault must name.
 define expect-sdc-refused
 	@if $(SDC_CHECK) $(2) --out $(FAULTS_DIR)/sdc_report.txt > /dev/null; then \
 	  echo "handoff-check-faults: $(1) was accepted"; exit 1; fi; \
+	if ! grep -m1 '^FAULT' $(FAULTS_DIR)/sdc_report.txt | grep -q '$(3)'; then \
+	  echo "handoff-check-faults: $(1) refused for another reason: $$(grep -m1 '^FAULT' $(FAULTS_DIR)/sdc_report.txt)"; \
+	  exit 1; fi; \
 	echo "handoff-check-faults: $(1) refused: $$(grep -m1 '^FAULT' $(FAULTS_DIR)/sdc_report.txt)"
 endef
 
