@@ -217,51 +217,142 @@ file.
 The register nearest the mean differs between corners, because the tree's
 branches do not scale alike from SS to FF. A file must therefore be read
 with the netlist and parasitics of its own corner. Taking another corner's
-pin moved the port slacks by up to 2.3 ps at SS on release 1.0. Releases 1.0
-and 1.1 take the same pins:
+pin moved the port slacks by up to 2.3 ps at SS on release 1.0. Both modes
+take the same pins, and so do releases 1.0 and 1.1:
 
 .. list-table::
    :header-rows: 1
 
    * - Clock
-     - Mode
      - SS
      - TT
      - FF
    * - ``clk``
-     - func
      - ``g_tap[18].u_slice.ew_a[0][7]$_DFF_P_/CLK``
      - ``g_tap[11].u_slice.prod_lo[1][5]$_DFF_P_/CLK``
      - ``u_error.y_s[0][1][2]$_DFF_P_/CLK``
-   * - ``clk``
-     - shift
-     - ``g_tap[0].u_slice.grad[1][4]$_DFFE_PP_/CLK``
-     - ``g_tap[13].u_slice.grad[0][15]$_DFFE_PP_/CLK``
-     - ``g_tap[0].u_slice.g_grad[1].pair_sum[17]$_DFF_P_/CLK``
    * - ``axi_clk``
-     - both
      - ``u_axi.u_w_out.main_data[0]$_DFFE_PP_/CLK``
      - ``u_axi.u_aw_out.main_data[4]$_DFFE_PP_/CLK``
      - ``u_axi.u_w_out.skid_data[58]$_DFFE_PP_/CLK``
    * - ``apb_clk``
-     - both
      - ``u_apb_bridge.held_wdata[26]$_DFFE_PP_/CLK``
      - ``u_apb_bridge.held_wdata[30]$_DFFE_PP_/CLK``
      - ``u_apb_bridge.held_strb[0]$_DFFE_PP_/CLK``
 
-The shift mode can take another ``clk`` register. Its clock gates have the
-test enable held at 1, and with the kit's Liberty the timer then passes no
-clock edge through them, so the gated registers leave the mean. Their shift
-paths are then untimed in such a timer, although the sign-off times them.
-A top that times the shift mode in OpenSTA with the kit's Liberty must
-check those paths by other means.
-
 The pins are found by OpenSTA on the hand-off netlist and the hand-off SPEF of
 the corner, with the kit's Liberty. Another timer or another extraction can
-place a different register nearest the mean. The sign-off's run on release
-1.0, which extracts the layout afresh, named
+place a different register nearest the mean. The sign-off's runs on releases
+1.0 and 1.1, which extract the layout afresh, named
 ``g_tap[9].u_slice.prod_hi[1][12]$_DFF_P_/CLK`` for ``clk`` at SS, for
 example.
+
+Clock gates in the shift mode
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+In the shift mode ``scan_en`` holds the test enable (``SE``) of all 21
+clock gates at 1, so that the 5,336 registers behind them (the products,
+weighted errors and sums of the tap slices and the update unit's arithmetic)
+shift with the rest. The kit's gate cell describes the arc from ``CLK`` to
+``GCLK`` in three timing groups. Two are conditional, on ``ENA + !ENA*SE``
+and on ``!ENA*!SE``, and carry only the falling edge. The third has no
+condition and carries both edges. OpenSTA 3.1.0 drops an unconditional arc
+whenever the case values make a conditional arc between the same pins
+certain, and with ``SE`` at 1 the first condition holds whatever ``ENA``
+is. Only the falling edge then reaches the gated registers, nothing is
+launched or captured there, and their shift paths go untimed. The timer's
+own ``check_setup -no_clock`` counts them as clocked, since an edge does
+arrive.
+
+The shift files therefore hold each gate's ``SE`` at 0, in one line a gate
+after the test controls, for example::
+
+   set_case_analysis 0 [get_pins {g_tap[0].u_slice.u_gate.u_icg/SE}]
+
+With ``SE`` at 0 and ``ENA`` free no condition is certain, the unconditional
+arc stays, and the rising edge reaches every gated register with that arc's
+delay, as it does through a gate whose ``SE`` is 1 in a timer that keeps the
+arc. ``scan_en`` and ``test_mode`` keep their values at the ports, so every
+scan flop still takes its scan input. Only the checks on ``ENA`` change, since
+the Liberty's checks for ``SE`` low then apply as well. OpenSTA warns once a
+gate that the value propagated from ``scan_en`` differs from the case value
+(warning 1521). With every register clocked, the shift mode takes the
+functional mode's reference pins.
+
+``make handoff-check`` times each shift file in a session of its own and
+counts the endpoints that ``check_setup -unconstrained_endpoints`` finds, the
+registers that ``check_setup -no_clock`` finds, the register clock pins that
+no rising edge reaches, and the scan flops that are clocked on a rising edge
+and have a setup slack at their scan input. Each count of scan flops must
+equal the netlist's, and the others must be 0. On release 1.1's layout:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Shift file
+     - Scan flops clocked
+     - Scan inputs timed
+     - Unconstrained endpoints
+     - Clock pins without a rising edge
+   * - SS, TT and FF, each
+     - 15,738 of 15,738
+     - 15,738
+     - 0
+     - 0
+   * - release 1.1's, SS, TT and FF, each
+     - 10,402 of 15,738
+     - 8,491
+     - 6,321 (5,336 scan inputs and outputs)
+     - 5,336
+
+``check_setup -no_clock`` found no register in either. The sign-off command
+times the gated registers itself. Its shift runs of release 1.1 give a setup
+and a hold slack at all 15,738 scan inputs at SS, TT and FF, and list the
+5,336 gated registers among the tree's sinks, at 352 to 366 ps of latency at
+SS. The scan input of ``g_tap[0].u_slice.prod_q[0][0]``, behind the first
+slice's gate, has 9,560.3 ps of setup slack and 46.9 ps of hold slack at SS,
+for example, and the register the sign-off takes for the mean of ``clk`` in
+the shift mode (``g_tap[9].u_slice.prod_hi[1][12]``) is a gated one.
+
+Against the sign-off
+~~~~~~~~~~~~~~~~~~~~
+
+At SS the files of both modes were read in OpenSTA with release 1.1's
+netlist and the SPEF that the sign-off extracted in its own run, and each
+port path in the sign-off's table (the worst path into an endpoint, for
+each path group, that starts at an input or ends at an output) was timed
+again. Every difference is the difference in clock arrival between the
+register that the file names and the one the sign-off took, both read on the
+sign-off's SPEF:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Reference registers (file, sign-off)
+     - Largest setup difference
+     - Largest hold difference
+   * - ``clk``
+     - ``g_tap[18].u_slice.ew_a[0][7]``, ``g_tap[9].u_slice.prod_hi[1][12]``
+     - 0.44 ps (``eq_coef[10]``, ``eq_y[13]`` and others)
+     - 0.25 ps (``eq_y[10]`` and others)
+   * - ``axi_clk``
+     - ``u_axi.u_w_out.main_data[0]``, ``u_axi.u_w_in.skid_data[25]``
+     - 0.23 ps (``m_axi_araddr[20]`` and others)
+     - 0.42 ps (``m_axi_wdata[90]``, ``s_axi_wdata[35]`` and others)
+   * - ``apb_clk``
+     - ``u_apb_bridge.held_wdata[26]``, ``u_apb_bridge.request``
+     - 0.09 ps (``apb_pstrb[3]`` and others)
+     - 0.06 ps (``apb_prdata[1]`` and others)
+
+The largest is 0.44 ps, at the ``clk`` ports in both modes: the file's
+register is reached 0.44 ps earlier on the late edge and 0.25 ps earlier on
+the early edge than the sign-off's. With those offsets taken out the two
+timers agree within 0.002 ps on every port compared. The table names no
+other path into an endpoint, so ports whose worst path is not the worst of
+any endpoint cannot be compared from it: 651 setup and 1,034 hold slacks of
+the 1,076 constrained ports were compared in the functional mode, and 662
+and 1,085 of 1,100 in the shift mode. TT and FF were not compared.
 
 Resets
 ======
