@@ -52,3 +52,4 @@ trial-apb-ports,eco,2.7,0.0,6.9,,0,13839.7,"release 1.0's flow in a clone of 432
 r21,signoff,9.2,0.0,6.0,0,0,14009.1,"first whole sign-off of the apb_pslverr ECO with release 1.0's testbench: the bench fails on the new rule as it must, the frozen check fails on exception names that match no change, no record row yet; every other check passes (see r21_apb_eco.rst)"
 r22,signoff,9.2,0.0,6.0,0,0,14009.1,"make eco-signoff with the patched testbench and --record: 13 of 13 steps, SIGNOFF PASS (31 passed, antenna and levels N/A, record written); 1 cell added, 3 nets rerouted, no start cell moved; mutants 27 of 30 and 18 of 20 (see r21_apb_eco.rst)"
 release-1.1,signoff,9.2,0.0,6.0,0,0,14009.1,"fresh clone of 686af68 with an empty build: make signoff rebuilt release 1.0 byte for byte, 14 of 14 steps, SIGNOFF PASS (2926 s); make eco-signoff 13 of 13 steps, SIGNOFF PASS with frozen goals met, 1 cell added and 3 nets rerouted (3266 s); --release on the ECO's configuration SIGNOFF PASS (1985 s); CI 17 of 17 in 991 s (see release_1.1.rst)"
+r23,handoff,,,,,,,"stand-alone shift files with the clock gates' test enables held at 0, on release 1.1's database: 15,738 of 15,738 scan flops clocked and timed at the scan input and 0 unconstrained endpoints at SS, TT and FF, against 10,402 and 6,321 with release 1.1's files; port slacks equal the project's to 0.0000 ps, and the sign-off's at SS within 0.44 ps, the arrival difference of the reference registers (see r23_shift_handoff.rst)"
