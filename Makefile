@@ -232,32 +232,42 @@ handoff-check: $(HANDOFF_LEF) $(HANDOFF_LIBS) $(HANDOFF_SPEFS) $(HANDOFF_PINS) h
 # alone, the other the project's constraints with the sign-off's helper. Every
 # port's worst setup and hold slack must agree within 0.1 ps, and neither
 # session may warn of anything but the warnings listed with their reasons.
+# The project's session holds the clock gates' test enables at 0, as the
+# hand-off files do, so that both time the same registers. In the shift mode
+# the hand-off session must also clock every scan flop of the netlist on a
+# rising edge and time its scan input, and the timer's own check may find no
+# unconstrained endpoint and no unclocked register.
 HANDOFF_SDC_WARNINGS ?= tests/cases/handoff_sdc_warnings.txt
+HANDOFF_CLOCKED_MODES := shift
 SDC_CHECK_DIR  = $(HANDOFF_DIR)/sdc_check
 SDC_CASES      = $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(mode)_$(corner)))
 SDC_CHECK_RUNS = $(foreach case,$(SDC_CASES),$(SDC_CHECK_DIR)/handoff_$(case).slacks $(SDC_CHECK_DIR)/project_$(case).slacks)
-SDC_CHECK      = $(PYTHON) scripts/handoff_sdc_check.py --expected $(HANDOFF_SDC_WARNINGS)
+SDC_CHECK      = $(PYTHON) scripts/handoff_sdc_check.py --expected $(HANDOFF_SDC_WARNINGS) \
+  --netlist $(HANDOFF_NETLIST) $(addprefix --clocked ,$(HANDOFF_CLOCKED_MODES))
 case-mode      = $(word 1,$(subst _, ,$(1)))
 case-corner    = $(word 2,$(subst _, ,$(1)))
 
-# $(1): case, $(2): SDC, $(3): run stem. A session that fails leaves its log
-# and no slacks, which the comparison reports.
+# $(1): case, $(2): SDC, $(3): run stem, $(4): more settings. A session that
+# fails leaves its log and no slacks, which the comparison reports.
 define sdc-check-session
 	@mkdir -p $(dir $(3))
-	@rm -f $(3).slacks
+	@rm -f $(3).slacks $(3).clocking $(3).clocking.check
 	-CHECK_CORNER=$(call case-corner,$(1)) CHECK_SDC=$(2) CHECK_SLACKS=$(3).slacks \
 	  CHECK_NETLIST=$(HANDOFF_NETLIST) CHECK_SPEF=$(HANDOFF_DIR)/spef/$(TOP)_$(call case-corner,$(1)).spef \
-	  CHECK_ADC_LIB=$(HANDOFF_DIR)/adc/rx_adc_$(call case-corner,$(1)).lib \
+	  CHECK_ADC_LIB=$(HANDOFF_DIR)/adc/rx_adc_$(call case-corner,$(1)).lib $(4) \
 	  $(HANDOFF_TIMER) flow/handoff_sdc_check.tcl > $(3).log 2>&1
 endef
 
 SDC_CHECK_INPUTS = $(HANDOFF_NETLIST) $(HANDOFF_SPEFS) $(HANDOFF_ADC) flow/handoff_sdc_check.tcl
 
 $(SDC_CHECK_DIR)/handoff_%.slacks: $(HANDOFF_SDCS) $(SDC_CHECK_INPUTS)
-	$(call sdc-check-session,$*,$(HANDOFF_DIR)/sdc/$(TOP)_$*.sdc,$(SDC_CHECK_DIR)/handoff_$*)
+	$(call sdc-check-session,$*,$(HANDOFF_DIR)/sdc/$(TOP)_$*.sdc,$(SDC_CHECK_DIR)/handoff_$*,$(call clocking-setting,$*,$(SDC_CHECK_DIR)/handoff_$*))
 
 $(SDC_CHECK_DIR)/project_%.slacks: $(HANDOFF_SOURCE_SDCS) $(SDC_CHECK_INPUTS)
-	$(call sdc-check-session,$*,$(HANDOFF_SDC_DIR)/$(TOP)_$(call case-mode,$*).sdc,$(SDC_CHECK_DIR)/project_$*)
+	$(call sdc-check-session,$*,$(HANDOFF_SDC_DIR)/$(TOP)_$(call case-mode,$*).sdc,$(SDC_CHECK_DIR)/project_$*,CHECK_GATE_TEST_LOW=1)
+
+# $(1): case, $(2): run stem
+clocking-setting = $(if $(filter $(call case-mode,$(1)),$(HANDOFF_CLOCKED_MODES)),CHECK_CLOCKING=$(2).clocking)
 
 handoff-sdc-check: $(HANDOFF_SDCS) $(SDC_CHECK_INPUTS)
 	@rm -f $(SDC_CHECK_RUNS)
@@ -269,8 +279,11 @@ handoff-sdc-check: $(HANDOFF_SDCS) $(SDC_CHECK_INPUTS)
 # The same check on damaged copies of the views, each of which it must refuse:
 # the fast model replaced by the slow one, an equalizer pin moved to the north
 # edge, a cut-off SPEF and an abstract pin moved by 0.1 um. The stand-alone
-# constraints get two more: an equalizer input budget of 275 ps in place of
-# 276, and a file that sources the sign-off's helper again.
+# constraints get three more: an equalizer input budget of 275 ps in place of
+# 276, a file that sources the sign-off's helper again, and release 1.1's
+# shift file at SS, which leaves the clock gates' test enables at the 1 of
+# scan_en and must be refused for its unclocked scan flops.
+HANDOFF_HELD_GATES_SDC ?= tests/cases/nahanni_adp_shift_ss_release_1.1.sdc
 FAULTS_DIR = $(HANDOFF_DIR)/faults
 LIB_ARGS   = --lib $(HANDOFF_DIR)/lib/$(TOP)_ss.lib --lib $(HANDOFF_DIR)/lib/$(TOP)_tt.lib
 SPEF_ARGS  = --spef $(HANDOFF_DIR)/spef/$(TOP)_ss.spef --spef $(HANDOFF_DIR)/spef/$(TOP)_tt.spef
@@ -284,7 +297,8 @@ define expect-refused
 endef
 
 handoff-check-faults: $(HANDOFF_LEF) $(HANDOFF_LIBS) $(HANDOFF_SPEFS) $(HANDOFF_PINS) $(HANDOFF_SDCS) \
-    $(SDC_CHECK_DIR)/handoff_func_ss.slacks $(SDC_CHECK_DIR)/project_func_ss.slacks
+    $(SDC_CHECK_DIR)/handoff_func_ss.slacks $(SDC_CHECK_DIR)/project_func_ss.slacks \
+    $(SDC_CHECK_DIR)/project_shift_ss.slacks
 	@rm -rf $(FAULTS_DIR) && mkdir -p $(FAULTS_DIR)
 	sed 's/^east,\([^,]*\),eq_x_valid,/north,\1,eq_x_valid,/' $(HANDOFF_PINS) > $(FAULTS_DIR)/pins.csv
 	head -c 1000000 $(HANDOFF_DIR)/spef/$(TOP)_ff.spef > $(FAULTS_DIR)/ff.spef
@@ -307,10 +321,17 @@ handoff-check-faults: $(HANDOFF_LEF) $(HANDOFF_LIBS) $(HANDOFF_SPEFS) $(HANDOFF_
 	  $(SDC_CHECK_DIR)/project_func_ss)
 	$(call expect-sdc-refused,sourced helper,--case func ss $(FAULTS_DIR)/helper.sdc $(SDC_CHECK_DIR)/handoff_func_ss \
 	  $(SDC_CHECK_DIR)/project_func_ss)
+	$(call sdc-check-session,shift_ss,$(HANDOFF_HELD_GATES_SDC),$(FAULTS_DIR)/held_gates,CHECK_CLOCKING=$(FAULTS_DIR)/held_gates.clocking)
+	$(call expect-sdc-refused,clock gates held by scan_en,--case shift ss $(HANDOFF_HELD_GATES_SDC) \
+	  $(FAULTS_DIR)/held_gates $(SDC_CHECK_DIR)/project_shift_ss,unconstrained endpoints)
 
+# $(3), where given, is what the first fault must name.
 define expect-sdc-refused
 	@if $(SDC_CHECK) $(2) --out $(FAULTS_DIR)/sdc_report.txt > /dev/null; then \
 	  echo "handoff-check-faults: $(1) was accepted"; exit 1; fi; \
+	if ! grep -m1 '^FAULT' $(FAULTS_DIR)/sdc_report.txt | grep -q '$(3)'; then \
+	  echo "handoff-check-faults: $(1) refused for another reason: $$(grep -m1 '^FAULT' $(FAULTS_DIR)/sdc_report.txt)"; \
+	  exit 1; fi; \
 	echo "handoff-check-faults: $(1) refused: $$(grep -m1 '^FAULT' $(FAULTS_DIR)/sdc_report.txt)"
 endef
 
