@@ -126,7 +126,7 @@ foreach scene $scenes {
 proc endpoint_slacks {tag registers nets} {
   foreach register $registers {
     set pin [get_pins "[$register getName]/D"]
-    foreach {scene delay check} {slow max setup fast min hold} {
+    foreach {scene delay check} {slow max setup slow min hold fast max setup fast min hold} {
       set paths [find_timing_paths -path_delay $delay -to $pin -scenes $scene -group_path_count 1]
       set slack [expr {[llength $paths] ? [format %.1f [get_property [lindex $paths 0] slack]] : "none"}]
       puts "eco: $tag [$register getName]/D $scene $check $slack ps"
@@ -135,7 +135,7 @@ proc endpoint_slacks {tag registers nets} {
   foreach net $nets {
     set driver [net_driver $net]
     set pin [get_pins "[[$driver getInst] getName]/[[$driver getMTerm] getName]"]
-    foreach {scene delay check} {slow max setup fast min hold} {
+    foreach {scene delay check} {slow max setup slow min hold fast max setup fast min hold} {
       set paths [find_timing_paths -path_delay $delay -through $pin -scenes $scene -group_path_count 1]
       set slack [expr {[llength $paths] ? [format %.1f [get_property [lindex $paths 0] slack]] : "none"}]
       puts "eco: $tag through [$net getName] $scene $check $slack ps"
