@@ -23,6 +23,19 @@ power grid are those of release 1.0. Release 1.1's hand-off comes from
 ``make eco-handoff``, which writes the same set of files from the ECO's
 layout into ``build/eco/handoff/``.
 
+Release 1.2 changes no port. It mends the head/zone select: a select that
+followed an earlier one closely could start its first window at the earlier
+select's restart pair, 44 pairs early, and now starts it at its own, as the
+interface specification gives it (Head/zone select). The change was made as
+an ECO on release 1.1's routed layout: one OA21 restarts the capture unit's
+fill count at each select, in the place of two fill cells, and four nets
+were routed again with every other net held as it was. No cell moved, and
+pins, outline, clock trees, scan chains and power grid are those of release
+1.0. Release 1.2's hand-off comes from ``make eco12-handoff`` and lands in
+``build/eco12/handoff/``. Its shift files also hold the clock gates' test
+enables at 0, so that OpenSTA clocks every scan register (see Stand-alone
+constraints).
+
 The figures on this page come from the release 1.0 build: ``make
 signoff`` on a fresh clone of commit 5ebc738 with an empty
 build folder, its hand-off views and its sign-off (record Release 1.0 in
