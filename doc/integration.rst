@@ -41,8 +41,9 @@ signoff`` on a fresh clone of commit 5ebc738 with an empty
 build folder, its hand-off views and its sign-off (record Release 1.0 in
 ``runs/``). Its layout, views and figures equal those of the closure run
 r20 at 47ff123. Release 1.1's figures come from its release run on a fresh
-clone of commit 686af68 (record Release 1.1 in ``runs/``), and are the same
-except where this page names them.
+clone of commit 686af68 (record Release 1.1 in ``runs/``), and release
+1.2's from its release run on a fresh clone of commit 77dd52f (record
+Release 1.2). They are the same except where this page names them.
 
 Outline and edges
 =================
@@ -252,6 +253,14 @@ take the same pins, and so do releases 1.0 and 1.1:
      - ``u_apb_bridge.held_wdata[26]$_DFFE_PP_/CLK``
      - ``u_apb_bridge.held_wdata[30]$_DFFE_PP_/CLK``
      - ``u_apb_bridge.held_strb[0]$_DFFE_PP_/CLK``
+
+Release 1.2's files take the same pins for ``axi_clk`` and ``apb_clk``.
+For ``clk`` they name ``g_tap[6].u_slice.prod_hi[1][6]$_DFF_P_/CLK`` at SS,
+``g_tap[12].u_slice.base_q[1][45]$_DFF_P_/CLK`` at TT and
+``u_error.ew_s5[0][8]$_DFF_P_/CLK`` at FF, in both modes. The clock tree is
+release 1.0's, so the likely cause is the ECO's new routes coupling to
+nearby clock wires among registers that lie close to the mean. The
+arrivals at the old and new registers were not compared.
 
 The pins are found by OpenSTA on the hand-off netlist and the hand-off SPEF of
 the corner, with the kit's Liberty. Another timer or another extraction can

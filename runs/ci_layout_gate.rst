@@ -196,6 +196,51 @@ xcheck             3 s
 error-lag          1 s
 =================  =======  ===============================================
 
+CI at 77dd52f, with release 1.2
+-------------------------------
+
+CI now also runs release 1.2's testbench with its mutants on release 1.2's
+configuration, release 1.2's ECO stage on the release 1.1 layout that CI
+has just built, its layout gate and the equivalence of its netlist with
+release 1.2's patched RTL. ``.ci/run`` ran on a clean clone of ``77dd52f``
+(release 1.2), with ``build`` linked to an empty cache folder and started
+under ``taskset -c 10-13``, while the release run used CPUs 0-9. It passed
+all 22 steps in 1,071 s (18 min). Release 1.1's and release 1.2's
+``final.def`` equal, byte for byte, those of the release run.
+
+=================  =======  ===============================================
+Step               Time     Note
+=================  =======  ===============================================
+views              0 s
+design             38 s     lock, design and bench, release 1.0
+mutants            177 s    release 1.0
+eco-bench          38 s     lock, design and bench, release 1.1
+eco-mutants        179 s    release 1.1
+eco12-bench        39 s     lock, design and bench, release 1.2 (12 runs)
+eco12-mutants      182 s    release 1.2, 26 of 30 and 18 of 20
+synthesis          7 s
+layout             124 s    floorplan to ECO
+layout-gate        1 s      PASS, 11 of 11
+layout-gate-cases  1 s      12 cases, each accepted or refused as expected
+equivalence        13 s     ECO netlist, equivalent
+eco-layout         19 s     release 1.1's ECO stage on CI's layout
+eco-layout-gate    2 s      PASS, 11 of 11
+eco-equivalence    35 s     release 1.1, equivalent
+eco12-layout       25 s     release 1.2's ECO stage on release 1.1's layout
+eco12-layout-gate  3 s      PASS, 11 of 11
+eco12-equivalence  27 s     release 1.2, equivalent
+early              154 s
+floorplan          3 s
+xcheck             4 s
+error-lag          0 s
+=================  =======  ===============================================
+
+An earlier attempt at the same commit was started by hand with an emptied
+environment, which left the kit's path unset, so its first step failed; it
+was stopped, and a second start in the same clone ran alongside the first
+one's remaining steps until both were stopped. The run above is a third,
+on a fresh clone and an empty build folder.
+
 CPU sets
 --------
 

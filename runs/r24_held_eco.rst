@@ -138,21 +138,21 @@ The router's timer in the ECO stage, before on release 1.1's database and
 parasitics and after on the ECO's extraction (ps; the paths through a net
 are the worst through its driver):
 
-=====================================  ===============  ===============  ===============  ===============
-Endpoint or net                        setup SS         hold SS          setup FF         hold FF
-=====================================  ===============  ===============  ===============  ===============
-``u_capture.fill[0]/D``                228.0 / 176.8    105.3 / 105.3    460.9 / 437.0    42.3 / 42.3
-``u_capture.fill[1]/D``                203.2 / 160.8    106.5 / 106.5    447.2 / 428.4    41.4 / 41.4
-``u_capture.fill[2]/D``                220.7 / 173.7    132.9 / 132.9    453.2 / 434.7    55.2 / 55.2
-``u_capture.fill[3]/D``                221.4 / 174.4    132.5 / 132.5    453.7 / 435.3    54.5 / 54.5
-``u_capture.fill[4]/D``                210.5 / 163.5    136.7 / 136.7    449.0 / 430.5    56.4 / 56.4
-``u_capture.fill[5]/D``                210.4 / 163.6    115.7 / 115.7    452.5 / 431.1    48.0 / 48.0
-``u_capture.fill[6]/D``                213.3 / 172.0    133.8 / 133.8    451.5 / 433.6    54.3 / 54.3
-through ``net2628``                    125.1 / 134.4    270.9 / 271.1    415.8 / 420.8    123.0 / 123.5
-through ``_015607_`` (sweep QN)        405.2 / 284.5    83.8 / 106.4     545.1 / 487.1    31.1 / 43.2
-through ``_015253_`` (update reset QN) 63.1 / 37.7      84.9 / 112.4     343.0 / 330.3    43.2 / 55.1
-through the OA21's net                 new: 160.8       new: 135.6       new: 428.4       new: 64.8
-=====================================  ===============  ===============  ===============  ===============
+========================================  ===============  ===============  ===============  ===============
+Endpoint or net                           setup SS         hold SS          setup FF         hold FF
+========================================  ===============  ===============  ===============  ===============
+``u_capture.fill[0]/D``                   228.0 / 176.8    105.3 / 105.3    460.9 / 437.0    42.3 / 42.3
+``u_capture.fill[1]/D``                   203.2 / 160.8    106.5 / 106.5    447.2 / 428.4    41.4 / 41.4
+``u_capture.fill[2]/D``                   220.7 / 173.7    132.9 / 132.9    453.2 / 434.7    55.2 / 55.2
+``u_capture.fill[3]/D``                   221.4 / 174.4    132.5 / 132.5    453.7 / 435.3    54.5 / 54.5
+``u_capture.fill[4]/D``                   210.5 / 163.5    136.7 / 136.7    449.0 / 430.5    56.4 / 56.4
+``u_capture.fill[5]/D``                   210.4 / 163.6    115.7 / 115.7    452.5 / 431.1    48.0 / 48.0
+``u_capture.fill[6]/D``                   213.3 / 172.0    133.8 / 133.8    451.5 / 433.6    54.3 / 54.3
+through ``net2628``                       125.1 / 134.4    270.9 / 271.1    415.8 / 420.8    123.0 / 123.5
+through ``_015607_`` (sweep QN)           405.2 / 284.5    83.8 / 106.4     545.1 / 487.1    31.1 / 43.2
+through ``_015253_`` (update reset QN)    63.1 / 37.7      84.9 / 112.4     343.0 / 330.3    43.2 / 55.1
+through the OA21's net                    new: 160.8       new: 135.6       new: 428.4       new: 64.8
+========================================  ===============  ===============  ===============  ===============
 
 The worst path through the new gate runs from ``reset_capture_n`` to
 ``u_capture.fill[1]``, with 160.8 ps to spare at SS. ``sweep_start_q`` and
