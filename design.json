@@ -41,7 +41,8 @@
     "seconds": 40,
     "plusargs": ["+test=workload", "+test=preamble_2t", "+test=eq_lag_4", "+test=eq_lag_15",
                  "+test=zone_change", "+test=reset_clk", "+test=reset_apb", "+test=reset_axi",
-                 "+test=drain_edges", "+test=marginal_step", "+test=axi_stalls"]
+                 "+test=drain_edges", "+test=marginal_step", "+test=axi_stalls",
+                 "+test=held_select"]
   },
   "spec": "doc/interface.rst",
   "model": "model/adp_model.py",

@@ -2,7 +2,9 @@
 
 # Clocks
 # The three clocks come from unrelated sources; every path between them is a
-# synchronized crossing, bounded below.
+# synchronized crossing, bounded below. The timer finds no common period for
+# clk and apb_clk and warns of it (STA-1010) at each such path. The bounds in
+# the crossings file time those paths, so the warning is expected.
 create_clock -name clk -period 689.65 [get_ports clk]
 create_clock -name axi_clk -period 1666.66 [get_ports axi_clk]
 create_clock -name apb_clk -period 10000 [get_ports apb_clk]

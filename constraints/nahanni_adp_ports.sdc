@@ -38,7 +38,9 @@ set_output_delay {*}$axi_ref -min 0 $axi_outputs
 
 # APB, north
 set apb_ref [at_mean_arrival apb_clk]
-set apb_inputs [get_ports -filter "direction == input" apb_*]
+# The data and control ports alone, as in the other groups: apb_clk is the
+# clock and apb_rst_n has its own bound in each mode.
+set apb_inputs [get_ports {apb_paddr* apb_psel apb_penable apb_pwrite apb_pwdata* apb_pstrb*}]
 set apb_outputs [get_ports -filter "direction == output" apb_*]
 set_input_delay {*}$apb_ref -max 4000 $apb_inputs
 set_input_delay {*}$apb_ref -min 0 $apb_inputs

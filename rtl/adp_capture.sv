@@ -25,6 +25,7 @@ module adp_capture
   // alignment
   input  logic [3:0]         eq_lag,
   input  logic               restart_mark,
+  input  logic               sweep_start,
 
   // delay line out, beside the det register
   output logic [2*Y_W-1:0]   pair_y,
@@ -150,7 +151,10 @@ module adp_capture
   );
 
   // After a reset the words read in the first DELAY_WORDS cycles are stale, so
-  // their tag and valid bit are dropped.
+  // their tag and valid bit are dropped. The same holds from the start of each
+  // head/zone select: a word written before it can carry the restart tag of an
+  // earlier select whose windows the new select cancels, and no window runs on
+  // the pairs that these words hold.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       write_addr <= '0;
@@ -158,7 +162,7 @@ module adp_capture
       read_ok <= 1'b0;
     end else begin
       write_addr <= write_addr + 7'd1;
-      fill <= (fill == 7'(DELAY_WORDS)) ? fill : fill + 7'd1;
+      fill <= sweep_start ? '0 : (fill == 7'(DELAY_WORDS)) ? fill : fill + 7'd1;
       read_ok <= fill == 7'(DELAY_WORDS);
     end
   end

@@ -229,6 +229,7 @@ module nahanni_adp
     .eq_y_valid   (eq_y_valid),
     .eq_lag       (eq_lag),
     .restart_mark (restart_mark),
+    .sweep_start  (sweep_start),
     .pair_y       (pair_y),
     .pair_y_valid (pair_y_valid),
     .pair_tag     (pair_tag),
@@ -392,6 +393,14 @@ module nahanni_adp
     .drain_busy    (drain_busy)
   );
 
+  // The bridge holds its response bit from one completion to the next. From
+  // release 1.1 the port shows it only in the apb_pready cycle, and is low in
+  // every other cycle and in reset, as the APB protocol recommends for a
+  // response that is not sampled.
+  logic apb_pslverr_held;
+
+  assign apb_pslverr = apb_pslverr_held & apb_pready;
+
   adp_apb_bridge u_apb_bridge (
     .apb_clk     (apb_clk),
     .apb_rst_n   (apb_reset_n),
@@ -403,7 +412,7 @@ module nahanni_adp
     .apb_pstrb   (apb_pstrb),
     .apb_pready  (apb_pready),
     .apb_prdata  (apb_prdata),
-    .apb_pslverr (apb_pslverr),
+    .apb_pslverr (apb_pslverr_held),
     .clk         (clk),
     .rst_n       (reset_bridge_n),
     .reg_req     (reg_req),

@@ -22,7 +22,16 @@ module nahanni_adp_tb;
 
   always #(clk_period / 2) clk = ~clk;
   always #(axi_period / 2) axi_clk = ~axi_clk;
-  always #(apb_period / 2) apb_clk = ~apb_clk;
+  // A test can stretch one low phase of apb_clk to move its edges against clk
+  real apb_hold_ns = 0.0;
+
+  always begin
+    #(apb_period / 2) apb_clk = ~apb_clk;
+    if (!apb_clk && apb_hold_ns > 0.0) begin
+      #(apb_hold_ns);
+      apb_hold_ns = 0.0;
+    end
+  end
 
   // ports
   logic [27:0] eq_x;
@@ -167,24 +176,19 @@ module nahanni_adp_tb;
     end
   end
 
-  // apb_pslverr keeps the last completion's response, and is low after an APB
-  // reset until the first completion. Nothing is judged before the first reset
-  // has surely acted, nor from the pin's fall until the third edge after its rise.
-  bit apb_response_known = 0;
-  logic apb_response_last = 0;
+  // apb_pslverr is low whenever apb_pready is low and in every cycle of an APB
+  // reset. Each access checks the response in its own apb_pready cycle. Nothing
+  // is judged before the first reset has acted, at the second edge with the pin low.
+  bit apb_reset_acted = 0;
+  bit apb_in_reset = 0;
 
   always @(negedge apb_clk) begin
-    if (!apb_rst_n) begin
-      if (apb_low_edges >= 2) begin
-        apb_response_known = 1;
-        apb_response_last = 0;
-      end
-    end else if (apb_response_known && apb_high_edges >= 3) begin
-      if (apb_pready === 1)
-        apb_response_last = apb_pslverr;
-      else if (apb_pslverr !== apb_response_last)
-        fail($sformatf("apb_pslverr is %b with apb_pready low, the last completion answered %b", apb_pslverr,
-                       apb_response_last));
+    if (!apb_rst_n && apb_low_edges >= 2) apb_reset_acted = 1;
+    if (!apb_rst_n && apb_low_edges >= 3) apb_in_reset = 1;
+    if (apb_rst_n && apb_high_edges >= 2) apb_in_reset = 0;
+    if (apb_reset_acted && apb_pslverr !== 0) begin
+      if (apb_in_reset) fail("apb_pslverr high in APB reset");
+      else if (apb_pready !== 1) fail($sformatf("apb_pslverr is %b with apb_pready %b", apb_pslverr, apb_pready));
     end
   end
 
@@ -195,6 +199,7 @@ module nahanni_adp_tb;
       clk_reset_fall_cycle = clk_cycle;
     end
     clk_reset_fall_time = $realtime;
+    load_first_beat = -1000000;
   end
 
   always @(posedge rst_n) clk_reset_rise_cycle = clk_cycle;
@@ -217,6 +222,17 @@ module nahanni_adp_tb;
   int update_late_min = 1000000;
   int update_late_max = -1000000;
   longint last_update_beat = 0;
+  longint load_first_beat = -1000000;
+  int held_timed = 0;
+  int held_in_clearing = 0;
+  int held_settle = 15;
+  bit held_settle_given = 0;
+  int held_write_offset = 0;
+  int held_beat_offset = 0;
+  bit last_load_held = 0;
+  longint earlier_load_first_beat = -1000000;
+  longint last_update_shift = 0;
+  int last_update_window = -1;
 
   always @(negedge clk) begin
     longint pair_x;
@@ -264,25 +280,49 @@ module nahanni_adp_tb;
   // Beat 0 of a select comes at edge 12 or 13 after the edge at which the
   // bridge passes the ZONE write on (9 or 10 with the set invalid), or four
   // cycles after the last beat of an update that runs first, whichever is
-  // later. A held select waits for an earlier select and its clearing, for
-  // which no port shows a bound, so only its order is checked.
+  // later. A select held behind an earlier one starts only once that select's
+  // clearing has ended, so its beat 0 also comes no earlier than 44 cycles
+  // after the earlier beat 0.
   task automatic check_select_timing(coef_set head);
     int edge_low;
     longint due_low;
     longint due_high;
+    longint held_due;
+    longint clear_start;
     real setup_to_beat;
+    last_load_held = 0;
     if (head.select_cycle <= head.change_end + 1) head.held = 1;
     if (head.select_cycle <= head.previous_first_beat + SELECT_CLEAR_SPAN) head.held = 1;
-    if (head.held || !head.take_known || head.select_cycle <= 0) return;
+    if (!head.take_known || head.select_cycle <= 0) return;
     edge_low = head.was_invalid ? SELECT_EDGE_STOPPED : SELECT_EDGE_RUNNING;
     due_low = head.select_cycle + edge_low;
     due_high = due_low + 1;
     if (last_update_beat + SELECT_AFTER_UPDATE > due_low) due_low = last_update_beat + SELECT_AFTER_UPDATE;
     if (last_update_beat + SELECT_AFTER_UPDATE > due_high) due_high = last_update_beat + SELECT_AFTER_UPDATE;
+    held_due = load_first_beat + SELECT_HELD_GAP;
+    if (head.held) begin
+      if (held_due > due_low) due_low = held_due;
+      if (held_due > due_high) due_high = held_due;
+    end
     if (set_first_beat < due_low || set_first_beat > due_high)
-      fail($sformatf("%s: beat 0 at edge %0d after the write was passed on, due at %0d..%0d (last update beat %0d)",
+      fail($sformatf("%s: beat 0 at edge %0d after the write was passed on, due at %0d..%0d (last update beat %0d, earlier select's beat 0 %0d)",
                      head.describe(), set_first_beat - head.select_cycle, due_low - head.select_cycle,
-                     due_high - head.select_cycle, last_update_beat));
+                     due_high - head.select_cycle, last_update_beat, load_first_beat));
+
+    // held select, and whether its write was passed on inside the clearing
+    if (head.held) begin
+      held_timed++;
+      last_load_held = due_low == held_due && due_high == held_due;
+      clear_start = load_first_beat - SELECT_START_TO_BEAT;
+      if (due_low == held_due && due_high == held_due && head.select_cycle >= clear_start &&
+          head.select_cycle < clear_start + SELECT_CLEAR_CYCLES) begin
+        held_in_clearing++;
+        held_write_offset = int'(head.select_cycle - load_first_beat);
+        held_beat_offset = int'(set_first_beat - load_first_beat);
+      end
+      return;
+    end
+
     if (due_low != head.select_cycle + edge_low) return;
     selects_timed++;
     if (int'(set_first_beat - head.select_cycle) > select_edge_max) select_edge_max = int'(set_first_beat - head.select_cycle);
@@ -334,10 +374,14 @@ module nahanni_adp_tb;
       if (head.is_load) begin
         loads_seen++;
         check_select_timing(head);
+        earlier_load_first_beat = load_first_beat;
+        load_first_beat = set_first_beat;
       end else begin
         updates_seen++;
         update_first_beat.push_back(set_first_beat);
         last_update_beat = clk_cycle;
+        last_update_shift = clk_cycle - head.last_beat_due;
+        last_update_window = head.update_index;
         if (set_first_beat - head.finish_cycle > update_to_beat_max)
           update_to_beat_max = int'(set_first_beat - head.finish_cycle);
         // Only an early last beat fails. Every update so far ends one cycle
@@ -1229,6 +1273,18 @@ module nahanni_adp_tb;
     select_zone(12);
     select_zone(9);
     wait_updates(1);
+
+    // A select behind an update, then a second one passed on while the first
+    // one's clearing runs. The second select is held until that clearing ends.
+    // The longest settle time keeps the second write inside the first select.
+    // A shorter one (+held_settle) lets the first select's restart pair pass
+    // before the second write.
+    apb_write(REG_COEF_SETTLE, held_settle);
+    wait_position(24, 26);
+    select_zone(5);
+    select_zone(12);
+    wait_updates(1);
+    if (held_in_clearing == 0) fail("no select was passed on inside an earlier select's clearing");
     wait_position(400, 1200);
     check_counters();
     read_entry(5);
@@ -1662,11 +1718,228 @@ module nahanni_adp_tb;
     $display("FIGURE axi_latency_cycles %0d", latency_min);
   endtask
 
+  // Held selects at every settle value. Each case puts a select behind an
+  // update, so that its beat 0 comes four cycles after the update's last beat,
+  // and passes a second ZONE write on at a cycle placed against those beats.
+  // The write acts before the first select ends and cancels its restart, or
+  // after the restart inside the first select's clearing and is held, or just
+  // after the clearing, before the earlier restart pair reaches the det
+  // register. The second zone's first window must start at its own restart
+  // pair in each case.
+  typedef enum int {CANCELS_RESTART, HELD_AFTER_RESTART, AFTER_CLEARING} held_form_t;
+
+  localparam int HELD_FORMS = 3;
+  localparam string HELD_FORM_NAME[HELD_FORMS] = '{"acting before the first select ends",
+                                                   "acting after its restart, inside its clearing",
+                                                   "acting after its clearing"};
+
+  int held_zones[3] = '{6, 13, 22};
+  int held_active = 0;
+  bit held_covered[HELD_FORMS][SETTLE_MAX + 1];
+  bit held_window_seen[HELD_FORMS][SETTLE_MAX + 1];
+  longint held_window_shift[HELD_FORMS][SETTLE_MAX + 1];
+  bit first_window_due = 0;
+  int first_window_settle = 0;
+  held_form_t first_window_form;
+  int first_window_zone = 0;
+  longint first_window_restart = 0;
+  longint first_window_earlier = 0;
+  int first_windows_checked = 0;
+
+  // The bridge passes an access on at the apb_clk edge that ends its setup
+  // phase. To have that edge fall in the middle of a given clk cycle, one low
+  // phase of apb_clk two cycles ahead is stretched, once the bridge is idle.
+  task automatic align_apb(longint cycle);
+    real hold;
+    forever begin
+      @(posedge apb_clk);
+      hold = clk_edge_time + (real'(cycle - clk_cycle) + 0.5) * clk_period - $realtime - 2.0 * apb_period;
+      if (hold < 0.0) begin
+        fail($sformatf("no apb_clk edge can be moved into clk cycle %0d", cycle));
+        return;
+      end
+      if (hold < apb_period && $realtime >= apb_ready_time + 3.0 * apb_period) break;
+    end
+    apb_hold_ns = hold;
+    @(posedge apb_clk);
+  endtask
+
+  // The update after the held zone's first window ends as far from its due
+  // cycle as that window's start lies from the zone's restart pair.
+  task automatic check_first_window();
+    longint start;
+    if (!first_window_due) return;
+    first_window_due = 0;
+    if (last_update_window != 0) begin
+      fail($sformatf("zone %0d: the last update was of window %0d, not of its first window", first_window_zone,
+                     last_update_window));
+      return;
+    end
+    start = first_window_restart + last_update_shift;
+    held_window_seen[first_window_form][first_window_settle] = 1;
+    held_window_shift[first_window_form][first_window_settle] = last_update_shift;
+    if (start != first_window_restart)
+      fail($sformatf("zone %0d: first window started at pair %0d, its own restart pair is %0d%s", first_window_zone,
+                     start, first_window_restart,
+                     start == first_window_earlier ? " (the earlier select's restart pair)" : ""));
+    else
+      first_windows_checked++;
+  endtask
+
+  task automatic held_case(int settle, held_form_t form);
+    int first_zone;
+    int second_zone;
+    int loads;
+    int guard;
+    longint update_beat;
+    longint first_beat;
+    longint select_end;
+    longint clear_end;
+    longint low;
+    longint high;
+    longint passed;
+    longint acts;
+    longint first_restart;
+    bit occurred;
+
+    first_zone = held_zones[(held_active + 1) % 3];
+    second_zone = held_zones[(held_active + 2) % 3];
+    held_active = (held_active + 2) % 3;
+
+    // settle time, in mid-window
+    wait_position(400, 500);
+    if (model.coef_settle != settle) apb_write(REG_COEF_SETTLE, 32'(settle));
+
+    // first select, behind the update of the window that has just ended
+    wait_position(WINDOW + 1, WINDOW + 3);
+    update_beat = -1;
+    foreach (model.expected[i])
+      if (!model.expected[i].is_load) update_beat = model.expected[i].last_beat_due;
+    if (update_beat < 0) begin
+      fail("no update runs behind the window");
+      return;
+    end
+    loads = loads_seen;
+    select_zone(first_zone);
+
+    // second write, passed on at a cycle where it acts inside the form's span
+    first_beat = update_beat + SELECT_AFTER_UPDATE;
+    select_end = first_beat + BEATS - 1 + settle;
+    clear_end = first_beat - SELECT_START_TO_BEAT + SELECT_CLEAR_CYCLES;
+    case (form)
+      // after the set is loaded, before the select ends
+      CANCELS_RESTART: begin
+        low = first_beat - SELECT_ACT_EDGE;
+        high = select_end - SELECT_ACT_EDGE - 2;
+      end
+      // after the select ends, early enough to be held by the clearing
+      HELD_AFTER_RESTART: begin
+        low = select_end - SELECT_ACT_EDGE;
+        high = first_beat + SELECT_HELD_GAP - SELECT_EDGE_RUNNING - 1;
+      end
+      // just after the clearing
+      default: begin
+        low = clear_end + 1 - SELECT_ACT_EDGE;
+        high = low + 2;
+      end
+    endcase
+    align_apb((low + high) / 2);
+    select_zone(second_zone);
+    passed = apb_take_cycle;
+
+    guard = 0;
+    while (loads_seen < loads + 2 && guard < 1000) begin
+      @(negedge clk);
+      guard++;
+    end
+    if (loads_seen < loads + 2) begin
+      fail($sformatf("settle %0d: %0d of the two selects sent their sets", settle, loads_seen - loads));
+      return;
+    end
+    check_first_window();
+
+    // The form is judged from the beats seen. The write acts at edge
+    // SELECT_ACT_EDGE after it is passed on, or one edge later, and the
+    // earlier restart pair reaches the det register EQ_LAG + 104 cycles after
+    // its capture.
+    first_beat = earlier_load_first_beat;
+    select_end = first_beat + BEATS - 1 + settle;
+    clear_end = first_beat - SELECT_START_TO_BEAT + SELECT_CLEAR_CYCLES;
+    first_restart = select_end - X_FWD;
+    acts = passed + SELECT_ACT_EDGE;
+    case (form)
+      CANCELS_RESTART: occurred = acts >= first_beat && acts + 1 < select_end && last_load_held;
+      HELD_AFTER_RESTART: occurred = acts >= select_end && acts + 1 <= clear_end && last_load_held;
+      default: occurred = acts > clear_end && acts + 1 < first_restart + model.eq_lag + DETECTOR_LAG && !last_load_held;
+    endcase
+    held_covered[form][settle] = occurred;
+    if (!occurred)
+      fail($sformatf("settle %0d: the second ZONE write, passed on at cycle %0d, was not %s (first select's beat 0 at %0d, %sheld)",
+                     settle, passed, HELD_FORM_NAME[form], first_beat, last_load_held ? "" : "not "));
+    if (verbose)
+      $display("TRACE cycle %0d: settle %0d, write passed on at %0d, earlier beat 0 at %0d, %s", clk_cycle, settle,
+               passed, first_beat, HELD_FORM_NAME[form]);
+
+    first_window_due = 1;
+    first_window_settle = settle;
+    first_window_form = form;
+    first_window_zone = second_zone;
+    first_window_restart = model.restart_pair;
+    first_window_earlier = first_restart;
+  endtask
+
+  task automatic test_held_select();
+    int first_settle;
+    int last_settle;
+    int cases;
+    first_settle = 1;
+    last_settle = SETTLE_MAX;
+    if (held_settle_given) begin
+      first_settle = held_settle;
+      last_settle = held_settle;
+    end
+    if (first_settle < 1 || last_settle > SETTLE_MAX) begin
+      fail($sformatf("no settle value %0d", held_settle));
+      return;
+    end
+    start_up();
+    set_step(9, 7);
+    foreach (held_zones[i]) fill_entry(held_zones[i]);
+    select_zone(held_zones[0]);
+    wait_active();
+    for (int settle = first_settle; settle <= last_settle; settle++)
+      for (int form = 0; form < HELD_FORMS; form++) held_case(settle, held_form_t'(form));
+    wait_updates(1);
+    check_first_window();
+    wait_position(400, 1200);
+    check_counters();
+
+    cases = 0;
+    for (int form = 0; form < HELD_FORMS; form++) begin
+      string shifted;
+      shifted = "";
+      for (int settle = first_settle; settle <= last_settle; settle++) begin
+        if (held_covered[form][settle]) cases++;
+        else fail($sformatf("settle %0d: no second ZONE write %s", settle, HELD_FORM_NAME[form]));
+        if (!held_window_seen[form][settle]) fail($sformatf("settle %0d: the first window after the write %s was not seen",
+                                                            settle, HELD_FORM_NAME[form]));
+        else if (held_window_shift[form][settle] != 0)
+          shifted = {shifted, $sformatf(" %0d (%0d)", settle, held_window_shift[form][settle])};
+      end
+      if (shifted != "")
+        $display("NOTE write %s: first window away from its own restart pair at settle (pairs):%s", HELD_FORM_NAME[form],
+                 shifted);
+    end
+    $display("NOTE held selects at settle %0d to %0d: %0d of %0d cases occurred, %0d first windows at their own restart pairs",
+             first_settle, last_settle, cases, HELD_FORMS * (last_settle - first_settle + 1), first_windows_checked);
+  endtask
+
   // run
   initial begin
     longint unsigned seed = 1;
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
     void'($value$plusargs("seed=%d", seed));
+    held_settle_given = $value$plusargs("held_settle=%d", held_settle) != 0;
     verbose = $test$plusargs("verbose");
     traffic = new(seed * 7919 + 17);
     model = new(seed);
@@ -1682,6 +1955,7 @@ module nahanni_adp_tb;
       "drain_edges": test_drain_edges();
       "marginal_step": test_marginal_step();
       "axi_stalls": test_axi_stalls();
+      "held_select": test_held_select();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     wait_clk(20);
@@ -1695,6 +1969,9 @@ module nahanni_adp_tb;
     if (selects_timed > 0)
       $display("NOTE %0d selects timed: beat 0 at edge %0d to %0d after the write was passed on, at most %0.2f ns after an idle bridge's setup phase started",
                selects_timed, select_edge_min, select_edge_max, select_ns_max);
+    if (held_timed > 0)
+      $display("NOTE %0d held selects timed, %0d passed on inside the earlier select's clearing (the last at cycle %0d after the earlier beat 0, its beat 0 at cycle %0d)",
+               held_timed, held_in_clearing, held_write_offset, held_beat_offset);
     $display("NOTE %s: %0d sets (%0d loads, %0d updates), %0d windows, %0d pairs accumulated, %0d AXI latencies %0d..%0d",
              test_name, sets_seen, loads_seen, updates_seen, model.windows_done, model.accumulated,
              latency_count, latency_min, latency_max);
