@@ -130,6 +130,7 @@ def main():
     parser.add_argument("--adc-master", default="rx_adc")
     parser.add_argument("--coefficient-master", default="fakeram7_64x256")
     parser.add_argument("--utilization", type=float, required=True)
+    parser.add_argument("--die", type=float, nargs=2, metavar=("WIDTH", "HEIGHT"))
     parser.add_argument("--aspect", type=float, required=True)
     parser.add_argument("--margin", type=float, required=True)
     parser.add_argument("--west-share", type=float, required=True)
@@ -181,6 +182,20 @@ def main():
     margin = snap(args.margin, 2 * ROW)
     die_width = snap_up(core_width + 2 * margin, SITE)
     die_height = round(core_height + 2 * margin, 4)
+
+    # An outline given by the specification replaces the one from the
+    # utilization, so that a new netlist keeps the pins and outline of the
+    # releases before it.
+    if args.die:
+        die_width, die_height = args.die
+        core_width = round(die_width - 2 * margin, 4)
+        core_height = round(die_height - 2 * margin, 4)
+        if abs(snap(core_width, SITE) - core_width) > 1e-6 or abs(snap(core_height, 2 * ROW) - core_height) > 1e-6:
+            sys.exit("floorplan: die %.3f x %.3f um is off the site and row grid" % (die_width, die_height))
+        if core_height < column:
+            sys.exit("floorplan: die %.3f um is lower than the west column" % die_height)
+        print("floorplan: die %.2f x %.2f um as given, utilization %.1f%%"
+              % (die_width, die_height, 100 * (cell_area + macro_area) / (core_width * core_height)))
     core = (margin, margin, margin + core_width, margin + core_height)
 
     # Columns: update and ADC west, the AXI band, then the tap field

@@ -17,6 +17,9 @@ FLOW_PYTHON   ?= python3
 KLAYOUT       ?= klayout
 
 # Floorplan
+# The die is the specification's outline, fixed at RTL freeze from a 62%
+# starting utilization, so that every netlist keeps the same outline and pins.
+DIE_SIZE         ?= 240.84 151.74
 CORE_UTILIZATION ?= 0.62
 CORE_ASPECT      ?= 1.6
 CORE_MARGIN      ?= 1.08
@@ -78,7 +81,7 @@ $(PNR_DIR)/1_floorplan.odb: $(call hashes,$(FLOORPLAN_INPUTS))
 	  --lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
 	  --lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
 	  $(patsubst %,--lef %,$(MACRO_LEFS) $(ADC_LEF)) \
-	  --utilization $(CORE_UTILIZATION) --aspect $(CORE_ASPECT) --margin $(CORE_MARGIN) \
+	  --utilization $(CORE_UTILIZATION) --die $(DIE_SIZE) --aspect $(CORE_ASPECT) --margin $(CORE_MARGIN) \
 	  --west-share $(WEST_SHARE) --adc-halo $(ADC_HALO) \
 	  --outline $(PNR_DIR)/outline.tcl --pins $(PNR_DIR)/pins.tcl --json $(PNR_DIR)/floorplan.json
 	$(PNR) -log $(PNR_DIR)/logs/1_floorplan.log $(FLOW_DIR)/floorplan.tcl
@@ -173,7 +176,7 @@ CHECK_FLOORPLAN = $(FLOW_PYTHON) scripts/check_floorplan.py \
   --lef $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
   $(foreach vt,R L SL,--lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
   $(patsubst %,--lef %,$(MACRO_LEFS) $(ADC_LEF)) \
-  --utilization $(CORE_UTILIZATION) --aspect $(CORE_ASPECT) --adc-halo $(ADC_HALO) \
+  --utilization $(CORE_UTILIZATION) --die $(DIE_SIZE) --aspect $(CORE_ASPECT) --adc-halo $(ADC_HALO) \
   --chains-expected $(SCAN_CHAINS) --max-chain $(SCAN_MAX_LENGTH)
 
 check-floorplan: $(PNR_DIR)/2_place.odb

@@ -144,6 +144,7 @@ def main():
     parser.add_argument("--route", required=True)
     parser.add_argument("--lef", action="append", required=True)
     parser.add_argument("--utilization", type=float, required=True)
+    parser.add_argument("--die", type=float, nargs=2, required=True, metavar=("WIDTH", "HEIGHT"))
     parser.add_argument("--aspect", type=float, required=True)
     parser.add_argument("--adc-halo", type=float, required=True)
     parser.add_argument("--chains-expected", type=int, required=True)
@@ -165,9 +166,12 @@ def main():
     core_area = core_width * core_height
 
     # Outline
+    # The outline is fixed, so the starting utilization of a new netlist is
+    # reported against the 62% that set it.
+    result.check(abs(die[2] - die[0] - args.die[0]) < 1e-6 and abs(die[3] - die[1] - args.die[1]) < 1e-6,
+                 "die %.3f x %.3f um (fixed %.3f x %.3f)" % (die[2] - die[0], die[3] - die[1], *args.die))
     start = (plan["cell_area_scan_um2"] + plan["macro_area_um2"]) / core_area
-    result.check(abs(start - args.utilization) <= 0.01,
-                 "starting utilization %.1f%% (target %.0f%%)" % (100 * start, 100 * args.utilization))
+    print("note  starting utilization %.1f%% (the outline was set at %.0f%%)" % (100 * start, 100 * args.utilization))
     result.check(abs(core_width / core_height - args.aspect) <= 0.02,
                  "core %.2f x %.2f um, aspect %.3f (target %.2f)"
                  % (core_width, core_height, core_width / core_height, args.aspect))
