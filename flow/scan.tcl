@@ -21,6 +21,53 @@ proc scan_swap {} {
     }
   }
   puts "scan: $swapped flops swapped for scan flops"
+  scan_gate_enables $block $enable
+}
+
+# Clock gates that synthesis inserts have their test enable tied low, which
+# would stop their registers in shift. Each is moved onto scan_en, and a tie
+# cell left with no load is removed.
+proc scan_gate_enables {block enable} {
+  set moved 0
+  set ties {}
+  foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set pin [$inst findITerm SE]
+    set net [$pin getNet]
+    if {$net eq $enable} {
+      continue
+    }
+    if {$net ne "NULL"} {
+      lappend ties $net
+    }
+    $pin disconnect
+    $pin connect $enable
+    incr moved
+  }
+  set removed 0
+  foreach net [lsort -unique $ties] {
+    set loads 0
+    set drivers {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        lappend drivers [$iterm getInst]
+      } else {
+        incr loads
+      }
+    }
+    if {$loads == 0 && [llength [$net getBTerms]] == 0} {
+      foreach driver $drivers {
+        if {[string match TIE* [[$driver getMaster] getName]]} {
+          odb::dbInst_destroy $driver
+          incr removed
+        }
+      }
+      odb::dbNet_destroy $net
+    }
+  }
+  puts "scan: $moved clock gate test enables moved onto scan_en, $removed tie cells removed"
 }
 
 # The database refuses to swap masters with more pins, so the flop is made anew
