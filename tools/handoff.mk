@@ -23,3 +23,8 @@ XCHECK_SIM  ?= taskset -c $(XCHECK_CPUS) poppy sim -nospecify --threads 2
 
 # RTL simulation of the capture-to-error latency test, timing checks off
 ERROR_LAG_SIM ?= taskset -c $(XCHECK_CPUS) poppy sim -nospecify --threads 2 --timescale 1ns/1ps
+
+# The bench's workload run with the enable probe beside it, from a random
+# two-state start as the sign-off command runs the bench
+ENABLE_SHARES_SIM ?= taskset -c $(XCHECK_CPUS) poppy sim -nospecify --threads 2 --timescale 1ns/1ps \
+  --two-state=random:1 --top nahanni_adp_tb --top enable_probe
