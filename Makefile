@@ -40,7 +40,7 @@ PLACED_DEF          ?= $(BUILD)/pnr/2_place.def
 ROUTED_NETLIST      ?= $(BUILD)/pnr/final.v
 
 .PHONY: all synth equiv ci signoff clean macro-views FORCE
-.PHONY: xcheck xcheck-routed error-lag handoff handoff-gds handoff-lef handoff-lib handoff-spef handoff-netlist
+.PHONY: xcheck xcheck-routed error-lag enable-shares power-breakdown handoff handoff-gds handoff-lef handoff-lib handoff-spef handoff-netlist
 .PHONY: handoff-sdc handoff-adc handoff-pins handoff-check handoff-sdc-check handoff-check-faults adc-dout-slack
 
 all: synth
@@ -114,6 +114,32 @@ error-lag:
 	  fi; \
 	done; \
 	[ $$failed -eq 0 ]
+
+# Enable shares
+# The bench's workload run, with a probe that dumps the load enable of every
+# register bank that loads under one, and the share of clock cycles in which
+# each enable is high. The run must pass for its shares to count.
+ENABLE_DIR := $(BUILD)/enables
+
+enable-shares:
+	@mkdir -p $(ENABLE_DIR)
+	$(ENABLE_SHARES_SIM) $(addprefix -v ,$(ERROR_LAG_CELLS)) $(ERROR_LAG_MODELS) $(RTL_FILES) \
+	  tb/adp_tb_pkg.sv tb/nahanni_adp_tb.sv scripts/enable_probe.sv \
+	  +test=workload +period_ns=0.68965 +enable_dump=$(ENABLE_DIR)/workload.vcd > $(ENABLE_DIR)/workload.log 2>&1 \
+	  || { tail -20 $(ENABLE_DIR)/workload.log; exit 1; }
+	@grep -q '^BENCH PASS' $(ENABLE_DIR)/workload.log || { echo "workload run failed, see $(ENABLE_DIR)/workload.log"; exit 1; }
+	$(PYTHON) scripts/enable_shares.py $(ENABLE_DIR)/workload.vcd > $(ENABLE_DIR)/shares.txt
+	@cat $(ENABLE_DIR)/shares.txt
+
+# Power by group and unit
+# Splits the instance table of a sign-off power run, with the routed netlist
+# that it read. POWER_RUN names the run's output folder.
+POWER_RUN     ?= $(BUILD)/signoff/nahanni_adp_eco12
+POWER_NETLIST ?= $(BUILD)/eco12/pnr/final.v
+
+power-breakdown:
+	$(PYTHON) scripts/power_breakdown.py --power $(POWER_RUN)/power/instances.tsv --netlist $(POWER_NETLIST) \
+	  --limits signoff/$(TOP).limits.toml
 
 # Hand-off views
 # Every view comes from the routed layout. The router writes the abstract,
