@@ -29,9 +29,14 @@ The figures come from these runs:
    ns, the same span as the sign-off's workload (17,817 ``clk``, 7,379
    ``axi_clk`` and 1,229 ``apb_clk`` rising edges).
 
-The tables by group and unit are the output of ``make power-breakdown``
-(``scripts/power_breakdown.py``) on ``r26-tt``'s instance table and
-release 1.2's routed netlist.
+``r26-ss``
+   The same power check at SS and 100 C, from a scratch configuration
+   (see Leakage at SS and 100 C below).
+
+The tables by group, unit, clock tree, gate and threshold voltage are the
+output of ``make power-breakdown`` (``scripts/power_breakdown.py``) with
+``POWER_RUN`` set to each run's output folder and ``POWER_NETLIST`` to
+release 1.2's routed netlist (``build/eco12/pnr/final.v``).
 
 Power by group
 --------------
@@ -190,7 +195,7 @@ as top level too.
      - 179.52
 
 The memory column holds each unit's memories with the specification's
-figures added. The tap slices take 52.3 of the 74.9 mW of logic, and the
+figures added, and the cell counts leave the 44 macros out. The tap slices take 52.3 of the 74.9 mW of logic, and the
 clock tree 12.8 mW of the rest. The clock tree splits as follows.
 
 .. list-table:: Clock tree buffers by clock (``r26-tt``)
@@ -534,3 +539,384 @@ them was unknown in any cycle. The script refused each of four bad dumps
 ``clk`` never rises and one without ``clk``) with exit code 1 and a
 message naming the fault, and the power breakdown refused an instance
 table with a short line.
+
+Leakage at SS and 100 C
+-----------------------
+
+``r26-ss`` is the sign-off's power check on the same layout and workload
+at the slow corner. Its configuration is a scratch copy of
+``signoff/nahanni_adp_eco12.toml`` in the build folder whose ``[power]``
+table sets ``corner = "SS"``, run from the repository's root with
+``signoff run build/power_ss.toml --only power -j 2 --out
+build/so-power-ss`` (signoff 1.6d, 309 s) on copies of release 1.2's
+patched sources, synthesized netlist, final DEF and memory views, with
+the same checksums as in ``r26-tt``'s report. It passed with ``total:
+166.7 mW on the run test=workload, mode func, corner SS`` and 100% of
+the pins annotated. The dynamic power falls with the supply (39.16 mW
+internal and 22.20 mW switching against 46.80 and 28.48 at TT), and the
+leakage rises to 46.87 mW.
+
+Of that, 45.54 mW is the macros, and it is no slow-corner figure. The
+ADC's slow view states the same 40.00 mW as its typical one, and the
+memories have only typical views, so their 5.54 mW is the typical
+leakage at both corners. The cells leak 1.33 mW at SS and 100 C, and
+0.20 mW at TT:
+
+.. list-table:: Cell leakage by threshold voltage, mW (``r26-ss``, with ``r26-tt`` in brackets)
+   :header-rows: 1
+
+   * - Group
+     - RVT
+     - LVT
+     - SLVT
+     - All
+   * - clock tree buffers
+     - 0.004 (0.000)
+     - 0.000 (0.000)
+     - 0.000 (0.000)
+     - 0.004 (0.000)
+   * - clock gates
+     - 0.000 (0.000)
+     - 0.000 (0.000)
+     - 0.005 (0.001)
+     - 0.005 (0.001)
+   * - registers
+     - 0.042 (0.003)
+     - 0.045 (0.005)
+     - 0.263 (0.045)
+     - 0.350 (0.054)
+   * - combinational logic
+     - 0.061 (0.004)
+     - 0.110 (0.011)
+     - 0.796 (0.129)
+     - 0.967 (0.145)
+   * - all cells
+     - 0.108 (0.008)
+     - 0.155 (0.016)
+     - 1.064 (0.175)
+     - 1.326 (0.199)
+   * - cells
+     - 64,019
+     - 16,672
+     - 16,318
+     - 97,009
+
+At SS an SLVT cell leaks 65 nW on average, an LVT cell 9.3 nW and an RVT
+cell 1.7 nW. The 16.8% of cells that are SLVT give 80% of the cell
+leakage at SS and 88% at TT.
+
+Clock gating: the least bank width
+----------------------------------
+
+A gate pays when the clock energy that its registers save in the cycles
+it is closed exceeds what the gate itself draws. The figures below are
+the kit's TT Liberty at a 28 ps clock slew (the tree's worst slew at
+TT), each internal power summed over the cell's two supply-pin groups and
+read with a scratch script that was not kept. That sum is
+what the sign-off's figures match: the RVT registers of the held banks
+(``w_values``, ``weights``, ``w_table_q``, ``weight_q``, ``coef``,
+``hold_x``, ``grad``, ``grad_held``) draw 1.70 uW each in ``r26-tt``,
+which is 1.17 fJ a cycle.
+
+.. list-table:: Clock energy a cycle at TT, from the kit's Liberty
+   :header-rows: 1
+
+   * - Cell and case
+     - fJ
+   * - SDFHx1, RVT, clock pin with the data held (LVT 1.27, SLVT 1.49)
+     - 1.21
+   * - ICGx1_R, the wrapper's cell: clock pin while closed
+     - 0.34
+   * - ICGx1_R: clock pin and GCLK while open (0.83 + 0.55)
+     - 1.38
+   * - ICGx1_R: its 2.19 fF clock pin, charged by the tree (C V\ :sup:`2` at 0.7 V)
+     - 1.07
+   * - ICGx5_SL, as placed in the slices: closed, open, clock pin (2.35 fF)
+     - 0.71, 3.24, 1.15
+   * - the leaf tree's share of one gated register: 3.01 mW behind the
+       gates, over 5,336 registers, open in 68.28% of the cycles at 1.449 GHz
+     - 0.57
+
+The fifteen ICGx5_SL slice gates draw 2.8 to 3.4 uW of internal power in
+``r26-tt``, where these figures give 3.5 uW at their open share. A bit
+that is gated off saves E\ :sub:`bit` = 1.21 + 0.57 = 1.78 fJ a cycle. A
+gate that is open a share f of the cycles costs E\ :sub:`gate` = (1 - f)
+E\ :sub:`closed` + f E\ :sub:`open` + C\ :sub:`CLK` V\ :sup:`2` every
+cycle, so a bank of N bits pays when N (1 - f) E\ :sub:`bit` exceeds
+E\ :sub:`gate`:
+
+.. list-table:: Least bank width that pays for a gate
+   :header-rows: 1
+
+   * - Load share f
+     - ICGx1_R: E\ :sub:`gate` (fJ), width
+     - ICGx5_SL: E\ :sub:`gate` (fJ), width
+   * - 0
+     - 1.42, 1
+     - 1.87, 2
+   * - 5%
+     - 1.47, 1
+     - 1.99, 2
+   * - 25%
+     - 1.67, 2
+     - 2.50, 2
+   * - 50%
+     - 1.93, 3
+     - 3.13, 4
+   * - 70%
+     - 2.14, 5
+     - 3.63, 7
+   * - 90%
+     - 2.35, 14
+     - 4.14, 24
+
+By energy alone a gate pays from one or two bits at the load shares seen
+here, and every bank in the tables is wider than its break-even width.
+The smallest, ``zone_active`` (6 bits at 0.28%), saves 10.6 fJ a cycle
+against a gate's 1.9 fJ, but only 0.01 mW. What sets a practical floor
+is the gate's area (0.26 um\ :sup:`2` for an ICGx1, about one flop), its
+enable logic and the gating check, not its energy.
+
+Expected savings
+----------------
+
+Each estimate is the measured load share applied to the energies above,
+at the workload's clock rates (1.449 GHz for ``clk``, 600 MHz for
+``axi_clk``, 100 MHz for ``apb_clk``), less the gates' own energy. The
+figure in brackets is without the leaf tree's share, that is, if the
+tree saves nothing where its registers stop. None of these measures was
+built, and no layout or power run with them was made.
+
+.. list-table:: Clock gating of the enable-loaded banks, by synthesis (mW at TT)
+   :header-rows: 1
+
+   * - Bank
+     - Bits
+     - Load share
+     - Gates
+     - Saving
+   * - ``g_tap[*].u_slice.grad``
+     - 1,120
+     - 2.44%
+     - 20 (one a slice)
+     - 2.78
+   * - ``u_capture.hold_x``
+     - 532
+     - 5.25%
+     - 19 (one a slot)
+     - 1.26
+   * - ``u_update.coef``
+     - 450
+     - 1.68%
+     - 1
+     - 1.14
+   * - AXI ``skid_data``
+     - 816
+     - 0.00%
+     - 10
+     - 0.86
+   * - ``u_regs`` settings
+     - 256
+     - 1.13%
+     - 1
+     - 0.65
+   * - ``u_error`` ``w_table_q`` and ``target_q``
+     - 178
+     - 0.30%
+     - 1
+     - 0.46
+   * - ``u_error.grad_held``
+     - 140
+     - 1.57%
+     - 1
+     - 0.35
+   * - AXI ``main_data``
+     - 816
+     - 70.55%
+     - 10
+     - 0.24
+   * - ``u_regs`` shadows, copies, counters and response
+     - 141
+     - 0.31% to 1.62%
+     - 5
+     - 0.35
+   * - APB bridge, both sides
+     - 160
+     - 0.97% to 15.30%
+     - 4
+     - 0.21
+   * - ``u_window.weight_q``
+     - 64
+     - 0.30%
+     - 1
+     - 0.16
+   * - ``u_update.coef_beat_q``
+     - 61
+     - 0.58%
+     - 1
+     - 0.15
+   * - ``u_error.grad_live``
+     - 140
+     - 68.53%
+     - 1
+     - 0.11
+   * - ``zone_active`` and ``access_rdata``
+     - 16
+     - 0.28%, 0.40%
+     - 2
+     - 0.04
+   * - total
+     - 4,890
+     -
+     - 77
+     - 8.77 (5.92)
+
+``u_update.stepped`` sits behind the arithmetic gate already and would
+save 0.004 mW. The AXI figures hold for the workload's traffic, which
+never stalls.
+
+Costs. Every gate takes its test enable from ``scan_en`` through the
+wrapper, as the 21 gates do, so shift is unchanged. A stuck-on fault at a
+gate's enable changes no output and cannot be tested, as at the present
+gates. The recirculating multiplexers of the 4,890 bits go, and 77 ICGx1
+add about 20 um\ :sup:`2`, so the area should fall, though it was not
+measured. The enables come from registers through a level or two of
+decode (``drain_d``, ``grad_shift``, ``hold_ptr``, the engine's state,
+the register strobes), and the gating check gives them a cycle less the
+gate's own subtree. A gate per register bank changes the tree, so the
+block needs a new layout, which must close again against release 1.2's
++9.2 ps of setup slack at SS and +6.0 ps of hold at FF. Gating inferred by
+synthesis keeps each register's next state, so the netlist stays
+equivalent to the RTL register for register.
+
+.. list-table:: Banks loaded every cycle and read under a condition, gated by an RTL change (mW at TT)
+   :header-rows: 1
+
+   * - Bank
+     - Bits
+     - Gate enable
+     - Read share
+     - Saving
+   * - ``g_grad[*].pair_sum``
+     - 1,120
+     - ``drain_c``
+     - 0.90%
+     - 3.89 (2.97)
+   * - ``base_q``
+     - 1,840
+     - ``acc_b | drain_b``
+     - 69.10%
+     - 1.41 (0.94)
+   * - total
+     - 2,960
+     - 40 gates
+     -
+     - 5.30 (3.91)
+
+``pair_sum`` saves more than its clock, since a held register also stops
+its data toggles: its registers draw 0.62 mW of data-driven internal
+power and 0.45 mW switching their outputs besides their clock pins. The
+gradient adder behind it would also see fewer toggles, which is not
+counted. ``base_q`` already holds still outside the accumulate cycles,
+since the memory and ``sum_q`` do, so only its clock is saved.
+
+Both need an RTL change in ``adp_tap_slice`` (two gates a slice behind the
+clock gate wrapper). The gated registers then hold stale values in the
+cycles where release 1.2 loads them, which nothing reads, so the new RTL
+is not equivalent to release 1.2's register for register, and the change
+needs a sequential proof at the outputs or a bench and mutant run in its
+place. ``base_q`` starts the accumulate loop, the path with the block's
+least setup slack, so its gate must be balanced in the tree as ``sum_q``'s
+is today.
+
+.. list-table:: Clock tree (mW at TT)
+   :header-rows: 1
+
+   * - Measure
+     - Saving
+   * - leaf buffers: BUFx6f at its present 18 sinks for the 470 BUFx12 at
+       27.5, or BUFx12 at 35 sinks (369 leaves); one or the other
+     - about 0.6
+   * - leaf buffers: BUFx8 at today's clusters, if the tree still closes
+     - up to 1.0
+   * - clock wires on higher layers
+     - at most 0.2, not counted
+
+A BUFx12 leaf draws 6.19 uW inside the cell in ``r26-tt``, 0.225 uW for
+each of its sinks, against 0.155 uW a sink for a BUFx6f leaf at 18 sinks
+and 0.19 uW for a BUFx8 at 16. Smaller leaves on today's clusters would
+save 32% (BUFx8) to 45% (BUFx6f) of the 2.91 mW, but the tree builder
+chose BUFx12 for the larger clusters, and more leaves add trunk pins and
+wire, so about 0.6 mW is the estimate. Release 1.2's sign-off reads a clock slew of 28 ps at TT
+against the 60 ps limit and 21 ps of skew against the tree builder's
+25 ps bound, so there is room in slew. The setup and hold slacks above
+are the limit.
+
+The wires are about 30% of the tree's switching: the extracted leaf nets
+hold 2,300 fF of wire (1,495 fF ungated and 805 fF behind the gates) and
+the trunk 785 fF, against about 6,700 fF of clock pins on the 13,986
+``clk`` registers. The leaf nets run 11,817 um on M2 and M3 and 6,806 um
+on M4 to M7 in the routed DEF, although the flow gives the clock M4 to
+M7. The flow's per-layer
+capacitance (0.185, 0.154, 0.189, 0.172, 0.176 and 0.147 fF/um on M2 to
+M7) makes no layer much lighter than M3, so a layer change would save at
+most 0.2 mW.
+
+Vt recovery. The cells leak 0.20 mW at TT, so no Vt swap can save more
+than that at the corner of the target: every SLVT cell made LVT would save
+0.16 mW. At SS and 100 C the same swap would save 0.91 mW of the 1.33 mW.
+The swap has a dynamic side in the registers: 1,582 scan flops are SLVT and
+1,847 LVT, and their clock pins take 1.49 and 1.27 fJ a cycle against
+1.21 fJ in RVT. All of them back in RVT would save up to 0.8 mW, but they
+sit in the slices' datapath (``x_q``, ``base_q``, ``ew_a``, the products,
+``sum_q``), where timing placed them, so only a part can go back. Neither
+is counted below.
+
+Outside these measures, the 6,502 hold buffers draw 2.87 mW, more than
+the clock tree's leaves or the Vt swap could save. They were not looked
+into further.
+
+Against the target
+------------------
+
+.. list-table:: Expected savings against the 7.5 mW needed (mW at TT)
+   :header-rows: 1
+
+   * - Measures
+     - Saving
+     - Without the leaf tree's share
+   * - gating of the enable-loaded banks by synthesis
+     - 8.8
+     - 5.9
+   * - and the clock tree's leaves
+     - 9.4
+     - 6.5
+   * - and ``pair_sum`` and ``base_q`` gated by an RTL change
+     - 14.7
+     - 10.4
+
+Gating by synthesis alone reaches 7.5 mW only if the leaf tree saves its
+share where its registers stop, as it does behind today's gates. With the
+RTL change in the tap slices the sum reaches the target in both cases,
+with 2.9 to 7.2 mW to spare. These are estimates from one layout's power
+table and the RTL's load shares, and they carry the sign-off's own limits:
+activity without glitches and typical-only memory views.
+
+Not measured
+------------
+
+* No layout, synthesis or power run was made with any of the measures.
+  The savings are estimates, as described above.
+* The shares come from the RTL run, not from the routed netlist. For the
+  21 gates the sign-off's own activity on the routed netlist was compared
+  and agrees. For the other banks no netlist pin carries the load
+  condition, so it was not compared.
+* Only the workload run was measured. The AXI skid registers' share,
+  zero here, depends on the SoC's traffic.
+* The area change of gating and the timing of the new gates' enables
+  were not measured.
+* The enable logic's power and the recirculating multiplexers' power were
+  not counted, in either direction.
+* Sizing recovery beyond the registers' Vt was not estimated.
+* The SS leakage of the memories and of the ADC rests on their views, which
+  give no slow-corner leakage of their own.
