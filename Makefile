@@ -40,7 +40,7 @@ PLACED_DEF          ?= $(BUILD)/pnr/2_place.def
 ROUTED_NETLIST      ?= $(BUILD)/pnr/final.v
 
 .PHONY: all synth equiv ci signoff clean macro-views FORCE
-.PHONY: xcheck xcheck-routed error-lag handoff handoff-gds handoff-lef handoff-lib handoff-spef handoff-netlist
+.PHONY: xcheck xcheck-routed error-lag select-bounds handoff handoff-gds handoff-lef handoff-lib handoff-spef handoff-netlist
 .PHONY: handoff-sdc handoff-adc handoff-pins handoff-check handoff-sdc-check handoff-check-faults adc-dout-slack
 
 all: synth
@@ -114,6 +114,24 @@ error-lag:
 	  fi; \
 	done; \
 	[ $$failed -eq 0 ]
+
+# Head/zone select boundaries
+# Directed cases for the last cycle of a select's clearing and the last cycle
+# in which a ZONE write cancels its restart. The test reads the update unit's
+# restart mark and clearing flag by name, because no port shows the restart,
+# so it runs on the RTL.
+SELECT_BOUNDS_DIR ?= $(BUILD)/select_bounds
+SELECT_BOUNDS_SIM ?= $(ERROR_LAG_SIM)
+
+select-bounds:
+	@mkdir -p $(SELECT_BOUNDS_DIR)
+	@log=$(SELECT_BOUNDS_DIR)/select_bounds.log; \
+	$(SELECT_BOUNDS_SIM) $(addprefix -v ,$(ERROR_LAG_CELLS)) $(ERROR_LAG_MODELS) $(RTL_FILES) tests/select_bounds_tb.sv \
+	  --top select_bounds_tb > $$log 2>&1; status=$$?; \
+	grep -E '^(NOTE|ERROR|SELECT BOUNDS)' $$log; \
+	if [ $$status -ne 0 ] || ! grep -q '^SELECT BOUNDS PASS' $$log; then \
+	  echo "select-bounds: failed, see $$log"; exit 1; \
+	fi
 
 # Hand-off views
 # Every view comes from the routed layout. The router writes the abstract,
@@ -450,7 +468,7 @@ ci:
 
 # Whole sign-off from a clean build, with the hand-off views and the
 # project's own checks
-OWN_CHECKS += xcheck xcheck-routed error-lag handoff-check handoff-check-faults
+OWN_CHECKS += xcheck xcheck-routed error-lag select-bounds handoff-check handoff-check-faults
 
 signoff:
 	rm -rf $(BUILD)/syn $(BUILD)/pnr $(BUILD)/equiv $(BUILD)/xcheck $(HANDOFF_DIR)
