@@ -760,21 +760,26 @@ A select starts once adaptation has been stopped for three cycles and no
 drain, update or clearing of an earlier select is in progress. Beat 0
 then follows four cycles after the start. Let edge 1 be the first ``clk``
 edge after the ``apb_clk`` edge that ends the setup phase of the ``ZONE``
-write. With no drain or update in progress, beat 0 is on ``eq_coef`` in
-the cycle that begins at edge 12, or at edge 13 when the request
-synchronizer misses edge 1. When adaptation was already stopped (an
-invalid set) it is three cycles earlier, at edge 9 or 10. So beat 0 starts at most 19 ns (27.5 ``clk`` cycles) after the
-``apb_clk`` edge that starts the setup phase. Behind an update, beat 0
-is on ``eq_coef`` four cycles after that update's last beat.
+write. The write takes effect in the ``clk`` logic in the cycle that
+begins at edge 4, or at edge 5 when the request synchronizer misses edge 1.
+With no drain or update in progress, beat 0 is on ``eq_coef`` in the cycle
+that begins at edge 12, or at edge 13 when the request synchronizer misses
+edge 1. When adaptation was already stopped (an invalid set) it is three
+cycles earlier, at edge 9 or 10. So beat 0 starts at most 19 ns (27.5
+``clk`` cycles) after the ``apb_clk`` edge that starts the setup phase.
+Behind an update, beat 0 is on ``eq_coef`` four cycles after that update's
+last beat.
 
 A select clears the context sums and target gradients in the 43 cycles
-from its start. A select that is held behind it (see the table of
-`Where requests meet`_) starts in the cycle after that clearing ends at
-the earliest. Its beat 0 is therefore on ``eq_coef`` 44 cycles after beat
-0 of the earlier select, or at the edge that the rules above give for its
-own ``ZONE`` write if that is later. This holds at every ``COEF_SETTLE``
-value, because the earlier select ends (``CHANGE_BUSY`` falls) before its
-clearing does.
+that follow the cycle in which it starts. For a select whose beat 0 is in
+cycle *b*, the start is cycle *b* - 4 and the clearing takes cycles
+*b* - 3 to *b* + 39. A select that is held behind it (see the table of
+`Where requests meet`_) starts in cycle *b* + 40 at the earliest, the
+cycle after that clearing ends. Its beat 0 is therefore on ``eq_coef`` in
+cycle *b* + 44, or at the edge that the rules above give for its own
+``ZONE`` write if that is later. This holds at every ``COEF_SETTLE``
+value, because the earlier select ends (``CHANGE_BUSY`` falls) in cycle
+*b* + 23 at the latest, before its clearing does.
 
 A select costs the pairs of the discarded partial window plus the pairs
 from its pair time to *s*. With no drain or update in progress that is
@@ -867,11 +872,16 @@ is free, every listed outcome is correct and a test must accept each.
    * - ``ZONE`` writes before a held select starts
      - They collapse to the last one.
    * - ``ZONE`` write while a select is in progress
-     - The write is held. A write that arrives after the select has loaded
-       its set and before its restart cancels that restart. The held
-       select starts once the select in progress and its clearing have
-       ended. Both sets are sent, in order, and only the last select's
-       windows run.
+     - The write is held. The held select starts once the select in
+       progress and its clearing have ended. Both sets are sent, in order,
+       and only the last select's windows run. A write that takes effect
+       in cycle B\ :sub:`last` + ``COEF_SETTLE`` - 2 or earlier cancels
+       the restart of the select in progress (see `Head/zone select`_ for
+       B\ :sub:`last` and the cycle in which a write takes effect). The
+       restart is made in cycle B\ :sub:`last` + ``COEF_SETTLE`` - 1, so a
+       write from then on stops adaptation as it does during a window, and
+       the select's window 0 is discarded before any pair is accumulated.
+       The ports show the same in both cases.
    * - Back-to-back samples of one lane with the same context (distance 1)
      - Both products are added. The sum is exact.
    * - Samples of one lane two apart with the same context (distance 2),
