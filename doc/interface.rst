@@ -506,10 +506,18 @@ Coefficient memory
 Each of the 64 head/zone entries holds one set in two 256-bit words, one
 in each of two single-port memories, both at address *entry*. Coefficient
 i lies in memory i / 25 (integer division), bits
-[10\*(i % 25) + 9 : 10\*(i % 25)]. Unused bits are written 0. The memories
-are not reset, so an entry holds unknown data until it is written. A
-write-through or a load touches both memories in the same cycle, so an
-entry always holds one whole set.
+[10\*(i % 25) + 9 : 10\*(i % 25)]. A write-through or a load touches both
+memories in the same cycle, so an entry always holds one whole set. A
+write-through writes the unused bits 0, and a ``COEF_DATA`` write changes
+only its own coefficient.
+
+The memories are not reset, and a ``clk`` reset leaves their contents as
+they are, so a coefficient holds unknown data until it is first written. A
+select loads and sends its entry as the memories hold it. A coefficient
+that was never written is therefore sent in a valid set with whatever bits
+the memory holds (unknown in four-state simulation), and the updates of
+that zone start from it. Firmware must write all N coefficients of an entry
+before the entry is first selected.
 
 Coefficient beats
 -----------------

@@ -1,4 +1,5 @@
-// Four-state reset check: once a reset has acted, no control output is unknown
+// Four-state reset check: once a reset has acted, no control output and no beat of a
+// fully written set is unknown
 
 `timescale 1ns/1ps
 
@@ -159,7 +160,7 @@ module xprop_tb;
   int checks = 0;
   int unknowns = 0;
 
-  function automatic void sample(string name, logic [SCAN_CHAINS-1:0] value);
+  function automatic void sample(string name, logic [63:0] value);
     checks++;
     if ($isunknown(value)) begin
       unknowns++;
@@ -171,6 +172,7 @@ module xprop_tb;
     if (clk_armed) begin
       sample("eq_x_valid", eq_x_valid);
       sample("eq_coef_valid", eq_coef_valid);
+      if (eq_coef_valid === 1'b1) sample("eq_coef", eq_coef);
     end
     if (clk_armed && axi_armed && apb_armed) sample("scan_out", scan_out);
   end
@@ -284,9 +286,11 @@ module xprop_tb;
   endtask
 
   // A known set in entry 5
-  // The coefficient memories are not reset, so a set is written before the
-  // first select loads it. An unwritten set is unknown data, and the update's
-  // decisions on it would make eq_coef_valid unknown in a netlist.
+  // The coefficient memories are not reset, so every coefficient of the entry
+  // is written before the first select loads it. A select sends an unwritten
+  // coefficient as the memory holds it, which is unknown here, and the
+  // update's decisions on it would also make eq_coef_valid unknown in a
+  // netlist.
   task automatic load_entry();
     apb_access(1'b1, 12'h080, 32'h0000_0500);
     for (int index = 0; index < SET_COEFS; index++) begin
