@@ -39,7 +39,7 @@ FLOW_SIGNOFF_TARGET ?= final
 PLACED_DEF          ?= $(BUILD)/pnr/2_place.def
 ROUTED_NETLIST      ?= $(BUILD)/pnr/final.v
 
-.PHONY: all synth equiv ci signoff clean macro-views FORCE
+.PHONY: all synth equiv ci signoff releases clean macro-views FORCE
 .PHONY: xcheck xcheck-routed error-lag handoff handoff-gds handoff-lef handoff-lib handoff-spef handoff-netlist
 .PHONY: handoff-sdc handoff-adc handoff-pins handoff-check handoff-sdc-check handoff-check-faults adc-dout-slack
 
@@ -463,6 +463,21 @@ signoff:
 	for check in $(OWN_CHECKS); do step $$check $(SUBMAKE) $$check; done; \
 	step signoff $(SIGNOFF_RUN); \
 	$(steps-end)
+
+# Release rebuilds
+# Each release is built from its own commit's tree, extracted into a folder of
+# its own, with that tree's Makefile and target, and its final DEF and netlist
+# must equal the hashes of its release run. The build gets only the variables
+# that make found in its environment, because those that this Makefile
+# exports would override the release's own settings.
+RELEASE_TABLE := tests/cases/releases.csv
+RELEASE_DIR   := $(BUILD)/releases
+RELEASES      ?=
+STARTING_ENVIRONMENT = $(filter-out MAKE% MFLAGS PWD OLDPWD _,$(foreach name,$(.VARIABLES),$(if $(filter environment%,$(origin $(name))),$(name))))
+
+releases:
+	$(PYTHON) scripts/rebuild_releases.py --table $(RELEASE_TABLE) --work $(RELEASE_DIR) --cpus $(CPUS) \
+	  --environment "$(STARTING_ENVIRONMENT)" $(if $(RELEASES),--only $(RELEASES))
 
 clean:
 	rm -rf $(BUILD)/syn $(BUILD)/equiv $(BUILD)/ci $(BUILD)/xcheck $(HANDOFF_DIR)
