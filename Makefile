@@ -30,8 +30,6 @@ include tools/tools.mk
 include tools/handoff.mk
 -include tools/pnr.mk
 -include flow/flow.mk
-include eco/eco.mk
-include eco12/eco12.mk
 
 # Layout stages that the flow's include may name
 FLOW_CI_TARGET      ?= eco
@@ -396,18 +394,6 @@ ci:
 	    failed=$$((failed+1)); failures="$$failures mutants";; \
 	  *) step mutants $(SIGNOFF_RUN) --only mutants --out $(BUILD)/ci/so-mutants;; \
 	esac; \
-	step eco-bench $(SUBMAKE) eco-bench; \
-	case " $$failures " in \
-	  *" eco-bench "*) echo "== eco-mutants: not run, since the patched bench did not pass"; \
-	    failed=$$((failed+1)); failures="$$failures eco-mutants";; \
-	  *) step eco-mutants $(SUBMAKE) eco-mutants;; \
-	esac; \
-	step eco12-bench $(SUBMAKE) eco12-bench; \
-	case " $$failures " in \
-	  *" eco12-bench "*) echo "== eco12-mutants: not run, since the patched bench did not pass"; \
-	    failed=$$((failed+1)); failures="$$failures eco12-mutants";; \
-	  *) step eco12-mutants $(SUBMAKE) eco12-mutants;; \
-	esac; \
 	step synthesis $(SUBMAKE) synth; \
 	if $(SUBMAKE) -n $(FLOW_CI_TARGET) > /dev/null 2>&1; then \
 	  step layout $(SUBMAKE) $(FLOW_CI_TARGET); \
@@ -422,20 +408,6 @@ ci:
 	esac; \
 	step layout-gate-cases $(SUBMAKE) layout-gate-cases; \
 	step equivalence $(SUBMAKE) equiv; \
-	case " $$failures " in \
-	  *" layout "*) echo "== eco-layout: not run, since the layout did not finish"; \
-	    failed=$$((failed+3)); failures="$$failures eco-layout eco-layout-gate eco-equivalence";; \
-	  *) step eco-layout $(SUBMAKE) eco-layout; \
-	    step eco-layout-gate $(SUBMAKE) eco-layout-gate; \
-	    step eco-equivalence $(SUBMAKE) eco-equiv;; \
-	esac; \
-	case " $$failures " in \
-	  *" layout "*|*" eco-layout "*) echo "== eco12-layout: not run, since the layout it starts from did not finish"; \
-	    failed=$$((failed+3)); failures="$$failures eco12-layout eco12-layout-gate eco12-equivalence";; \
-	  *) step eco12-layout $(SUBMAKE) eco12-layout; \
-	    step eco12-layout-gate $(SUBMAKE) eco12-layout-gate; \
-	    step eco12-equivalence $(SUBMAKE) eco12-equiv;; \
-	esac; \
 	if [ -f $(PLACED_DEF) ]; then early=$(PLACED_DEF); else early=$(SYN_DIR)/$(TOP).v; fi; \
 	step early $(SIGNOFF_RUN) --early $$early --out $(BUILD)/ci/so-early; \
 	if $(SUBMAKE) -n check-floorplan > /dev/null 2>&1; then \
