@@ -390,9 +390,10 @@ ci:
 	step views $(SUBMAKE) macro-views; \
 	step design $(SIGNOFF_RUN) --only lock,design,bench --out $(BUILD)/ci/so-design; \
 	case " $$failures " in \
-	  *" design "*) echo "== mutants: not run, since the bench did not pass"; \
-	    failed=$$((failed+1)); failures="$$failures mutants";; \
-	  *) step mutants $(SIGNOFF_RUN) --only mutants --out $(BUILD)/ci/so-mutants;; \
+	  *" design "*) echo "== coverage, mutants: not run, since the bench did not pass"; \
+	    failed=$$((failed+2)); failures="$$failures coverage mutants";; \
+	  *) step coverage $(SIGNOFF_RUN) --only coverage --out $(BUILD)/ci/so-coverage; \
+	    step mutants $(SIGNOFF_RUN) --only mutants --out $(BUILD)/ci/so-mutants;; \
 	esac; \
 	step synthesis $(SUBMAKE) synth; \
 	if $(SUBMAKE) -n $(FLOW_CI_TARGET) > /dev/null 2>&1; then \
@@ -417,6 +418,11 @@ ci:
 	  failed=$$((failed+1)); failures="$$failures floorplan"; \
 	fi; \
 	step xcheck $(SUBMAKE) xcheck; \
+	case " $$failures " in \
+	  *" layout "*) echo "== xcheck-routed: not run, since the layout did not finish"; \
+	    failed=$$((failed+1)); failures="$$failures xcheck-routed";; \
+	  *) step xcheck-routed $(SUBMAKE) xcheck-routed;; \
+	esac; \
 	step error-lag $(SUBMAKE) error-lag; \
 	$(steps-end)
 
