@@ -241,6 +241,89 @@ was stopped, and a second start in the same clone ran alongside the first
 one's remaining steps until both were stopped. The run above is a third,
 on a fresh clone and an empty build folder.
 
+CI on the mainline at 64ea1f1
+-----------------------------
+
+Since the roll-in, CI builds the mainline alone: its RTL, testbench and
+constraints now hold release 1.1's and release 1.2's changes, and the
+release ECO stages, benches and mutants are gone from it (``make releases``
+rebuilds the releases, outside CI). It also gained the sign-off's coverage
+check, beside the mutants, and the four-state check on the routed netlist.
+``.ci/run`` ran once (r26) in the mainline's work tree at ``64ea1f1``,
+clean, with a build folder that held only the trees of ``make releases``,
+under ``taskset -c 8-10`` (three CPUs, since the fourth was busy). It ran
+14 steps in 794 s (13 min 14 s), with 1,860 s of CPU time and 5.5 GB at
+most in one process. 13 passed and the layout gate failed.
+
+=================  =======  ===============================================
+Step               Time     Note
+=================  =======  ===============================================
+views              1 s
+design             43 s     lock, design and bench, 12 runs
+coverage           52 s     lines 100%, branches 100%
+mutants            237 s    26 of 30 and 18 of 20
+synthesis          9 s      78,098 cells
+layout             263 s    floorplan 10 s, place 31 s, clock tree 92 s,
+                            routing 100 s, ECO 25 s
+layout-gate        1 s      FAIL, 10 of 11
+layout-gate-cases  1 s      12 cases, each accepted or refused as expected
+equivalence        15 s     ECO netlist, equivalent
+early              161 s
+floorplan          3 s      SLVT share 18.5% of 89,221 cells
+xcheck             3 s      RTL and synthesized netlist
+xcheck-routed      4 s      routed netlist
+error-lag          1 s      113, 119 and 124 cycles at EQ_LAG 4, 10, 15
+=================  =======  ===============================================
+
+The gate printed:
+
+.. code-block:: text
+
+   pass  router_markers 0
+   pass  unrouted_nets 0
+   pass  wiring_faults 0
+   FAIL  setup_func_slow_ps -13.492
+   pass  hold_func_slow_ps 11.095
+   pass  setup_func_fast_ps 153.399
+   pass  hold_func_fast_ps 3.680
+   pass  setup_shift_slow_ps 463.854
+   pass  hold_shift_slow_ps 11.095
+   pass  setup_shift_fast_ps 584.678
+   pass  hold_shift_fast_ps 3.680
+   layout gate: FAIL, 10 passed, 0 pending, 1 failed
+
+The worst path runs in the error unit's ideal sample, from
+``u_error.target_q[0]`` to ``u_error.ideal_s2[1][12]``, through a chain of
+full adders. Its data arrive at 995.5 ps against a required time of
+982.0 ps, 645 ps after the launching clock edge at the flop. The ECO stage
+had taken the routed layout from -14.2 ps and -211.8 ps of TNS to -13.5 ps
+and -163.3 ps. The layout differs from release 1.0's, as it must with the changed RTL
+and constraints. Release 1.0's figures below come from the flow's reports
+of its rebuild by ``make releases``:
+
+=====================================  ======================  ======================
+Figure                                 release 1.0 (r18)       mainline, 64ea1f1
+=====================================  ======================  ======================
+synthesized cells                      83,121                  78,098
+worst slack at synthesis               -150.6 ps               -461.1 ps
+die                                    240.84 x 151.74 um      238.90 x 150.12 um
+cells after the ECO stage              95,070                  95,830
+cell area after the ECO stage          13,924.3 um2            14,037.2 um2
+setup, func, SS                        +4.4 ps                 -13.5 ps
+hold, FF                               +6.3 ps                 +3.7 ps
+=====================================  ======================  ======================
+
+Synthesis of the mainline's RTL notes that the clock is out of reach,
+with its worst path at -461 ps into a tap slice's gradient
+register (``g_tap[1].u_slice.grad[0][27]``), and aims lower, as it did on
+release 1.1's and release 1.2's patched copies. Release 1.0's RTL, rebuilt
+by ``make releases``, synthesizes at -150.6 ps without that note. The
+floorplan sizes the core from the netlist at 62%, so the smaller netlist
+also gives a smaller die than the one fixed at RTL freeze (within the
+locked area goal of 36,546 um\ :sup:`2`), and none of the 1,107 signal
+pins is where release 1.0 has it. Neither was changed here, and the gate
+was left as it is.
+
 CPU sets
 --------
 
