@@ -30,8 +30,6 @@ include tools/tools.mk
 include tools/handoff.mk
 -include tools/pnr.mk
 -include flow/flow.mk
-include eco/eco.mk
-include eco12/eco12.mk
 
 # Layout stages that the flow's include may name
 FLOW_CI_TARGET      ?= eco
@@ -39,7 +37,7 @@ FLOW_SIGNOFF_TARGET ?= final
 PLACED_DEF          ?= $(BUILD)/pnr/2_place.def
 ROUTED_NETLIST      ?= $(BUILD)/pnr/final.v
 
-.PHONY: all synth equiv ci signoff clean macro-views FORCE
+.PHONY: all synth equiv ci signoff releases clean macro-views FORCE
 .PHONY: xcheck xcheck-routed error-lag select-bounds enable-shares power-breakdown handoff handoff-gds handoff-lef handoff-lib handoff-spef handoff-netlist
 .PHONY: handoff-sdc handoff-adc handoff-pins handoff-check handoff-sdc-check handoff-check-faults adc-dout-slack
 
@@ -436,21 +434,10 @@ ci:
 	step views $(SUBMAKE) macro-views; \
 	step design $(SIGNOFF_RUN) --only lock,design,bench --out $(BUILD)/ci/so-design; \
 	case " $$failures " in \
-	  *" design "*) echo "== mutants: not run, since the bench did not pass"; \
-	    failed=$$((failed+1)); failures="$$failures mutants";; \
-	  *) step mutants $(SIGNOFF_RUN) --only mutants --out $(BUILD)/ci/so-mutants;; \
-	esac; \
-	step eco-bench $(SUBMAKE) eco-bench; \
-	case " $$failures " in \
-	  *" eco-bench "*) echo "== eco-mutants: not run, since the patched bench did not pass"; \
-	    failed=$$((failed+1)); failures="$$failures eco-mutants";; \
-	  *) step eco-mutants $(SUBMAKE) eco-mutants;; \
-	esac; \
-	step eco12-bench $(SUBMAKE) eco12-bench; \
-	case " $$failures " in \
-	  *" eco12-bench "*) echo "== eco12-mutants: not run, since the patched bench did not pass"; \
-	    failed=$$((failed+1)); failures="$$failures eco12-mutants";; \
-	  *) step eco12-mutants $(SUBMAKE) eco12-mutants;; \
+	  *" design "*) echo "== coverage, mutants: not run, since the bench did not pass"; \
+	    failed=$$((failed+2)); failures="$$failures coverage mutants";; \
+	  *) step coverage $(SIGNOFF_RUN) --only coverage --out $(BUILD)/ci/so-coverage; \
+	    step mutants $(SIGNOFF_RUN) --only mutants --out $(BUILD)/ci/so-mutants;; \
 	esac; \
 	step synthesis $(SUBMAKE) synth; \
 	if $(SUBMAKE) -n $(FLOW_CI_TARGET) > /dev/null 2>&1; then \
@@ -466,20 +453,6 @@ ci:
 	esac; \
 	step layout-gate-cases $(SUBMAKE) layout-gate-cases; \
 	step equivalence $(SUBMAKE) equiv; \
-	case " $$failures " in \
-	  *" layout "*) echo "== eco-layout: not run, since the layout did not finish"; \
-	    failed=$$((failed+3)); failures="$$failures eco-layout eco-layout-gate eco-equivalence";; \
-	  *) step eco-layout $(SUBMAKE) eco-layout; \
-	    step eco-layout-gate $(SUBMAKE) eco-layout-gate; \
-	    step eco-equivalence $(SUBMAKE) eco-equiv;; \
-	esac; \
-	case " $$failures " in \
-	  *" layout "*|*" eco-layout "*) echo "== eco12-layout: not run, since the layout it starts from did not finish"; \
-	    failed=$$((failed+3)); failures="$$failures eco12-layout eco12-layout-gate eco12-equivalence";; \
-	  *) step eco12-layout $(SUBMAKE) eco12-layout; \
-	    step eco12-layout-gate $(SUBMAKE) eco12-layout-gate; \
-	    step eco12-equivalence $(SUBMAKE) eco12-equiv;; \
-	esac; \
 	if [ -f $(PLACED_DEF) ]; then early=$(PLACED_DEF); else early=$(SYN_DIR)/$(TOP).v; fi; \
 	step early $(SIGNOFF_RUN) --early $$early --out $(BUILD)/ci/so-early; \
 	if $(SUBMAKE) -n check-floorplan > /dev/null 2>&1; then \
@@ -489,6 +462,11 @@ ci:
 	  failed=$$((failed+1)); failures="$$failures floorplan"; \
 	fi; \
 	step xcheck $(SUBMAKE) xcheck; \
+	case " $$failures " in \
+	  *" layout "*) echo "== xcheck-routed: not run, since the layout did not finish"; \
+	    failed=$$((failed+1)); failures="$$failures xcheck-routed";; \
+	  *) step xcheck-routed $(SUBMAKE) xcheck-routed;; \
+	esac; \
 	step error-lag $(SUBMAKE) error-lag; \
 	$(steps-end)
 
@@ -507,6 +485,21 @@ signoff:
 	for check in $(OWN_CHECKS); do step $$check $(SUBMAKE) $$check; done; \
 	step signoff $(SIGNOFF_RUN); \
 	$(steps-end)
+
+# Release rebuilds
+# Each release is built from its own commit's tree, extracted into a folder of
+# its own, with that tree's Makefile and target, and its final DEF and netlist
+# must equal the hashes of its release run. The build gets only the variables
+# that make found in its environment, because those that this Makefile
+# exports would override the release's own settings.
+RELEASE_TABLE := tests/cases/releases.csv
+RELEASE_DIR   := $(BUILD)/releases
+RELEASES      ?=
+STARTING_ENVIRONMENT = $(filter-out MAKE% MFLAGS PWD OLDPWD _,$(foreach name,$(.VARIABLES),$(if $(filter environment%,$(origin $(name))),$(name))))
+
+releases:
+	$(PYTHON) scripts/rebuild_releases.py --table $(RELEASE_TABLE) --work $(RELEASE_DIR) --cpus $(CPUS) \
+	  --environment "$(STARTING_ENVIRONMENT)" $(if $(RELEASES),--only $(RELEASES))
 
 clean:
 	rm -rf $(BUILD)/syn $(BUILD)/equiv $(BUILD)/ci $(BUILD)/xcheck $(HANDOFF_DIR)

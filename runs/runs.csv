@@ -58,3 +58,5 @@ r25,signoff,9.2,0.0,6.0,0,0,14009.2,"whole sign-off of release 1.2's configurati
 release-1.2,signoff,9.2,0.0,6.0,0,0,14009.2,"fresh clone of 77dd52f with an empty build: make eco12-release rebuilt release 1.0 and release 1.1 byte for byte, built release 1.2's ECO (1 cell added, 4 nets rerouted, frozen goals met), passed every own check and the hand-off check, and the sign-off with --release gave SIGNOFF PASS (32 passed, record 19 of 19) in 1904 s; 2746 s in all; CI 22 of 22 in 1071 s (see release_1.2.rst)"
 r26,power,,,,,,,"the sign-off's power check alone on release 1.2's layout and workload: 179.5 mW at TT (74.9 mW logic and clock tree, 0.20 mW of it cell leakage) and 166.7 mW at SS and 100 C (1.33 mW cell leakage, 1.06 mW of it SLVT); the 21 gates open in 68.28% (slices) and 3.48% (update) of the cycles; gating the enable-loaded banks estimated at 5.9 to 8.8 mW, pair_sum and base_q by an RTL change at 3.9 to 5.3 mW (see r26_power_analysis.rst)"
 r27,sim,,,,,,,"the bench's workload and preamble_2t runs in the four-state simulator on the mainline RTL: workload reads entry 63, which it never writes, and fails 17 sign-extension checks on its unknown bits; preamble_2t cannot read its case files, because the simulator reads the bench's \r escape as the letter r; both stay open as the locked bench's; reset_clk passes but sends 1,116 beats with unknown coefficients from partly written entries; the interface specification gets the rule for unwritten coefficients and the select's clearing and cancel cycles, which make select-bounds checks (see r27_fourstate_select.rst)"
+rebuild-releases,eco,,,,,,,"make releases at 4de20c9 on CPUs 8-10: releases 1.0, 1.1 and 1.2 built from their own commits with git archive, each final DEF and netlist equal to its release run's, 529 s in all (see release_rebuilds.rst)"
+r28,eco,-13.5,-163.3,3.7,,0,14037.2,"CI on the mainline at 64ea1f1, the first layout of the rolled-in RTL and constraints: synthesis finds the clock out of reach (78,098 cells, -461 ps) and the die comes out 238.90 x 150.12 um; routed with 0 markers, 0 unrouted nets and 0 wiring faults, but the layout gate fails on -13.5 ps of setup at SS from u_error.target_q to u_error.ideal_s2; 13 of 14 CI steps passed in 794 s (see ci_layout_gate.rst)"
