@@ -287,7 +287,9 @@ module adp_tap_slice
   assign grad_next[1] = grad_next1;
 
   // The two weighted words are summed a stage ahead of the gradient add, so the
-  // drain adds two operands per cycle and not three.
+  // drain adds two operands per cycle and not three. Only a drain reads the
+  // pair sum, so it loads only in drain cycles and synthesis gates its clock
+  // for the rest of the window.
   logic drain_d;
   logic first_d;
 
@@ -311,7 +313,9 @@ module adp_tap_slice
     assign term1 = weigh(scale_c, base_q[1][reader*SUM_W +: SUM_W]);
 
     always_ff @(posedge clk) begin
-      pair_sum <= term0 + term1;
+      if (drain_c) begin
+        pair_sum <= term0 + term1;
+      end
     end
 
     assign base = first_d ? '0 : grad[reader];
