@@ -57,6 +57,10 @@ read_sdc -read_dir /opt/signoff -read_dir [file dirname $env(SYNTH_SDC)] $env(SY
 # of reach, and the tool then relaxed the whole clock (FLOW-042).
 set_layout_estimate -figures {latency 0}
 
+# Clock gates for register banks that load under an enable, with their test
+# enable moved onto scan_en by the layout's scan step
+set_clock_gating -cells ICGx1_ASAP7_75t_R -min_bits $env(SYNTH_GATE_MIN_BITS) -max_bits $env(SYNTH_GATE_MAX_BITS)
+
 file mkdir $out_dir/reports
 synthesize -stages $out_dir/stages
 

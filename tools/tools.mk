@@ -5,6 +5,8 @@ SYNTH_CPUS    ?= $(CPUS)
 EQUIV_THREADS ?= 4
 EQUIV_CPUS    ?= $(SYNTH_CPUS)
 EQUIV_WALL_S  ?= 1800
+SYNTH_GATE_MIN_BITS ?= 4
+SYNTH_GATE_MAX_BITS ?= 64
 
 SYNTH_TOOL_VERSION := $(shell gatesyn --version 2>/dev/null | head -1)
 EQUIV_TOOL_VERSION := $(shell eqcheck --version 2>/dev/null | head -1)
@@ -19,7 +21,7 @@ SS_CELL_LIBS := $(foreach vt,RVT LVT SLVT,$(foreach group,AO INVBUF OA SIMPLE,$(
 EQUIV_LIBS    = $(SS_CELL_LIBS) $(KIT_LIB_DIR)/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib $(KIT_LIB_DIR)/asap7sc7p5t_SEQ_SLVT_SS_nldm_220123.lib
 PHYSICAL_ONLY = $(foreach vt,R L SL,$(foreach cell,DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10 FILLER FILLERxp5 TAPCELL,$(cell)_ASAP7_75t_$(vt)))
 
-SYNTH_SETTINGS = $(SYNTH_TOOL_VERSION) threads=$(SYNTH_THREADS) blackboxes=$(SYNTH_BLACKBOXES)
+SYNTH_SETTINGS = $(SYNTH_TOOL_VERSION) threads=$(SYNTH_THREADS) blackboxes=$(SYNTH_BLACKBOXES) gate_bits=$(SYNTH_GATE_MIN_BITS):$(SYNTH_GATE_MAX_BITS)
 
 # Synthesis of $(TOP) into $(SYN_DIR)
 define run-synthesis
@@ -27,7 +29,7 @@ define run-synthesis
 	@mkdir -p $(SYN_DIR)
 	SYNTH_TOP=$(TOP) SYNTH_DIR=$(SYN_DIR) SYNTH_SDC=$(FUNC_SDC) \
 	SYNTH_MACRO_LIBS="$(MACRO_LIBS_SS)" SYNTH_BLACKBOXES="$(SYNTH_BLACKBOXES)" \
-	SYNTH_THREADS=$(SYNTH_THREADS) \
+	SYNTH_THREADS=$(SYNTH_THREADS) SYNTH_GATE_MIN_BITS=$(SYNTH_GATE_MIN_BITS) SYNTH_GATE_MAX_BITS=$(SYNTH_GATE_MAX_BITS) \
 	taskset -c $(SYNTH_CPUS) gatesyn tools/synth.tcl $(SYNTH_FILES) > $(SYN_DIR)/synth.log 2>&1 \
 	  || { tail -30 $(SYN_DIR)/synth.log; exit 1; }
 	@grep -E "^(cells|registers|area|worst slack|total negative slack) " $(SYN_DIR)/reports/results.txt
