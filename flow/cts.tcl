@@ -59,8 +59,14 @@ foreach inst [$block getInsts] {
 }
 puts "clock tree: [llength $macro_clock_pins] macro clock pins held back"
 
+# Leaf clusters: the tree builder's own sizes unless the flow gives them
+set cluster_options {}
+if {$::env(CTS_CLUSTER_SIZE) ne ""} {
+  lappend cluster_options -sink_clustering_size $::env(CTS_CLUSTER_SIZE) \
+    -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER)
+}
 clock_tree_synthesis -buf_list $::env(CTS_BUFFERS) -root_buf $::env(CTS_ROOT) \
-  -max_skew $::env(CTS_MAX_SKEW) -no_inverters
+  -max_skew $::env(CTS_MAX_SKEW) -no_inverters {*}$cluster_options
 
 # Leaf nets of the tree: nets that drive register clock pins, by the gate or
 # port above them and by the centre of their registers
@@ -175,7 +181,14 @@ source $::env(FLOW_DIR)/modes.tcl
 
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
+
+# Hold at the memories' inputs takes chains of buffers that switch with the
+# data. The kit's delay cells give the same delay in fewer, smaller cells, so
+# they are freed for this repair only.
+set hold_cells [get_lib_cells $::env(HOLD_DELAY_CELLS)]
+unset_dont_use $hold_cells
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+set_dont_use $hold_cells
 detailed_placement
 check_placement
 

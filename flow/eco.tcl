@@ -80,14 +80,17 @@ dict for {pin slack} $hold_ends {
   set load [get_pins $pin]
   set dbpin [sta::sta_to_db_pin $load]
   lappend touched_nets [$dbpin getNet]
-  set inst_box [[$dbpin getInst] getBBox]
-  set location [list [expr {[$inst_box xMin] / 1000.0}] [expr {[$inst_box yMin] / 1000.0}]]
+  # At the pin itself: a macro's corner can lie far from its pin edge.
+  set pin_box [$dbpin getBBox]
+  set location [list [expr {([$pin_box xMin] + [$pin_box xMax]) / 2000.0}] \
+                  [expr {([$pin_box yMin] + [$pin_box yMax]) / 2000.0}]]
 
   # Step up through the delay cells, and chain one more only when the largest falls short.
   set index 0
   set name eco_hold_$count
   set buffer [insert_buffer -buffer_cell [lindex $delay_cells 0] -load_pins $pin \
                 -buffer_name $name -net_name ${name}_net -location $location]
+  set inserted [list [get_full_name $buffer]]
   incr count
   while {[pin_slack $pin min] < $hold_margin && $count < 200} {
     if {$index + 1 < [llength $delay_cells]} {
@@ -98,11 +101,90 @@ dict for {pin slack} $hold_ends {
       set name eco_hold_$count
       set buffer [insert_buffer -buffer_cell [lindex $delay_cells 0] -load_pins $pin \
                     -buffer_name $name -net_name ${name}_net -location $location]
+      lappend inserted [get_full_name $buffer]
       incr count
     }
   }
+
+  # An end that meets hold inside the margin keeps its wiring when a delay
+  # cell would make it miss setup.
+  if {$slack >= 0 && [pin_slack $pin max] < 0} {
+    remove_buffers {*}$inserted
+    puts [format "eco: %s left at hold %.1f ps, since a delay cell fails setup" $pin [pin_slack $pin min]]
+    continue
+  }
   puts [format "eco: %s hold %.1f ps, setup %.1f ps" $pin [pin_slack $pin min] [pin_slack $pin max]]
 }
+
+# Flavour recovery
+# Logic cells and registers whose paths have slack to spare go back to the
+# regular threshold, which draws less internal power and leakage than LVT and
+# SLVT. An RVT cell can be twice as slow, so in each round every cell above
+# a lower slack goes first, and setup repair by threshold swaps alone then
+# takes back the ones that the late paths need. The footprint stays, so no
+# wire moves. Clock tree cells and clock gates keep their flavour, so the
+# tree's skew stays.
+proc output_slack {inst} {
+  set slack 1e9
+  foreach pin [get_pins -of_objects $inst -filter "direction==output"] {
+    set value [get_property $pin slack_max]
+    if {[string is double -strict $value] && $value < $slack} {
+      set slack $value
+    }
+  }
+  return $slack
+}
+
+proc flavour_counts {} {
+  set counts [dict create R 0 L 0 SL 0]
+  foreach inst [get_cells *] {
+    set cell [get_property $inst ref_name]
+    if {[regexp {_(R|L|SL)$} $cell - flavour] && ![regexp {^(DECAP|FILLER|TAPCELL)} $cell]} {
+      dict incr counts $flavour
+    }
+  }
+  return $counts
+}
+
+puts "eco: flavours before recovery [flavour_counts]"
+set recover_target [expr {min($::env(ECO_RECOVER_MARGIN), [worst_slack -max])}]
+foreach threshold $::env(ECO_RECOVER_SLACKS) {
+  set flavours {}
+  foreach inst [get_cells *] {
+    lappend flavours [list $inst [get_property $inst ref_name]]
+  }
+  set round 0
+  foreach item $flavours {
+    lassign $item inst cell
+    if {![regexp {^(.*_ASAP7_75t)_(L|SL)$} $cell - base] || [regexp {^(DECAP|FILLER|TAPCELL|ICG)} $cell] ||
+        [string match clk* [get_full_name $inst]]} {
+      continue
+    }
+    if {[output_slack $inst] >= $threshold} {
+      replace_cell $inst ${base}_R
+      incr round
+    }
+  }
+  set worst_swapped [worst_slack -max]
+  repair_timing -setup -setup_margin $recover_target -sequence vt_swap -skip_pin_swap -skip_gate_cloning \
+    -skip_buffering -skip_buffer_removal -skip_cell_moves
+
+  # A round that leaves the worst setup slack under the target is taken back.
+  set worst [worst_slack -max]
+  if {$worst < $recover_target} {
+    foreach item $flavours {
+      lassign $item inst cell
+      if {[get_property $inst ref_name] ne $cell} {
+        replace_cell $inst $cell
+      }
+    }
+    puts [format "eco: %d cells above %s ps taken back, worst setup %.1f ps" $round $threshold $worst]
+    break
+  }
+  puts [format "eco: %d cells above %s ps to RVT (worst %.1f ps), %.1f ps after repair" \
+          $round $threshold $worst_swapped $worst]
+}
+puts [format "eco: flavours after recovery %s, worst setup %.1f ps" [flavour_counts] [worst_slack -max]]
 
 # Legalize the new and resized cells only
 set changed {}
@@ -123,8 +205,17 @@ foreach inst [$block getInsts] {
 }
 check_placement
 
-# Reroute every net on a changed cell
+# Reroute every net on a new cell or one whose footprint changed. A swap of
+# flavour keeps the footprint and pins, so its wiring stands.
 foreach inst $changed {
+  set name [$inst getName]
+  if {[dict exists $before $name]} {
+    regsub {_(R|L|SL)$} [dict get $before $name] {} old_cell
+    regsub {_(R|L|SL)$} [[$inst getMaster] getName] {} new_cell
+    if {$old_cell eq $new_cell} {
+      continue
+    }
+  }
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net ne "NULL" && ![$net isSpecial]} {

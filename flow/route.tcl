@@ -16,7 +16,10 @@ set reports $::env(PNR_DIR)/reports
 global_route -congestion_report_file $reports/4_groute.congestion.rpt
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
+set hold_cells [get_lib_cells $::env(HOLD_DELAY_CELLS)]
+unset_dont_use $hold_cells
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+set_dont_use $hold_cells
 detailed_placement
 global_route -congestion_report_file $reports/4_groute.congestion.rpt
 estimate_parasitics -global_routing
