@@ -75,3 +75,38 @@ define run-equivalence
 	cd $(EQUIV_DIR) && taskset -c $(EQUIV_CPUS) eqcheck --config job.yaml > run.log 2>&1; \
 	  status=$$?; tail -5 run.log; exit $$status
 endef
+
+# Equivalence of one unit's new RTL with its RTL at an earlier commit, at the
+# unit's ports from reset, so that registers may hold other values where
+# nothing reads them. $(1): unit, $(2): new files, $(3): earlier files,
+# $(4): folder (a real path, with the inputs one level below)
+UNIT_EQUIV_LIBS = $(SS_CELL_LIBS) $(MACRO_LIBS_SS)
+
+define run-unit-equivalence
+	rm -rf $(4) && mkdir -p $(4)/in
+	gatesyn ref --top $(1) $(foreach lib,$(UNIT_EQUIV_LIBS),--lib $(lib)) -o $(4)/in/ref.v $(3) \
+	  > $(4)/ref.log 2>&1 || { tail -20 $(4)/ref.log; exit 1; }
+	taskset -c $(EQUIV_CPUS) gatesyn --top $(1) $(foreach lib,$(UNIT_EQUIV_LIBS),--lib $(lib)) --threads $(EQUIV_THREADS) \
+	  --same-polarity --dont-use 'DFFHQx4*' --stages $(4)/stages -o $(4)/in/net.v $(2) \
+	  > $(4)/synth.log 2>&1 || { tail -20 $(4)/synth.log; exit 1; }
+	{ echo "input_paths:"; \
+	  echo "  - ['in/ref.v', 'in/ref.v.boxes']"; \
+	  echo "  - ['in/net.v', 'in/ref.v.boxes']"; \
+	  echo "verilog_design1_top: $(1)"; \
+	  echo "verilog_design2_top: $(1)"; \
+	  echo "liberty_files: [$(subst $(space),$(comma)$(space),$(foreach lib,$(UNIT_EQUIV_LIBS),'$(abspath $(lib))'))]"; \
+	  echo "mode: reset"; \
+	  echo "golden_x: dont_care"; \
+	  echo "coarse_cells: true"; \
+	  echo "clock: [clk]"; \
+	  echo "reset: {rst_n: 0}"; \
+	  echo "reset_cycles: 2"; \
+	  echo "constants: {scan_en: 0}"; \
+	  echo "hints: ['stages']"; \
+	  echo "threads: $(EQUIV_THREADS)"; \
+	  echo "budget_wall_s: $(EQUIV_WALL_S)"; \
+	  echo "report_json: report.json"; \
+	  echo "log_file: eqcheck.log"; } > $(4)/job.yaml
+	cd $(4) && taskset -c $(EQUIV_CPUS) eqcheck --config job.yaml > run.log 2>&1; \
+	  status=$$?; tail -1 run.log | cut -c1-400; exit $$status
+endef
