@@ -37,7 +37,7 @@ FLOW_SIGNOFF_TARGET ?= final
 PLACED_DEF          ?= $(BUILD)/pnr/2_place.def
 ROUTED_NETLIST      ?= $(BUILD)/pnr/final.v
 
-.PHONY: all synth equiv ci signoff releases clean macro-views FORCE
+.PHONY: all synth equiv equiv-rollin ci signoff releases clean macro-views FORCE
 .PHONY: xcheck xcheck-routed error-lag select-bounds enable-shares power-breakdown handoff handoff-gds handoff-lef handoff-lib handoff-spef handoff-netlist
 .PHONY: handoff-sdc handoff-adc handoff-pins handoff-check handoff-sdc-check handoff-check-faults adc-dout-slack
 
@@ -72,6 +72,28 @@ EQUIV_NETLIST = $(or $(wildcard $(ROUTED_NETLIST)),$(SYN_DIR)/$(TOP).v)
 equiv: $(SYN_DIR)/$(TOP).v
 	@echo "equivalence of $(EQUIV_NETLIST) with the RTL"; sha256sum $(EQUIV_NETLIST)
 	$(call run-equivalence,$(EQUIV_NETLIST),$(wildcard $(ROUTED_NETLIST)))
+
+# Equivalence with the rolled-in RTL
+# Release 2.0 changes the rolled-in commit's RTL in one unit only: the tap
+# slice loads its pair sums in drain cycles alone. That unit is proved at its
+# ports from reset against the rolled-in one, and every other RTL file must be
+# the same as in that commit. The clock gates that synthesis adds are proved
+# by the equivalence above.
+ROLLIN_COMMIT := 1ee7679
+ROLLIN_DIR     = $(realpath $(BUILD))/rollin
+ROLLIN_UNIT   := adp_tap_slice
+ROLLIN_FILES  := rtl/adp_pkg.sv rtl/adp_clock_gate.sv rtl/adp_sram_32x46.sv rtl/adp_tap_slice.sv
+
+equiv-rollin:
+	@mkdir -p $(BUILD)
+	rm -rf $(BUILD)/rollin && mkdir -p $(BUILD)/rollin/src
+	git archive $(ROLLIN_COMMIT) rtl | tar -x -C $(BUILD)/rollin/src
+	@changed=""; for file in $(RTL_FILES); do \
+	  cmp -s $$file $(BUILD)/rollin/src/$$file || changed="$$changed $$file"; \
+	done; \
+	echo "changed since $(ROLLIN_COMMIT):$$changed"; \
+	[ "$$changed" = " rtl/$(ROLLIN_UNIT).sv" ] || { echo "equiv-rollin: expected only rtl/$(ROLLIN_UNIT).sv to change"; exit 1; }
+	$(call run-unit-equivalence,$(ROLLIN_UNIT),$(ROLLIN_FILES),$(addprefix $(ROLLIN_DIR)/src/,$(ROLLIN_FILES)),$(ROLLIN_DIR)/$(ROLLIN_UNIT))
 
 # Four-state reset check
 # The bench runs on the RTL and on the synthesized netlist, each from an
@@ -472,7 +494,7 @@ ci:
 
 # Whole sign-off from a clean build, with the hand-off views and the
 # project's own checks
-OWN_CHECKS += xcheck xcheck-routed error-lag select-bounds handoff-check handoff-check-faults
+OWN_CHECKS += equiv-rollin xcheck xcheck-routed error-lag select-bounds handoff-check handoff-check-faults
 
 signoff:
 	rm -rf $(BUILD)/syn $(BUILD)/pnr $(BUILD)/equiv $(BUILD)/xcheck $(HANDOFF_DIR)
