@@ -2,6 +2,22 @@
 include = ["signoff/nahanni_adp.limits.toml", "signoff/nahanni_adp.sources.toml"]
 design = "design.json"
 
+# Release 2.0's own target: the workload's power at TT, 10% of release 1.2's
+# 74.9 mW of logic and clock tree below its 179.5 mW
+[[goal]]
+figure = "power_mw"
+max = 172.0
+
+# The bench must catch both a pair sum loaded outside its drain cycle and
+# release 1.2's held-select fix taken out.
+[[fault]]
+patch = "tests/faults/pair_sum_early.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/held_select_stale_restart.patch"
+fails = "bench"
+
 [files]
 synth = "build/syn/nahanni_adp.v"
 def = "build/pnr/final.def"
