@@ -307,6 +307,8 @@ def main():
             else:
                 loads_of[net].append((inst, pin))
     scan_flops = {name for name, (master, *_rest) in components.items() if master.startswith("SDF")}
+    spare_flops = {name for name in scan_flops if name.startswith("spare_")}
+    scan_flops -= spare_flops
 
     def clock_root(inst):
         net = net_of.get((inst, "CLK"))
@@ -398,6 +400,14 @@ def main():
         result.check(ok, "chain %d: %d flops, clock %s" % (index, len(flops), "/".join(sorted(str(d) for d in domains))))
         result.check(not re.search(r"\.stage1(\[|\$|$)", flops[-1]), "chain %d does not end on a synchronizer's first stage" % index)
     result.check(len(seen) == len(scan_flops), "every scan flop is on a chain (%d of %d)" % (len(seen), len(scan_flops)))
+
+    # Spare flops stay off the chains, with every input on a tie cell
+    def tied(inst, pin):
+        driver = driver_of.get(net_of.get((inst, pin)))
+        return driver is not None and components[driver[0]][0].startswith("TIE")
+    loose = [name for name in sorted(spare_flops) if not all(tied(name, pin) for pin in ("D", "SI", "SE", "CLK"))]
+    result.check(not loose, "%d spare flops off the chains, with their inputs, clock and scan enable tied%s"
+                 % (len(spare_flops), ": " + ", ".join(loose[:5]) if loose else ""))
     plain = [name for name, (master, *_rest) in components.items() if re.match(r"(DFF|DHL|DLL)", master)]
     result.check(not plain, "no flop without scan%s" % (": " + ", ".join(plain[:5]) if plain else ""))
     stitched = open(args.chains).read().count("chain ")
