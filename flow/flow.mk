@@ -85,7 +85,8 @@ $(PNR_DIR)/1_floorplan.odb: $(call hashes,$(FLOORPLAN_INPUTS))
 	$(FLOW_PYTHON) $(FLOW_DIR)/bumps.py --def $(PNR_DIR)/1_floorplan.def --adc-lef $(ADC_LEF) \
 	  --out $(PNR_DIR)/power_sources.toml
 
-PLACE_INPUTS = $(COMMON_INPUTS) $(FLOW_SDC) $(PNR_DIR)/1_floorplan.odb $(FLOW_DIR)/place.tcl $(FLOW_DIR)/scan.tcl
+PLACE_INPUTS = $(COMMON_INPUTS) $(FLOW_SDC) $(PNR_DIR)/1_floorplan.odb $(FLOW_DIR)/place.tcl $(FLOW_DIR)/scan.tcl \
+  $(FLOW_DIR)/spares.tcl
 
 $(PNR_DIR)/2_place.odb: $(call hashes,$(PLACE_INPUTS))
 	$(PNR) -log $(PNR_DIR)/logs/2_place.log $(FLOW_DIR)/place.tcl

@@ -12,6 +12,7 @@ global_placement -density $::env(PLACE_DENSITY)
 scan_stitch $::env(SCAN_CHAINS) $::env(SCAN_MAX_LENGTH) $::env(PNR_DIR)/scan_chains.txt
 
 global_placement -timing_driven -density $::env(PLACE_DENSITY)
+source $::env(FLOW_DIR)/spares.tcl
 
 # Port buffers
 # The analog inputs go straight to the ADC and stay unbuffered, and the
