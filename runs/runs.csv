@@ -56,3 +56,5 @@ r23,handoff,,,,,,,"stand-alone shift files with the clock gates' test enables he
 r24,eco,4.4,0.0,6.3,,0,,"release 1.2's ECO stage on release 1.1's routed database: one OA21 in place of two fill cells forms the fill count's new reset term at eight pins; the first run moved one untouched neighbour net (5 nets rerouted), the second held every other net within 10 um as fixed metal and rerouted only the 4 stated nets; equivalent to the patched RTL, layout gate 11 of 11 (see r24_held_eco.rst)"
 r25,signoff,9.2,0.0,6.0,0,0,14009.2,"whole sign-off of release 1.2's configuration with --record: SIGNOFF PASS (31 passed, antenna and levels N/A, record written) in 1729 s; 1 cell added, 4 nets rerouted, no start cell moved; fault caught by held_select; mutants 26 of 30 and 18 of 20 (see r24_held_eco.rst)"
 release-1.2,signoff,9.2,0.0,6.0,0,0,14009.2,"fresh clone of 77dd52f with an empty build: make eco12-release rebuilt release 1.0 and release 1.1 byte for byte, built release 1.2's ECO (1 cell added, 4 nets rerouted, frozen goals met), passed every own check and the hand-off check, and the sign-off with --release gave SIGNOFF PASS (32 passed, record 19 of 19) in 1904 s; 2746 s in all; CI 22 of 22 in 1071 s (see release_1.2.rst)"
+r26,eco,-13.5,-163.3,3.7,,0,14037.2,"make synth eco on the mainline at 1ee7679 without spares, the reference for r27; layout gate fails on setup at SS (see r26_spares.rst)"
+r27,eco,-82.7,-82.7,5.3,,0,14167.5,"r26 with flow/spares.tcl after global placement: 60 spare groups (420 cells, 49.0 um2) reach final.def by name, chains unchanged, 0 router markers; the ECO stage's delay cell at g_tap[3] lane 0's wdata_in[18] (hold -5.8 ps) left -82.7 ps at SS; ten sign-off checks passed with no entry for the spares (see r26_spares.rst)"
