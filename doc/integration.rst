@@ -455,6 +455,137 @@ must read the chain order and polarity from the routed netlist
 (``netlist/nahanni_adp.v``). ``make scan-shift`` shifts a pattern through
 every chain of that netlist in simulation.
 
+Spare cells
+===========
+
+The layout carries groups of spare cells for later metal-only changes.
+Each group has seven cells, named after the group's number *n* and the
+cell's kind:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instance
+     - Cell
+     - Use
+   * - ``spare_n_tie``
+     - ``TIELOx1_ASAP7_75t_R``
+     - drives the group's tie net ``spare_n_low``
+   * - ``spare_n_nand2``
+     - ``NAND2x1_ASAP7_75t_R``
+     - spare gate
+   * - ``spare_n_nor2``
+     - ``NOR2x1_ASAP7_75t_R``
+     - spare gate
+   * - ``spare_n_inv``
+     - ``INVx1_ASAP7_75t_R``
+     - spare gate, or a constant 1 for the others
+   * - ``spare_n_ao21``
+     - ``AO21x1_ASAP7_75t_R``
+     - spare gate
+   * - ``spare_n_oa21``
+     - ``OA21x2_ASAP7_75t_R``
+     - spare gate
+   * - ``spare_n_flop``
+     - ``SDFHx1_ASAP7_75t_R``
+     - spare register, on no scan chain
+
+The placement stage sizes the spares at 0.5% of the cells it counts, so
+their number follows the netlist. In run r27 (record r26 and r27 in
+``runs/``) it counted 83,366 cells and added 60 groups, 420 cells and
+49.0 um\ :sup:`2` in all. Every input of a group is on its tie net, the
+flop's clock, scan enable and scan input included, and every output is left
+open. So the spares never switch and draw only leakage.
+
+The placement stage adds the groups right after its timing-driven global
+placement and finds their places from the cells it has just placed. Half
+of the groups lie on an even grid over the whole core, and the rest are
+added over the tap field and the update unit, where later fixes are most
+likely. The tap field is taken as the box around the middle 90% of the
+``g_tap[*]`` cells, and the update unit as the box around the middle 80% of
+the ``u_update`` cells. Each grid point moves to the nearest placed cell,
+so that no group lands on a macro or in the ADC's keep-out, and detailed
+placement then legalizes the spares with the rest. In run r27 the cells of
+a group ended within 3.6 um of each other, and the groups fell into the
+floorplan's regions as below:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - Even grid
+     - Tap field grid
+     - Update unit grid
+     - Groups
+   * - west column
+     - 1
+     - 0
+     - 8
+     - 9
+   * - AXI band
+     - 11
+     - 3
+     - 4
+     - 18
+   * - tap field, north half
+     - 8
+     - 6
+     - 0
+     - 14
+   * - tap field, south half
+     - 10
+     - 9
+     - 0
+     - 19
+   * - all
+     - 30
+     - 18
+     - 12
+     - 60
+
+In that run the tap field box was x = 87.8 to 229.2 um and y = 10.3 to
+136.3 um, and the update unit box x = 41.0 to 74.3 um and y = 98.4 to
+135.7 um. Both follow the placement, so the routed DEF is the reference for
+where each group lies.
+
+The gates, the tie cells and the tie nets are marked dont_touch, so the
+repairs after placement neither size nor remove them. The flops are left
+free, because a dont_touch flop stops the clock tree builder, and no later
+step changed them in run r27. The floorplan check (``make check-layout``)
+holds the spare flops off the scan chains and requires their data, scan
+input, scan enable and clock to come from a tie cell. The sign-off's
+structure, equivalence, RTL, placement, grid, crossing, constraint, clock,
+electrical and power checks passed with the spares in place and need no
+entry for them. The equivalence check counts the 15,738 flops on the
+chains and leaves the unused spare flops out, and the placement check
+counts the spares among its placed cells.
+
+Using a spare
+-------------
+
+A metal-only change uses spares in an ECO stage on the routed database, as
+releases 1.1 and 1.2 did with new cells:
+
+#. Pick the groups nearest the pins that the change touches, from the
+   ``spare_*`` instances of the routed database.
+#. Clear the dont_touch of each cell to be used (``unset_dont_touch``).
+   Move the inputs that the new logic needs from ``spare_n_low`` to their
+   nets and connect the output. An input that the function holds low stays
+   on the tie net. One that it holds high (``B`` of the OA21 used as an OR2,
+   for example) can take the group's INV output, which is 1 while the
+   inverter's input stays tied.
+#. For the flop, connect ``CLK`` to the nearest leaf net of its clock and
+   ``D``, and keep ``SE`` and ``SI`` on the tie net. The flop then stays off
+   the scan chains, and its ``QN`` output is inverted.
+#. Route only the touched nets, with every other net within 10 um held as
+   fixed metal, as release 1.2's ECO stage does. No cell is added or moved,
+   so the base layers stay as they are.
+#. Prove the ECO's netlist equivalent to the patched RTL, and give the
+   ECO's sign-off configuration a ``[frozen]`` table that keeps
+   ``base_layers``. A flop put into use is a new sink of its clock tree,
+   which a ``clock_tree`` keep counts, so name it in the table's
+   ``except`` list with a reason.
+
 Timing at the top
 =================
 
