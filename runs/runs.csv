@@ -60,3 +60,5 @@ r26,power,,,,,,,"the sign-off's power check alone on release 1.2's layout and wo
 r27,sim,,,,,,,"the bench's workload and preamble_2t runs in the four-state simulator on the mainline RTL: workload reads entry 63, which it never writes, and fails 17 sign-extension checks on its unknown bits; preamble_2t cannot read its case files, because the simulator reads the bench's \r escape as the letter r; both stay open as the locked bench's; reset_clk passes but sends 1,116 beats with unknown coefficients from partly written entries; the interface specification gets the rule for unwritten coefficients and the select's clearing and cancel cycles, which make select-bounds checks (see r27_fourstate_select.rst)"
 rebuild-releases,eco,,,,,,,"make releases at 4de20c9 on CPUs 8-10: releases 1.0, 1.1 and 1.2 built from their own commits with git archive, each final DEF and netlist equal to its release run's, 529 s in all (see release_rebuilds.rst)"
 r28,eco,-13.5,-163.3,3.7,,0,14037.2,"CI on the mainline at 64ea1f1, the first layout of the rolled-in RTL and constraints: synthesis finds the clock out of reach (78,098 cells, -461 ps) and the die comes out 238.90 x 150.12 um; routed with 0 markers, 0 unrouted nets and 0 wiring faults, but the layout gate fails on -13.5 ps of setup at SS from u_error.target_q to u_error.ideal_s2; 13 of 14 CI steps passed in 794 s (see ci_layout_gate.rst)"
+r29,eco,-13.5,-163.3,3.7,,0,14037.2,"make synth eco on the mainline at 1ee7679 without spares, the reference for r30; layout gate fails on setup at SS (see r29_spares.rst)"
+r30,eco,-82.7,-82.7,5.3,,0,14167.5,"r29 with flow/spares.tcl after global placement: 60 spare groups (420 cells, 49.0 um2) reach final.def by name, chains unchanged, 0 router markers; the ECO stage's delay cell at g_tap[3] lane 0's wdata_in[18] (hold -5.8 ps) left -82.7 ps at SS; ten sign-off checks passed with no entry for the spares (see r29_spares.rst)"
