@@ -490,10 +490,13 @@ ci:
 	  *) step xcheck-routed $(SUBMAKE) xcheck-routed;; \
 	esac; \
 	step error-lag $(SUBMAKE) error-lag; \
+	step select-bounds $(SUBMAKE) select-bounds; \
 	$(steps-end)
 
 # Whole sign-off from a clean build, with the hand-off views and the
 # project's own checks
+# A release runs it with SIGNOFF_FLAGS=--release.
+SIGNOFF_FLAGS ?=
 OWN_CHECKS += equiv-rollin xcheck xcheck-routed error-lag select-bounds handoff-check handoff-check-faults
 
 signoff:
@@ -505,7 +508,7 @@ signoff:
 	step equivalence $(SUBMAKE) equiv; \
 	step handoff $(SUBMAKE) handoff; \
 	for check in $(OWN_CHECKS); do step $$check $(SUBMAKE) $$check; done; \
-	step signoff $(SIGNOFF_RUN); \
+	step signoff $(SIGNOFF_RUN) $(SIGNOFF_FLAGS); \
 	$(steps-end)
 
 # Release rebuilds
