@@ -72,7 +72,7 @@ $(PNR_HASH)/%.md5: % FORCE
 
 FORCE:
 
-.PHONY: floorplan place cts route eco gds final check-floorplan check-layout layout-gate layout-gate-cases scan-shift pin-map
+.PHONY: floorplan place cts route eco gds final check-floorplan check-layout gate-report layout-gate layout-gate-cases scan-shift pin-map
 .PHONY: layout-picture ir-estimate FORCE
 
 COMMON_INPUTS = $(FLOW_DIR)/flow.mk $(FLOW_DIR)/libs.tcl $(ADC_LEF) $(ADC_LIB_SLOW) $(ADC_LIB_FAST)
@@ -189,6 +189,11 @@ CHECK_FLOORPLAN = $(FLOW_PYTHON) scripts/check_floorplan.py \
 
 check-floorplan: $(PNR_DIR)/2_place.odb
 	$(CHECK_FLOORPLAN) --def $(PNR_DIR)/2_place.def
+
+# Clock gates: the registers behind each and their distance to it
+gate-report: $(PNR_DIR)/5_eco.odb
+	$(FLOW_PYTHON) scripts/gate_report.py --netlist $(PNR_DIR)/final.v --def $(PNR_DIR)/final.def \
+	  --out $(PNR_DIR)/reports/gates.tsv
 
 check-layout: $(PNR_DIR)/5_eco.odb
 	$(CHECK_FLOORPLAN) --def $(PNR_DIR)/final.def --routed
