@@ -291,6 +291,23 @@ foreach {scene mode corner} {slow func slow fast func fast shift_slow shift slow
   }
 }
 
+# Clock gating checks: the enable of every gate, setup at the slow corner and
+# hold at the fast one
+set gate_enables [get_pins -of_objects [get_cells -filter "ref_name=~ICG*" *] -filter "lib_pin_name==ENA"]
+report_checks -path_delay max -scenes slow -to $gate_enables -group_path_count 3 -format full_clock_expanded \
+  -digits 1 > $reports/5_eco.gating.setup.rpt
+report_checks -path_delay min -scenes fast -to $gate_enables -group_path_count 3 -format full_clock_expanded \
+  -digits 1 > $reports/5_eco.gating.hold.rpt
+proc worst_to {pins delay scene} {
+  set paths [find_timing_paths -path_delay $delay -scenes $scene -to $pins -sort_by_slack -group_path_count 1 \
+               -endpoint_path_count 1]
+  return [get_property [lindex $paths 0] slack]
+}
+set out [open $reports/5_eco.gating.rpt w]
+puts $out [format "gates %d setup_slow_ps %.1f hold_fast_ps %.1f" [llength $gate_enables] \
+  [worst_to $gate_enables max slow] [worst_to $gate_enables min fast]]
+close $out
+
 # The summary appears whole or not at all.
 set summary $reports/5_eco.summary
 set out [open $summary.new w]
