@@ -37,7 +37,7 @@ FLOW_SIGNOFF_TARGET ?= final
 PLACED_DEF          ?= $(BUILD)/pnr/2_place.def
 ROUTED_NETLIST      ?= $(BUILD)/pnr/final.v
 
-.PHONY: all synth equiv equiv-rollin ci signoff releases clean macro-views FORCE
+.PHONY: all synth equiv equiv-rollin ci signoff release releases clean macro-views FORCE
 .PHONY: xcheck xcheck-routed error-lag select-bounds enable-shares power-breakdown handoff handoff-gds handoff-lef handoff-lib handoff-spef handoff-netlist
 .PHONY: handoff-sdc handoff-adc handoff-pins handoff-check handoff-sdc-check handoff-check-faults adc-dout-slack
 
@@ -526,6 +526,14 @@ STARTING_ENVIRONMENT = $(filter-out MAKE% MFLAGS PWD OLDPWD _,$(foreach name,$(.
 releases:
 	$(PYTHON) scripts/rebuild_releases.py --table $(RELEASE_TABLE) --work $(RELEASE_DIR) --cpus $(CPUS) \
 	  --environment "$(STARTING_ENVIRONMENT)" $(if $(RELEASES),--only $(RELEASES))
+
+# Release build: the earlier releases rebuilt from their commits, then the
+# whole sign-off with the release bars
+release:
+	@$(steps-begin); \
+	step releases $(SUBMAKE) releases; \
+	step signoff $(SUBMAKE) signoff SIGNOFF_FLAGS=--release; \
+	$(steps-end)
 
 clean:
 	rm -rf $(BUILD)/syn $(BUILD)/equiv $(BUILD)/ci $(BUILD)/xcheck $(HANDOFF_DIR)
