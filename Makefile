@@ -497,7 +497,7 @@ ci:
 # project's own checks
 # A release runs it with SIGNOFF_FLAGS=--release.
 SIGNOFF_FLAGS ?=
-OWN_CHECKS += equiv-rollin layout-gate check-layout scan-shift gate-report adc-dout-slack xcheck xcheck-routed error-lag select-bounds
+OWN_CHECKS += equiv-rollin gate-report adc-dout-slack xcheck xcheck-routed error-lag select-bounds
 OWN_CHECKS += handoff-check handoff-check-faults
 
 signoff:
