@@ -220,10 +220,15 @@ handoff: $(HANDOFF_FILES)
 	cd $(HANDOFF_DIR) && sha256sum $(patsubst $(HANDOFF_DIR)/%,%,$(HANDOFF_FILES)) > MANIFEST.sha256
 
 # The views' main figures, against the layout they came from
-HANDOFF_REPORT = $(PYTHON) scripts/handoff_report.py --def $(LAYOUT_DIR)/final.def
+# The abstract's outline and pins and the timing models' pins must also equal
+# release 1.2's, so that every later release drops into its place. The list
+# is written by scripts/handoff_pin_list.py from release 1.2's hand-off.
+HANDOFF_PIN_LIST ?= tests/cases/nahanni_adp_pins_release_1.2.txt
+HANDOFF_REPORT = $(PYTHON) scripts/handoff_report.py --pin-list $(HANDOFF_PIN_LIST)
+HANDOFF_DEF    = $(LAYOUT_DIR)/final.def
 
-handoff-check: $(HANDOFF_LEF) $(HANDOFF_LIBS) $(HANDOFF_SPEFS) $(HANDOFF_PINS) handoff-sdc-check
-	$(HANDOFF_REPORT) --lef $(HANDOFF_LEF) $(foreach lib,$(HANDOFF_LIBS),--lib $(lib)) \
+handoff-check: $(HANDOFF_LEF) $(HANDOFF_LIBS) $(HANDOFF_SPEFS) $(HANDOFF_PINS) $(HANDOFF_PIN_LIST) handoff-sdc-check
+	$(HANDOFF_REPORT) --def $(HANDOFF_DEF) --lef $(HANDOFF_LEF) $(foreach lib,$(HANDOFF_LIBS),--lib $(lib)) \
 	  $(foreach spef,$(HANDOFF_SPEFS),--spef $(spef)) --pins $(HANDOFF_PINS) --out $(HANDOFF_DIR)/report.txt
 
 # The stand-alone constraints against the project's own
@@ -278,11 +283,14 @@ handoff-sdc-check: $(HANDOFF_SDCS) $(SDC_CHECK_INPUTS)
 
 # The same check on damaged copies of the views, each of which it must refuse:
 # the fast model replaced by the slow one, an equalizer pin moved to the north
-# edge, a cut-off SPEF and an abstract pin moved by 0.1 um. The stand-alone
-# constraints get three more: an equalizer input budget of 275 ps in place of
-# 276, a file that sources the sign-off's helper again, and release 1.1's
-# shift file at SS, which leaves the clock gates' test enables at the 1 of
-# scan_en and must be refused for its unclocked scan flops.
+# edge, a cut-off SPEF and an abstract pin moved by 0.1 um. Three more must be
+# refused by the drop-in pin list alone: a pin moved by 0.1 um in both the
+# layout and its abstract, an output that the fast model turns into an input,
+# and a ground strap on M9 moved by 0.1 um. The stand-alone constraints get
+# three more: an equalizer input budget of 275 ps in place of 276, a file that
+# sources the sign-off's helper again, and release 1.1's shift file at SS,
+# which leaves the clock gates' test enables at the 1 of scan_en and must be
+# refused for its unclocked scan flops.
 HANDOFF_HELD_GATES_SDC ?= tests/cases/nahanni_adp_shift_ss_release_1.1.sdc
 FAULTS_DIR = $(HANDOFF_DIR)/faults
 LIB_ARGS   = --lib $(HANDOFF_DIR)/lib/$(TOP)_ss.lib --lib $(HANDOFF_DIR)/lib/$(TOP)_tt.lib
@@ -290,13 +298,17 @@ SPEF_ARGS  = --spef $(HANDOFF_DIR)/spef/$(TOP)_ss.spef --spef $(HANDOFF_DIR)/spe
 GOOD_LIBS  = $(LIB_ARGS) --lib $(HANDOFF_DIR)/lib/$(TOP)_ff.lib
 GOOD_SPEFS = $(SPEF_ARGS) --spef $(HANDOFF_DIR)/spef/$(TOP)_ff.spef
 
+# $(3), where given, is what the first fault must name.
 define expect-refused
 	@if $(HANDOFF_REPORT) $(2) --out $(FAULTS_DIR)/report.txt > /dev/null; then \
 	  echo "handoff-check-faults: $(1) was accepted"; exit 1; fi; \
+	if ! grep -m1 '^FAULT' $(FAULTS_DIR)/report.txt | grep -q '$(3)'; then \
+	  echo "handoff-check-faults: $(1) refused for another reason: $$(grep -m1 '^FAULT' $(FAULTS_DIR)/report.txt)"; \
+	  exit 1; fi; \
 	echo "handoff-check-faults: $(1) refused: $$(grep -m1 '^FAULT' $(FAULTS_DIR)/report.txt)"
 endef
 
-handoff-check-faults: $(HANDOFF_LEF) $(HANDOFF_LIBS) $(HANDOFF_SPEFS) $(HANDOFF_PINS) $(HANDOFF_SDCS) \
+handoff-check-faults: $(HANDOFF_LEF) $(HANDOFF_LIBS) $(HANDOFF_SPEFS) $(HANDOFF_PINS) $(HANDOFF_PIN_LIST) $(HANDOFF_SDCS) \
     $(SDC_CHECK_DIR)/handoff_func_ss.slacks $(SDC_CHECK_DIR)/project_func_ss.slacks \
     $(SDC_CHECK_DIR)/project_shift_ss.slacks
 	@rm -rf $(FAULTS_DIR) && mkdir -p $(FAULTS_DIR)
@@ -304,14 +316,33 @@ handoff-check-faults: $(HANDOFF_LEF) $(HANDOFF_LIBS) $(HANDOFF_SPEFS) $(HANDOFF_
 	head -c 1000000 $(HANDOFF_DIR)/spef/$(TOP)_ff.spef > $(FAULTS_DIR)/ff.spef
 	awk '/^  PIN eq_x_valid$$/ { moved = 1 } moved && $$1 == "RECT" { $$3 += 0.1; $$5 += 0.1; moved = 0 } { print }' \
 	  $(HANDOFF_LEF) > $(FAULTS_DIR)/moved.lef
-	$(call expect-refused,equal corners,--lef $(HANDOFF_LEF) $(LIB_ARGS) --lib $(HANDOFF_DIR)/lib/$(TOP)_ss.lib \
-	  $(GOOD_SPEFS) --pins $(HANDOFF_PINS))
-	$(call expect-refused,pin on the wrong edge,--lef $(HANDOFF_LEF) $(GOOD_LIBS) $(GOOD_SPEFS) \
+	$(call expect-refused,equal corners,--def $(HANDOFF_DEF) --lef $(HANDOFF_LEF) $(LIB_ARGS) \
+	  --lib $(HANDOFF_DIR)/lib/$(TOP)_ss.lib $(GOOD_SPEFS) --pins $(HANDOFF_PINS))
+	$(call expect-refused,pin on the wrong edge,--def $(HANDOFF_DEF) --lef $(HANDOFF_LEF) $(GOOD_LIBS) $(GOOD_SPEFS) \
 	  --pins $(FAULTS_DIR)/pins.csv)
-	$(call expect-refused,cut-off SPEF,--lef $(HANDOFF_LEF) $(GOOD_LIBS) $(SPEF_ARGS) --spef $(FAULTS_DIR)/ff.spef \
-	  --pins $(HANDOFF_PINS))
-	$(call expect-refused,moved abstract pin,--lef $(FAULTS_DIR)/moved.lef $(GOOD_LIBS) $(GOOD_SPEFS) \
-	  --pins $(HANDOFF_PINS))
+	$(call expect-refused,cut-off SPEF,--def $(HANDOFF_DEF) --lef $(HANDOFF_LEF) $(GOOD_LIBS) $(SPEF_ARGS) \
+	  --spef $(FAULTS_DIR)/ff.spef --pins $(HANDOFF_PINS))
+	$(call expect-refused,moved abstract pin,--def $(HANDOFF_DEF) --lef $(FAULTS_DIR)/moved.lef $(GOOD_LIBS) \
+	  $(GOOD_SPEFS) --pins $(HANDOFF_PINS))
+
+	awk '/^UNITS DISTANCE MICRONS/ { step = $$4 / 10 } !done && /^ *- eq_x_valid / { moved = 1 } \
+	  moved && $$1 == "+" && ($$2 == "FIXED" || $$2 == "PLACED") { $$5 += step; moved = 0; done = 1 } { print }' \
+	  $(HANDOFF_DEF) > $(FAULTS_DIR)/moved.def
+	@! cmp -s $(FAULTS_DIR)/moved.def $(HANDOFF_DEF)
+	$(call expect-refused,pin moved in the layout and its abstract,--def $(FAULTS_DIR)/moved.def \
+	  --lef $(FAULTS_DIR)/moved.lef $(GOOD_LIBS) $(GOOD_SPEFS) --pins $(HANDOFF_PINS),drop-in pin list at pin eq_x_valid)
+	awk '/pin\("eq_x_valid"\)/ { turned = 1 } turned && /direction :/ { sub(/output/, "input"); turned = 0 } { print }' \
+	  $(HANDOFF_DIR)/lib/$(TOP)_ff.lib > $(FAULTS_DIR)/turned_ff.lib
+	@! cmp -s $(FAULTS_DIR)/turned_ff.lib $(HANDOFF_DIR)/lib/$(TOP)_ff.lib
+	$(call expect-refused,output turned into an input,--def $(HANDOFF_DEF) --lef $(HANDOFF_LEF) $(LIB_ARGS) \
+	  --lib $(FAULTS_DIR)/turned_ff.lib $(GOOD_SPEFS) --pins $(HANDOFF_PINS),drop-in pin list at liberty eq_x_valid)
+	awk '/^  PIN VSS$$/ { supply = 1 } supply && $$1 == "LAYER" { layer = $$2 } \
+	  supply && layer == "M9" && $$1 == "RECT" { $$2 += 0.1; $$4 += 0.1; supply = 0 } { print }' \
+	  $(HANDOFF_LEF) > $(FAULTS_DIR)/strap.lef
+	@! cmp -s $(FAULTS_DIR)/strap.lef $(HANDOFF_LEF)
+	$(call expect-refused,moved ground strap,--def $(HANDOFF_DEF) --lef $(FAULTS_DIR)/strap.lef $(GOOD_LIBS) \
+	  $(GOOD_SPEFS) --pins $(HANDOFF_PINS),drop-in pin list at supply VSS)
+
 	sed 's/^\(set_input_delay .* -max \)276 \(\[get_ports {eq_y\* det_\*}\]\)/\1275 \2/' \
 	  $(HANDOFF_DIR)/sdc/$(TOP)_func_ss.sdc > $(FAULTS_DIR)/budget.sdc
 	@! cmp -s $(FAULTS_DIR)/budget.sdc $(HANDOFF_DIR)/sdc/$(TOP)_func_ss.sdc

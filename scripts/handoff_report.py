@@ -6,6 +6,8 @@ import csv
 import re
 import sys
 
+import handoff_pin_list
+
 # Arcs compared across corners, one of each kind in each domain: (pin, clock, kind)
 ARCS = [("eq_x_valid", "clk", "rising_edge"), ("eq_coef_valid", "clk", "rising_edge"),
         ("m_axi_awvalid", "axi_clk", "rising_edge"), ("apb_pready", "apb_clk", "rising_edge"),
@@ -172,6 +174,7 @@ def main():
     parser.add_argument("--lib", action="append", required=True, help="one Liberty file a corner")
     parser.add_argument("--spef", action="append", required=True, help="one SPEF file a corner")
     parser.add_argument("--pins", required=True, help="edge pin map")
+    parser.add_argument("--pin-list", required=True, help="the pins that a drop-in replacement must keep")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
@@ -212,6 +215,25 @@ def main():
     only_lef = sorted(set(signal_pins) - set(def_shapes))
     if only_lef:
         faults.append("%d abstract pins are not in the layout, for example %s" % (len(only_lef), " ".join(only_lef[:3])))
+
+    # Abstract and timing models against the drop-in pin list
+    try:
+        listed_abstract, listed_liberty = handoff_pin_list.read_list(args.pin_list)
+        checked = [("abstract", args.lef, listed_abstract, handoff_pin_list.lef_records(args.lef))]
+        for path in args.lib:
+            checked.append(("timing model", path, listed_liberty, handoff_pin_list.liberty_records(path)))
+    except (OSError, handoff_pin_list.PinListError) as error:
+        faults.append("drop-in pin list cannot be compared: %s" % error)
+        checked = []
+    for kind, path, listed, found in checked:
+        changed = handoff_pin_list.differences(listed, found)
+        lines.append("%s %s against the drop-in pin list %s: %d records, %d pins or groups differ"
+                     % (kind, path, args.pin_list, len(found), len(changed)))
+        for key, only_listed, only_found in changed[:3]:
+            faults.append("%s %s differs from the drop-in pin list at %s: listed %s, found %s"
+                          % (kind, path, key, " | ".join(only_listed) or "nothing", " | ".join(only_found) or "nothing"))
+        if len(changed) > 3:
+            faults.append("and %d more differences of %s %s from the drop-in pin list" % (len(changed) - 3, kind, path))
 
     # Timing models
     values = {}
