@@ -238,17 +238,19 @@ handoff-check: $(HANDOFF_LEF) $(HANDOFF_LIBS) $(HANDOFF_SPEFS) $(HANDOFF_PINS) $
 # port's worst setup and hold slack must agree within 0.1 ps, and neither
 # session may warn of anything but the warnings listed with their reasons.
 # The project's session holds the clock gates' test enables at 0, as the
-# hand-off files do, so that both time the same registers. In the shift mode
-# the hand-off session must also clock every scan flop of the netlist on a
-# rising edge and time its scan input, and the timer's own check may find no
-# unconstrained endpoint and no unclocked register.
+# hand-off files do, so that both time the same registers. In both modes the
+# hand-off session must also clock every scan flop of the netlist on a rising
+# edge and time its scan input, and the timer's own check may find no
+# unclocked register and no unconstrained endpoint but those listed. A listed
+# one must be reached from its named port alone, through a bound that is timed.
 HANDOFF_SDC_WARNINGS ?= tests/cases/handoff_sdc_warnings.txt
-HANDOFF_CLOCKED_MODES := shift
+HANDOFF_SDC_UNCONSTRAINED ?= tests/cases/handoff_sdc_unconstrained.txt
+HANDOFF_CLOCKED_MODES := func shift
 SDC_CHECK_DIR  = $(HANDOFF_DIR)/sdc_check
 SDC_CASES      = $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(mode)_$(corner)))
 SDC_CHECK_RUNS = $(foreach case,$(SDC_CASES),$(SDC_CHECK_DIR)/handoff_$(case).slacks $(SDC_CHECK_DIR)/project_$(case).slacks)
 SDC_CHECK      = $(PYTHON) scripts/handoff_sdc_check.py --expected $(HANDOFF_SDC_WARNINGS) \
-  --netlist $(HANDOFF_NETLIST) $(addprefix --clocked ,$(HANDOFF_CLOCKED_MODES))
+  --unconstrained $(HANDOFF_SDC_UNCONSTRAINED) --netlist $(HANDOFF_NETLIST) $(addprefix --clocked ,$(HANDOFF_CLOCKED_MODES))
 case-mode      = $(word 1,$(subst _, ,$(1)))
 case-corner    = $(word 2,$(subst _, ,$(1)))
 
@@ -256,7 +258,7 @@ case-corner    = $(word 2,$(subst _, ,$(1)))
 # fails leaves its log and no slacks, which the comparison reports.
 define sdc-check-session
 	@mkdir -p $(dir $(3))
-	@rm -f $(3).slacks $(3).clocking $(3).clocking.check
+	@rm -f $(3).slacks $(3).clocking $(3).clocking.check $(3).clocking.ends
 	-CHECK_CORNER=$(call case-corner,$(1)) CHECK_SDC=$(2) CHECK_SLACKS=$(3).slacks \
 	  CHECK_NETLIST=$(HANDOFF_NETLIST) CHECK_SPEF=$(HANDOFF_DIR)/spef/$(TOP)_$(call case-corner,$(1)).spef \
 	  CHECK_ADC_LIB=$(HANDOFF_DIR)/adc/rx_adc_$(call case-corner,$(1)).lib $(4) \
@@ -274,7 +276,7 @@ $(SDC_CHECK_DIR)/project_%.slacks: $(HANDOFF_SOURCE_SDCS) $(SDC_CHECK_INPUTS)
 # $(1): case, $(2): run stem
 clocking-setting = $(if $(filter $(call case-mode,$(1)),$(HANDOFF_CLOCKED_MODES)),CHECK_CLOCKING=$(2).clocking)
 
-handoff-sdc-check: $(HANDOFF_SDCS) $(SDC_CHECK_INPUTS)
+handoff-sdc-check: $(HANDOFF_SDCS) $(SDC_CHECK_INPUTS) $(HANDOFF_SDC_WARNINGS) $(HANDOFF_SDC_UNCONSTRAINED)
 	@rm -f $(SDC_CHECK_RUNS)
 	@$(SUBMAKE) -j $(JOBS) $(SDC_CHECK_RUNS)
 	$(SDC_CHECK) $(foreach case,$(SDC_CASES),--case $(call case-mode,$(case)) $(call case-corner,$(case)) \
@@ -287,10 +289,11 @@ handoff-sdc-check: $(HANDOFF_SDCS) $(SDC_CHECK_INPUTS)
 # refused by the drop-in pin list alone: a pin moved by 0.1 um in both the
 # layout and its abstract, an output that the fast model turns into an input,
 # and a ground strap on M9 moved by 0.1 um. The stand-alone constraints get
-# three more: an equalizer input budget of 275 ps in place of 276, a file that
-# sources the sign-off's helper again, and release 1.1's shift file at SS,
-# which leaves the clock gates' test enables at the 1 of scan_en and must be
-# refused for its unclocked scan flops.
+# five more: an equalizer input budget of 275 ps in place of 276, a file that
+# sources the sign-off's helper again, a functional file without the bound on
+# rst_n, one without the output delays towards the equalizer, and release
+# 1.1's shift file at SS, which leaves the clock gates' test enables at the 1
+# of scan_en and must be refused for its unclocked scan flops.
 HANDOFF_HELD_GATES_SDC ?= tests/cases/nahanni_adp_shift_ss_release_1.1.sdc
 FAULTS_DIR = $(HANDOFF_DIR)/faults
 LIB_ARGS   = --lib $(HANDOFF_DIR)/lib/$(TOP)_ss.lib --lib $(HANDOFF_DIR)/lib/$(TOP)_tt.lib
@@ -346,12 +349,22 @@ handoff-check-faults: $(HANDOFF_LEF) $(HANDOFF_LIBS) $(HANDOFF_SPEFS) $(HANDOFF_
 	sed 's/^\(set_input_delay .* -max \)276 \(\[get_ports {eq_y\* det_\*}\]\)/\1275 \2/' \
 	  $(HANDOFF_DIR)/sdc/$(TOP)_func_ss.sdc > $(FAULTS_DIR)/budget.sdc
 	@! cmp -s $(FAULTS_DIR)/budget.sdc $(HANDOFF_DIR)/sdc/$(TOP)_func_ss.sdc
-	$(call sdc-check-session,func_ss,$(FAULTS_DIR)/budget.sdc,$(FAULTS_DIR)/budget)
+	$(call sdc-check-session,func_ss,$(FAULTS_DIR)/budget.sdc,$(FAULTS_DIR)/budget,$(call clocking-setting,func_ss,$(FAULTS_DIR)/budget))
 	{ echo 'source /opt/signoff/sdc.tcl'; cat $(HANDOFF_DIR)/sdc/$(TOP)_func_ss.sdc; } > $(FAULTS_DIR)/helper.sdc
 	$(call expect-sdc-refused,changed budget,--case func ss $(FAULTS_DIR)/budget.sdc $(FAULTS_DIR)/budget \
-	  $(SDC_CHECK_DIR)/project_func_ss)
+	  $(SDC_CHECK_DIR)/project_func_ss,setup slack)
 	$(call expect-sdc-refused,sourced helper,--case func ss $(FAULTS_DIR)/helper.sdc $(SDC_CHECK_DIR)/handoff_func_ss \
 	  $(SDC_CHECK_DIR)/project_func_ss)
+	grep -v '^set_max_delay .* -from \[get_ports rst_n\]' $(HANDOFF_DIR)/sdc/$(TOP)_func_ss.sdc > $(FAULTS_DIR)/reset.sdc
+	@! cmp -s $(FAULTS_DIR)/reset.sdc $(HANDOFF_DIR)/sdc/$(TOP)_func_ss.sdc
+	$(call sdc-check-session,func_ss,$(FAULTS_DIR)/reset.sdc,$(FAULTS_DIR)/reset,CHECK_CLOCKING=$(FAULTS_DIR)/reset.clocking)
+	$(call expect-sdc-refused,reset without its bound,--case func ss $(FAULTS_DIR)/reset.sdc $(FAULTS_DIR)/reset \
+	  $(SDC_CHECK_DIR)/project_func_ss,without a timed bound from their port)
+	grep -v '^set_output_delay .*\[get_ports {eq_x\* eq_coef\*}\]' $(HANDOFF_DIR)/sdc/$(TOP)_func_ss.sdc > $(FAULTS_DIR)/east.sdc
+	@! cmp -s $(FAULTS_DIR)/east.sdc $(HANDOFF_DIR)/sdc/$(TOP)_func_ss.sdc
+	$(call sdc-check-session,func_ss,$(FAULTS_DIR)/east.sdc,$(FAULTS_DIR)/east,CHECK_CLOCKING=$(FAULTS_DIR)/east.clocking)
+	$(call expect-sdc-refused,equalizer outputs without a budget,--case func ss $(FAULTS_DIR)/east.sdc $(FAULTS_DIR)/east \
+	  $(SDC_CHECK_DIR)/project_func_ss,unconstrained endpoints that the list does not give)
 	$(call sdc-check-session,shift_ss,$(HANDOFF_HELD_GATES_SDC),$(FAULTS_DIR)/held_gates,CHECK_CLOCKING=$(FAULTS_DIR)/held_gates.clocking)
 	$(call expect-sdc-refused,clock gates held by scan_en,--case shift ss $(HANDOFF_HELD_GATES_SDC) \
 	  $(FAULTS_DIR)/held_gates $(SDC_CHECK_DIR)/project_shift_ss,unconstrained endpoints)

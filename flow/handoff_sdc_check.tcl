@@ -50,6 +50,36 @@ close $out
 # counted here as well.
 if {[info exists ::env(CHECK_CLOCKING)]} {
   check_setup -verbose -no_clock -unconstrained_endpoints > $::env(CHECK_CLOCKING).check
+
+  # Unconstrained endpoints
+  # check_setup takes a setup check as constrained only where a clocked
+  # arrival reaches it, so a path bounded by set_max_delay from an unclocked
+  # port is listed too. Each endpoint is written with its setup slack, finite
+  # where such a bound is timed, and with the startpoints that reach it.
+  set in [open $::env(CHECK_CLOCKING).check]
+  set lines [split [read $in] \n]
+  close $in
+  set out [open $::env(CHECK_CLOCKING).ends w]
+  set section ""
+  foreach line $lines {
+    if {[regexp {^Warning: There (?:is|are) \d+ (unconstrained endpoint|unclocked)} $line -> section]} {
+      continue
+    }
+    if {$section ne "unconstrained endpoint" || ![regexp {^\s+(\S+)\s*$} $line -> name]} {
+      continue
+    }
+    set endpoint [get_ports -quiet $name]
+    if {$endpoint eq ""} {
+      set endpoint [get_pins $name]
+    }
+    set starts {}
+    foreach start [get_fanin -to $endpoint -flat -startpoints_only] {
+      lappend starts [get_full_name $start]
+    }
+    puts $out "$name [get_property $endpoint slack_max] [join [lsort $starts] { }]"
+  }
+  close $out
+
   set scan_flops [get_cells -filter "ref_name =~ SDF*"]
   set clocked 0
   set timed 0

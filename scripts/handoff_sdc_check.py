@@ -87,6 +87,38 @@ def count_scan_flops(netlist):
     return count
 
 
+def read_unconstrained(path):
+    """Endpoints that check_setup may find unconstrained: (modes, endpoint, startpoint, reason)."""
+    entries = []
+    for line in open(path):
+        line = line.strip()
+        if not line or line.startswith("#"):
+            continue
+        fields = line.split(None, 3)
+        if len(fields) != 4:
+            raise ValueError("%s: unparsed line: %s" % (path, line))
+        entries.append((fields[0].split(","), fields[1], fields[2], fields[3]))
+    return entries
+
+
+def matches(pattern, name):
+    """A name against a pattern whose only wildcard is *, since names hold brackets."""
+    return re.fullmatch(".*".join(re.escape(part) for part in pattern.split("*")), name) is not None
+
+
+def read_ends(path):
+    """Unconstrained endpoint -> (setup slack or None, its startpoints)."""
+    ends = {}
+    for line in open(path):
+        fields = line.split()
+        if len(fields) < 2:
+            raise ValueError("%s: unparsed line: %s" % (path, line.strip()))
+        value = float(fields[1])
+        bound = None if math.isnan(value) or math.isinf(value) or abs(value) > 1e20 else value
+        ends[fields[0]] = (bound, fields[2:])
+    return ends
+
+
 def read_check(path):
     """check_setup's warnings: (kind, count, pins), one for each warning."""
     warnings = []
@@ -104,7 +136,7 @@ def read_check(path):
     return warnings
 
 
-def read_clocking(stem, scan_flops):
+def read_clocking(stem, scan_flops, mode, entries):
     """The timer's clocking figures of one session, and their faults."""
     figures = {}
     for line in open(stem + ".clocking"):
@@ -117,20 +149,49 @@ def read_clocking(stem, scan_flops):
         if name not in figures:
             raise ValueError("%s.clocking: no %s" % (stem, name))
     figures["unconstrained"] = 0
+    figures["unconstrained_listed"] = 0
     figures["unconstrained_scan"] = 0
     figures["unclocked"] = 0
+    unconstrained = []
     for kind, count, pins in read_check(stem + ".clocking.check"):
         if len(pins) != count:
             raise ValueError("%s.clocking.check: %d pins listed under a count of %d" % (stem, len(pins), count))
         if kind == "unconstrained endpoint":
-            figures["unconstrained"] += count
-            figures["unconstrained_scan"] += sum(1 for pin in pins if pin.endswith("/SI") or pin.startswith("scan_out"))
+            unconstrained += pins
         else:
             figures["unclocked"] += count
+    figures["unconstrained"] = len(unconstrained)
+    figures["unconstrained_scan"] = sum(1 for pin in unconstrained if pin.endswith("/SI") or pin.startswith("scan_out"))
+    ends = read_ends(stem + ".clocking.ends")
+    if set(unconstrained) != set(ends):
+        raise ValueError("%s.clocking.ends: its endpoints differ from check_setup's" % stem)
+
+    # A listed endpoint is reached from its one named port alone, and the
+    # bound from that port is timed.
+    seen = {}
+    unlisted = []
+    unbounded = []
+    for pin in unconstrained:
+        bound, starts = ends[pin]
+        entry = next((index for index, (modes, endpoint, start, _) in enumerate(entries)
+                      if mode in modes and matches(endpoint, pin) and len(starts) == 1 and matches(start, starts[0])),
+                     None)
+        if entry is None:
+            unlisted.append("%s (from %s)" % (pin, " ".join(starts) or "nothing"))
+        elif bound is None:
+            unbounded.append("%s (from %s)" % (pin, starts[0]))
+        else:
+            seen[entry] = seen.get(entry, 0) + 1
+            figures["unconstrained_listed"] += 1
     faults = []
-    if figures["unconstrained"]:
-        faults.append("%d unconstrained endpoints, %d of them scan inputs or outputs"
-                      % (figures["unconstrained"], figures["unconstrained_scan"]))
+    if unlisted:
+        scan = sum(1 for text in unlisted if text.split()[0].endswith("/SI") or text.startswith("scan_out"))
+        faults.append("%d unconstrained endpoints that the list does not give, %d of them scan inputs or outputs, "
+                      "for example %s" % (len(unlisted), scan, ", ".join(unlisted[:3])))
+    if unbounded:
+        faults.append("%d listed unconstrained endpoints without a timed bound from their port, for example %s"
+                      % (len(unbounded), ", ".join(unbounded[:3])))
+    figures["seen"] = seen
     if figures["unclocked"]:
         faults.append("%d unclocked register pins" % figures["unclocked"])
     if figures["register_clock_pins_without_rise"]:
@@ -153,10 +214,13 @@ def main():
     parser.add_argument("--netlist", required=True, help="the hand-off netlist, for its scan flop count")
     parser.add_argument("--clocked", action="append", default=[], metavar="MODE",
                         help="a mode whose hand-off files must clock and time every scan flop")
+    parser.add_argument("--unconstrained", required=True,
+                        help="endpoints that check_setup may find unconstrained: modes, endpoint, startpoint, reason")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
     expected = read_expected(args.expected)
+    entries = read_unconstrained(args.unconstrained)
     faults = []
     rows = []
     clocking = []
@@ -182,7 +246,7 @@ def main():
                 warnings[(case, side, code)] = count
         if mode in args.clocked and scan_flops is not None:
             try:
-                figures, found = read_clocking(handoff_run, scan_flops)
+                figures, found = read_clocking(handoff_run, scan_flops, mode, entries)
             except (OSError, ValueError) as error:
                 faults.append("%s clocking: %s" % (case, error))
             else:
@@ -227,13 +291,18 @@ def main():
         for mode, corner, ports, setup, setup_at, hold, hold_at in rows:
             report.write("%-6s %-7s %5d  %15.4f  %-20s  %14.4f  %s\n" % (mode, corner, ports, setup, setup_at, hold, hold_at))
         if clocking:
-            report.write("\nmode   corner  scan flops  clocked  inputs timed  unconstrained  of them scan"
+            report.write("\nmode   corner  scan flops  clocked  inputs timed  unconstrained  listed  of them scan"
                          "  unclocked  no rising edge\n")
             for mode, corner, count, figures in clocking:
-                report.write("%-6s %-7s %10d  %7d  %12d  %13d  %12d  %9d  %14d\n"
+                report.write("%-6s %-7s %10d  %7d  %12d  %13d  %6d  %12d  %9d  %14d\n"
                              % (mode, corner, count, figures["scan_flops_clocked"], figures["scan_inputs_timed"],
-                                figures["unconstrained"], figures["unconstrained_scan"], figures["unclocked"],
-                                figures["register_clock_pins_without_rise"]))
+                                figures["unconstrained"], figures["unconstrained_listed"], figures["unconstrained_scan"],
+                                figures["unclocked"], figures["register_clock_pins_without_rise"]))
+            report.write("\nlisted unconstrained endpoints seen\n")
+            for mode, corner, count, figures in clocking:
+                for index, seen in sorted(figures["seen"].items()):
+                    _, endpoint, start, reason = entries[index]
+                    report.write("%s %s: %d x %s from %s (%s)\n" % (mode, corner, seen, endpoint, start, reason))
         report.write("\nexpected warnings seen\n")
         for (case, side, code), count in sorted(warnings.items()):
             reason = next(entry[2] for entry in expected if entry[0] == code)
