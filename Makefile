@@ -42,6 +42,7 @@ ROUTED_NETLIST      ?= $(BUILD)/pnr/final.v
 .PHONY: all synth equiv ci signoff clean macro-views FORCE
 .PHONY: xcheck xcheck-routed error-lag handoff handoff-gds handoff-lef handoff-lib handoff-spef handoff-netlist
 .PHONY: handoff-sdc handoff-adc handoff-pins handoff-check handoff-sdc-check handoff-check-faults adc-dout-slack
+.PHONY: handoff-signoff-compare
 
 all: synth
 
@@ -254,13 +255,14 @@ SDC_CHECK      = $(PYTHON) scripts/handoff_sdc_check.py --expected $(HANDOFF_SDC
 case-mode      = $(word 1,$(subst _, ,$(1)))
 case-corner    = $(word 2,$(subst _, ,$(1)))
 
-# $(1): case, $(2): SDC, $(3): run stem, $(4): more settings. A session that
-# fails leaves its log and no slacks, which the comparison reports.
+# $(1): case, $(2): SDC, $(3): run stem, $(4): more settings, $(5): another
+# SPEF than the hand-off's. A session that fails leaves its log and no slacks,
+# which the comparison reports.
 define sdc-check-session
 	@mkdir -p $(dir $(3))
-	@rm -f $(3).slacks $(3).clocking $(3).clocking.check $(3).clocking.ends
+	@rm -f $(3).slacks $(3).paths $(3).arrivals $(3).clocking $(3).clocking.check $(3).clocking.ends
 	-CHECK_CORNER=$(call case-corner,$(1)) CHECK_SDC=$(2) CHECK_SLACKS=$(3).slacks \
-	  CHECK_NETLIST=$(HANDOFF_NETLIST) CHECK_SPEF=$(HANDOFF_DIR)/spef/$(TOP)_$(call case-corner,$(1)).spef \
+	  CHECK_NETLIST=$(HANDOFF_NETLIST) CHECK_SPEF=$(or $(strip $(5)),$(HANDOFF_DIR)/spef/$(TOP)_$(call case-corner,$(1)).spef) \
 	  CHECK_ADC_LIB=$(HANDOFF_DIR)/adc/rx_adc_$(call case-corner,$(1)).lib $(4) \
 	  $(HANDOFF_TIMER) flow/handoff_sdc_check.tcl > $(3).log 2>&1
 endef
@@ -268,7 +270,8 @@ endef
 SDC_CHECK_INPUTS = $(HANDOFF_NETLIST) $(HANDOFF_SPEFS) $(HANDOFF_ADC) flow/handoff_sdc_check.tcl
 
 $(SDC_CHECK_DIR)/handoff_%.slacks: $(HANDOFF_SDCS) $(SDC_CHECK_INPUTS)
-	$(call sdc-check-session,$*,$(HANDOFF_DIR)/sdc/$(TOP)_$*.sdc,$(SDC_CHECK_DIR)/handoff_$*,$(call clocking-setting,$*,$(SDC_CHECK_DIR)/handoff_$*))
+	$(call sdc-check-session,$*,$(HANDOFF_DIR)/sdc/$(TOP)_$*.sdc,$(SDC_CHECK_DIR)/handoff_$*,\
+	  CHECK_PATHS=$(SDC_CHECK_DIR)/handoff_$*.paths $(call clocking-setting,$*,$(SDC_CHECK_DIR)/handoff_$*))
 
 $(SDC_CHECK_DIR)/project_%.slacks: $(HANDOFF_SOURCE_SDCS) $(SDC_CHECK_INPUTS)
 	$(call sdc-check-session,$*,$(HANDOFF_SDC_DIR)/$(TOP)_$(call case-mode,$*).sdc,$(SDC_CHECK_DIR)/project_$*,CHECK_GATE_TEST_LOW=1)
@@ -378,6 +381,41 @@ define expect-sdc-refused
 	  exit 1; fi; \
 	echo "handoff-check-faults: $(1) refused: $$(grep -m1 '^FAULT' $(FAULTS_DIR)/sdc_report.txt)"
 endef
+
+# Port slacks against the sign-off's
+# The sign-off's timing tables give the worst path into every endpoint. Each
+# output's row, and each row that starts at an input beside the session's own
+# path between the same two points, is set against the stand-alone files:
+# once as handoff-sdc-check read them, on the hand-off's parasitics, and once
+# read again on the sign-off's own, where only the constraints differ. The
+# sign-off's timing runs once into SIGNOFF_COMPARE_RUN, or an earlier run of
+# it is named there. Its layout must be LAYOUT_DIR's.
+SIGNOFF_COMPARE_CONFIG  ?= $(SIGNOFF)
+SIGNOFF_COMPARE_RUN     ?= $(HANDOFF_DIR)/signoff_timing
+SIGNOFF_COMPARE_CORNERS ?= ss
+SIGNOFF_COMPARE_DIR      = $(HANDOFF_DIR)/signoff_compare
+SIGNOFF_COMPARE_CASES    = $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(SIGNOFF_COMPARE_CORNERS),$(mode)_$(corner)))
+signoff-corner           = $(shell echo $(call case-corner,$(1)) | tr a-z A-Z)
+
+$(SIGNOFF_COMPARE_RUN)/report.json:
+	taskset -c $(CPUS) signoff run $(SIGNOFF_COMPARE_CONFIG) --only timing -j $(JOBS) --out $(SIGNOFF_COMPARE_RUN) \
+	  || test -f $@
+
+$(SIGNOFF_COMPARE_DIR)/%.slacks: $(SIGNOFF_COMPARE_RUN)/report.json $(HANDOFF_SDCS) $(SDC_CHECK_INPUTS)
+	$(call sdc-check-session,$*,$(HANDOFF_DIR)/sdc/$(TOP)_$*.sdc,$(SIGNOFF_COMPARE_DIR)/$*,\
+	  CHECK_PATHS=$(SIGNOFF_COMPARE_DIR)/$*.paths CHECK_ARRIVALS=$(SIGNOFF_COMPARE_DIR)/$*.arrivals \
+	  CHECK_SIGNOFF_TABLE=$(SIGNOFF_COMPARE_RUN)/timing/$(call case-mode,$*)/$(call signoff-corner,$*)/sta.tsv,\
+	  $(SIGNOFF_COMPARE_RUN)/parasitics/$(call signoff-corner,$*).spef)
+
+handoff-signoff-compare: $(SIGNOFF_COMPARE_RUN)/report.json \
+    $(foreach case,$(SIGNOFF_COMPARE_CASES),$(SDC_CHECK_DIR)/handoff_$(case).slacks $(SIGNOFF_COMPARE_DIR)/$(case).slacks)
+	$(PYTHON) scripts/handoff_signoff_compare.py --signoff $(SIGNOFF_COMPARE_RUN) --def $(HANDOFF_DEF) \
+	  --expected $(HANDOFF_SDC_WARNINGS) $(foreach case,$(SIGNOFF_COMPARE_CASES),\
+	  --reading hand-off $(call case-mode,$(case)) $(call case-corner,$(case)) $(HANDOFF_DIR)/sdc/$(TOP)_$(case).sdc \
+	    $(SDC_CHECK_DIR)/handoff_$(case) \
+	  --reading sign-off $(call case-mode,$(case)) $(call case-corner,$(case)) $(HANDOFF_DIR)/sdc/$(TOP)_$(case).sdc \
+	    $(SIGNOFF_COMPARE_DIR)/$(case)) \
+	  --out $(SIGNOFF_COMPARE_DIR)/report.txt
 
 # ADC data slack
 # The sign-off's table gives the worst path into each capture flop, and that

@@ -109,4 +109,48 @@ if {[info exists ::env(CHECK_CLOCKING)]} {
   puts $out "register_clock_pins_without_rise $unclocked"
   close $out
 }
+# Paths from the inputs
+# The worst path from an input into each endpoint, one a path group, to set
+# beside another timer's table of the worst path into each endpoint.
+if {[info exists ::env(CHECK_PATHS)]} {
+  set out [open $::env(CHECK_PATHS) w]
+  foreach delay {max min} {
+    set paths [find_timing_paths -from [all_inputs] -path_delay $delay -group_path_count 1000000 -endpoint_path_count 1]
+    foreach path $paths {
+      set start [get_full_name [get_property $path startpoint]]
+      set end [get_full_name [get_property $path endpoint]]
+      puts $out "$delay $start $end [get_property $path slack]"
+    }
+  }
+  close $out
+}
+
+# Reference registers
+# The clock arrival at each register that a budget counts from, those that
+# the file names and those that the sign-off's table gives.
+if {[info exists ::env(CHECK_ARRIVALS)]} {
+  set references {}
+  set in [open $::env(CHECK_SDC)]
+  foreach line [split [read $in] \n] {
+    if {[regexp {^#   (\w+): (\S+)$} $line -> clock pin]} {
+      lappend references file $clock $pin
+    }
+  }
+  close $in
+  set in [open $::env(CHECK_SIGNOFF_TABLE)]
+  foreach line [split [read $in] \n] {
+    set fields [split $line \t]
+    if {[lindex $fields 0] eq "reference"} {
+      lappend references sign-off [lindex $fields 1] [lindex $fields 2]
+    }
+  }
+  close $in
+  set out [open $::env(CHECK_ARRIVALS) w]
+  foreach {side clock pin} $references {
+    set object [get_pins $pin]
+    puts $out "$side $clock $pin [get_property $object arrival_max_rise] [get_property $object arrival_min_rise]"
+  }
+  close $out
+}
+
 puts "slacks written: [llength [concat [all_inputs] [all_outputs]]] ports"
