@@ -336,45 +336,132 @@ slice's gate, has 9,560.3 ps of setup slack and 46.9 ps of hold slack at SS,
 for example, and the register the sign-off takes for the mean of ``clk`` in
 the shift mode (``g_tap[9].u_slice.prod_hi[1][12]``) is a gated one.
 
-Against the sign-off
-~~~~~~~~~~~~~~~~~~~~
+Unconstrained endpoints in the functional mode
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-At SS the files of both modes were read in OpenSTA with release 1.1's
-netlist and the SPEF that the sign-off extracted in its own run, and each
-port path in the sign-off's table (the worst path into an endpoint, for
-each path group, that starts at an input or ends at an output) was timed
-again. Every difference is the difference in clock arrival between the
-register that the file names and the one the sign-off took, both read on the
-sign-off's SPEF:
+In every functional file OpenSTA's ``check_setup -unconstrained_endpoints``
+lists 27 endpoints: the scan input of the first flop of each of the 24
+chains, and the ``D`` pin of the first stage of each of the three reset
+synchronizers. Each is reached from one port alone, which takes no input
+delay in this mode. Its bound is a ``set_max_delay -ignore_clock_latency``
+from the port with ``set_false_path -hold``, as for every asynchronous
+input. The timer does time that bound (``rst_n`` to ``u_rst_clk.stage1``
+has 487.2 ps of setup slack at SS, for example), but ``check_setup`` takes a
+setup check as constrained only where a clocked arrival reaches it.
+
+The files keep these bounds as they are. An input delay would make the
+ports clocked without a hold check, which the project's constraints give no
+port, and a top would read the resets as synchronous inputs. The check's
+list (``tests/cases/handoff_sdc_unconstrained.txt``) names them instead,
+by pattern and with their reasons:
 
 .. list-table::
    :header-rows: 1
 
-   * - Clock
-     - Reference registers (file, sign-off)
+   * - Endpoint
+     - Only startpoint
+     - Bound
+   * - ``SI`` of the first flop of chain *n*
+     - ``scan_in[n]``
+     - 4 ns (the chains carry nothing while ``scan_en`` is low)
+   * - ``u_rst_clk.stage1``, ``D``
+     - ``rst_n``
+     - 689.65 ps
+   * - ``u_rst_axi.stage1``, ``D``
+     - ``axi_rst_n``
+     - 1666.66 ps
+   * - ``u_rst_apb.stage1``, ``D``
+     - ``apb_rst_n``
+     - 10 ns
+
+``make handoff-check`` counts the unconstrained endpoints and the unclocked
+registers of every file in both modes. Each endpoint that ``check_setup``
+lists must match a row, be reached from that row's port alone and have a
+setup slack, which only a timed bound gives. A chain head is known by its
+port, so a layout with other chains needs no new list. Release 1.2's
+functional files give 27 listed endpoints and no unclocked register at SS,
+TT and FF, and its shift files none of either (record r26 in ``runs/``).
+
+Note that ``check_setup`` misses a port budget wherever the port's flop also
+sees a clocked arrival, such as the reset register's. With the input delays
+of ``eq_y`` and ``det_`` taken out of a functional file it still listed
+only the 27. The port slacks against the project's session remain the check
+on the budgets.
+
+Against the sign-off
+~~~~~~~~~~~~~~~~~~~~
+
+``make handoff-signoff-compare`` sets the stand-alone files beside the
+sign-off's own timing of the same layout, at SS in both modes
+(``SIGNOFF_COMPARE_CORNERS`` adds TT and FF). It runs the sign-off's timing
+checks alone with ``SIGNOFF_COMPARE_CONFIG`` into ``SIGNOFF_COMPARE_RUN``, or
+reads an earlier run named there, and refuses a run whose DEF is not
+``LAYOUT_DIR``'s. The sign-off's table gives the worst path into each
+endpoint for each path group. Each output's row is compared with that
+output's slack under the file, and each row that starts at an input with
+the timer's worst path between the same two points, an input taking the
+worst of its rows. The files are read twice, on the hand-off's SPEF as ``make
+handoff-check`` read them, and on the SPEF that the sign-off extracted,
+where only the constraints differ. The target prints the largest difference
+of each reading with its port, the differences by clock, and the arrival at
+the file's reference register less that at the sign-off's.
+
+On release 1.2 at SS (record r26 in ``runs/``), as stand-alone slack less
+the sign-off's:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Parasitics
+     - Mode
+     - Ports compared, setup and hold
      - Largest setup difference
      - Largest hold difference
-   * - ``clk``
-     - ``g_tap[18].u_slice.ew_a[0][7]``, ``g_tap[9].u_slice.prod_hi[1][12]``
-     - 0.44 ps (``eq_coef[10]``, ``eq_y[13]`` and others)
-     - 0.25 ps (``eq_y[10]`` and others)
-   * - ``axi_clk``
-     - ``u_axi.u_w_out.main_data[0]``, ``u_axi.u_w_in.skid_data[25]``
-     - 0.23 ps (``m_axi_araddr[20]`` and others)
-     - 0.42 ps (``m_axi_wdata[90]``, ``s_axi_wdata[35]`` and others)
-   * - ``apb_clk``
-     - ``u_apb_bridge.held_wdata[26]``, ``u_apb_bridge.request``
-     - 0.09 ps (``apb_pstrb[3]`` and others)
-     - 0.06 ps (``apb_prdata[1]`` and others)
+   * - sign-off's
+     - func
+     - 652 and 1,034
+     - +1.006 ps (``eq_coef[50]``)
+     - +0.424 ps (``m_axi_rdata[89]``)
+   * - sign-off's
+     - shift
+     - 663 and 1,085
+     - +1.006 ps (``eq_coef[47]``)
+     - +0.424 ps (``m_axi_rdata[89]``)
+   * - hand-off's
+     - func
+     - 652 and 1,034
+     - -21.8 ps (``scan_in[7]``)
+     - +16.3 ps (``m_axi_awaddr[20]``)
+   * - hand-off's
+     - shift
+     - 663 and 1,085
+     - -31.4 ps (``scan_out[9]``)
+     - +27.2 ps (``scan_out[9]``)
 
-The largest is 0.44 ps, at the ``clk`` ports in both modes: the file's
-register is reached 0.44 ps earlier on the late edge and 0.25 ps earlier on
-the early edge than the sign-off's. With those offsets taken out the two
-timers agree within 0.002 ps on every port compared. The table names no
-other path into an endpoint, so ports whose worst path is not the worst of
-any endpoint cannot be compared from it: 651 setup and 1,034 hold slacks of
-the 1,076 constrained ports were compared in the functional mode, and 662
-and 1,085 of 1,100 in the shift mode. TT and FF were not compared.
+On the sign-off's SPEF each difference is the arrival difference between
+the two reference registers. For ``clk`` the files name
+``g_tap[6].u_slice.prod_hi[1][6]`` and the sign-off takes
+``g_tap[18].u_slice.sum_q[1][4]``. The file's register is reached 1.005 ps
+later on the late edge and 0.376 ps later on the early edge, which moves
+every ``clk`` budget by as much. The ``axi_clk`` registers differ by -0.233
+and +0.423 ps and the ``apb_clk`` ones by +0.090 and +0.061 ps. The ports
+bounded by ``set_max_delay``, which count from no register, agree within
+0.001 ps. Every row of the sign-off's table that starts at an input or ends
+at an output was matched. At TT and FF the largest differences are 0.897 ps
+and 0.553 ps, again the ``clk`` registers' arrival difference. Release 1.1's
+files, compared by hand the same way, differed by 0.44 ps, with other
+reference registers on both sides.
+
+On the hand-off's SPEF the differences are larger, because the two
+extractions differ. The hand-off session's extraction gives 115.2 pF of net
+capacitance in all, the sign-off's 105.5 pF, so a long port path is slower
+in the hand-off's SPEF and in the timing models written with it. Setup
+slack then reads up to 31 ps less than the sign-off's and hold slack up to
+27 ps more, both at ``scan_out[9]`` in the shift mode, whose path runs
+through eight cells. At FF, hold reads up to 11.5 ps more in the functional
+mode (``m_axi_awaddr[20]``) and 15.2 ps more in the shift mode. A top that
+times hold into the block from the hand-off's SPEF or models must therefore
+keep that margin, on top of the flat timing asked for in Timing at the top.
 
 Resets
 ======
@@ -644,6 +731,18 @@ DEF, its supply pins, a clock-to-output and a setup arc in each domain that
 must differ between every two corners, a whole SPEF at each corner, and the
 pin map's edges against the specification's.
 
+A later release must drop into release 1.2's place, so the check also holds
+the views to release 1.2's pin list (``tests/cases/``). The list was written
+by ``scripts/handoff_pin_list.py`` from release 1.2's hand-off, and its
+header names the generator and the checksums of the abstract and timing
+models it read. It holds the abstract's class and outline, every signal
+pin's name, direction, layer and shape, and each timing model's pins with
+their directions, 2,508 records in all. The supply pins are listed with
+their direction and use, their M9 straps one by one (where the SoC's bumps
+feed them), and their other shapes as a count and a checksum for each layer
+and each via. Any record that differs, on either side, fails the check.
+Release 1.1's views give the same list (record r26 in ``runs/``).
+
 It also times the stand-alone constraints. For each mode and corner a fresh
 timer session reads the hand-off netlist, the SPEF and the ADC's Liberty from
 the hand-off with the kit's cell and memory Liberty, and then one hand-off
@@ -651,7 +750,14 @@ file alone. A second session reads the project's constraints, with the
 helper, on the same files. The worst setup and hold slack at every port must
 agree within 0.1 ps, no hand-off file may read another file, and neither
 session may warn of anything but the warnings listed with their reasons in
-the check's list (``tests/cases/``). ``make handoff-check-faults`` shows it
-refusing damaged copies (equal corners, a pin on the wrong edge, a cut-off
-SPEF, a moved abstract pin, an equalizer input budget of 275 ps in place of
-276 ps, and a hand-off file that sources the helper).
+the check's list (``tests/cases/``). In every file of both modes it also
+counts the unconstrained endpoints and unclocked registers (see Stand-alone
+constraints). ``make handoff-check-faults`` shows it refusing damaged copies:
+equal corners, a pin on the wrong edge, a cut-off SPEF, a moved abstract pin,
+a pin moved by 0.1 um in both the DEF and the abstract, an output that the FF
+model turns into an input, a ground strap on M9 moved by 0.1 um, an
+equalizer input budget of 275 ps in place of 276 ps, a hand-off file that
+sources the helper, a functional file without the bound on ``rst_n``, one
+without the output budget of ``eq_x`` and ``eq_coef``, and release 1.1's
+shift file at SS. Each of the three pin moves is refused by the pin list
+alone.
