@@ -40,6 +40,7 @@ ROUTED_NETLIST      ?= $(BUILD)/pnr/final.v
 .PHONY: all synth equiv equiv-rollin ci signoff release releases clean macro-views FORCE
 .PHONY: xcheck xcheck-routed error-lag select-bounds enable-shares power-breakdown handoff handoff-gds handoff-lef handoff-lib handoff-spef handoff-netlist
 .PHONY: handoff-sdc handoff-adc handoff-pins handoff-check handoff-sdc-check handoff-check-faults adc-dout-slack
+.PHONY: handoff-signoff-compare
 
 all: synth
 
@@ -284,10 +285,15 @@ handoff: $(HANDOFF_FILES)
 	cd $(HANDOFF_DIR) && sha256sum $(patsubst $(HANDOFF_DIR)/%,%,$(HANDOFF_FILES)) > MANIFEST.sha256
 
 # The views' main figures, against the layout they came from
-HANDOFF_REPORT = $(PYTHON) scripts/handoff_report.py --def $(LAYOUT_DIR)/final.def
+# The abstract's outline and pins and the timing models' pins must also equal
+# release 1.2's, so that every later release drops into its place. The list
+# is written by scripts/handoff_pin_list.py from release 1.2's hand-off.
+HANDOFF_PIN_LIST ?= tests/cases/nahanni_adp_pins_release_1.2.txt
+HANDOFF_REPORT = $(PYTHON) scripts/handoff_report.py --pin-list $(HANDOFF_PIN_LIST)
+HANDOFF_DEF    = $(LAYOUT_DIR)/final.def
 
-handoff-check: $(HANDOFF_LEF) $(HANDOFF_LIBS) $(HANDOFF_SPEFS) $(HANDOFF_PINS) handoff-sdc-check
-	$(HANDOFF_REPORT) --lef $(HANDOFF_LEF) $(foreach lib,$(HANDOFF_LIBS),--lib $(lib)) \
+handoff-check: $(HANDOFF_LEF) $(HANDOFF_LIBS) $(HANDOFF_SPEFS) $(HANDOFF_PINS) $(HANDOFF_PIN_LIST) handoff-sdc-check
+	$(HANDOFF_REPORT) --def $(HANDOFF_DEF) --lef $(HANDOFF_LEF) $(foreach lib,$(HANDOFF_LIBS),--lib $(lib)) \
 	  $(foreach spef,$(HANDOFF_SPEFS),--spef $(spef)) --pins $(HANDOFF_PINS) --out $(HANDOFF_DIR)/report.txt
 
 # The stand-alone constraints against the project's own
@@ -297,27 +303,30 @@ handoff-check: $(HANDOFF_LEF) $(HANDOFF_LIBS) $(HANDOFF_SPEFS) $(HANDOFF_PINS) h
 # port's worst setup and hold slack must agree within 0.1 ps, and neither
 # session may warn of anything but the warnings listed with their reasons.
 # The project's session holds the clock gates' test enables at 0, as the
-# hand-off files do, so that both time the same registers. In the shift mode
-# the hand-off session must also clock every scan flop of the netlist on a
-# rising edge and time its scan input, and the timer's own check may find no
-# unconstrained endpoint and no unclocked register.
+# hand-off files do, so that both time the same registers. In both modes the
+# hand-off session must also clock every scan flop of the netlist on a rising
+# edge and time its scan input, and the timer's own check may find no
+# unclocked register and no unconstrained endpoint but those listed. A listed
+# one must be reached from its named port alone, through a bound that is timed.
 HANDOFF_SDC_WARNINGS ?= tests/cases/handoff_sdc_warnings.txt
-HANDOFF_CLOCKED_MODES := shift
+HANDOFF_SDC_UNCONSTRAINED ?= tests/cases/handoff_sdc_unconstrained.txt
+HANDOFF_CLOCKED_MODES := func shift
 SDC_CHECK_DIR  = $(HANDOFF_DIR)/sdc_check
 SDC_CASES      = $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(mode)_$(corner)))
 SDC_CHECK_RUNS = $(foreach case,$(SDC_CASES),$(SDC_CHECK_DIR)/handoff_$(case).slacks $(SDC_CHECK_DIR)/project_$(case).slacks)
 SDC_CHECK      = $(PYTHON) scripts/handoff_sdc_check.py --expected $(HANDOFF_SDC_WARNINGS) \
-  --netlist $(HANDOFF_NETLIST) $(addprefix --clocked ,$(HANDOFF_CLOCKED_MODES))
+  --unconstrained $(HANDOFF_SDC_UNCONSTRAINED) --netlist $(HANDOFF_NETLIST) $(addprefix --clocked ,$(HANDOFF_CLOCKED_MODES))
 case-mode      = $(word 1,$(subst _, ,$(1)))
 case-corner    = $(word 2,$(subst _, ,$(1)))
 
-# $(1): case, $(2): SDC, $(3): run stem, $(4): more settings. A session that
-# fails leaves its log and no slacks, which the comparison reports.
+# $(1): case, $(2): SDC, $(3): run stem, $(4): more settings, $(5): another
+# SPEF than the hand-off's. A session that fails leaves its log and no slacks,
+# which the comparison reports.
 define sdc-check-session
 	@mkdir -p $(dir $(3))
-	@rm -f $(3).slacks $(3).clocking $(3).clocking.check
+	@rm -f $(3).slacks $(3).paths $(3).arrivals $(3).clocking $(3).clocking.check $(3).clocking.ends
 	-CHECK_CORNER=$(call case-corner,$(1)) CHECK_SDC=$(2) CHECK_SLACKS=$(3).slacks \
-	  CHECK_NETLIST=$(HANDOFF_NETLIST) CHECK_SPEF=$(HANDOFF_DIR)/spef/$(TOP)_$(call case-corner,$(1)).spef \
+	  CHECK_NETLIST=$(HANDOFF_NETLIST) CHECK_SPEF=$(or $(strip $(5)),$(HANDOFF_DIR)/spef/$(TOP)_$(call case-corner,$(1)).spef) \
 	  CHECK_ADC_LIB=$(HANDOFF_DIR)/adc/rx_adc_$(call case-corner,$(1)).lib $(4) \
 	  $(HANDOFF_TIMER) flow/handoff_sdc_check.tcl > $(3).log 2>&1
 endef
@@ -325,7 +334,8 @@ endef
 SDC_CHECK_INPUTS = $(HANDOFF_NETLIST) $(HANDOFF_SPEFS) $(HANDOFF_ADC) flow/handoff_sdc_check.tcl
 
 $(SDC_CHECK_DIR)/handoff_%.slacks: $(HANDOFF_SDCS) $(SDC_CHECK_INPUTS)
-	$(call sdc-check-session,$*,$(HANDOFF_DIR)/sdc/$(TOP)_$*.sdc,$(SDC_CHECK_DIR)/handoff_$*,$(call clocking-setting,$*,$(SDC_CHECK_DIR)/handoff_$*))
+	$(call sdc-check-session,$*,$(HANDOFF_DIR)/sdc/$(TOP)_$*.sdc,$(SDC_CHECK_DIR)/handoff_$*,\
+	  CHECK_PATHS=$(SDC_CHECK_DIR)/handoff_$*.paths $(call clocking-setting,$*,$(SDC_CHECK_DIR)/handoff_$*))
 
 $(SDC_CHECK_DIR)/project_%.slacks: $(HANDOFF_SOURCE_SDCS) $(SDC_CHECK_INPUTS)
 	$(call sdc-check-session,$*,$(HANDOFF_SDC_DIR)/$(TOP)_$(call case-mode,$*).sdc,$(SDC_CHECK_DIR)/project_$*,CHECK_GATE_TEST_LOW=1)
@@ -333,7 +343,7 @@ $(SDC_CHECK_DIR)/project_%.slacks: $(HANDOFF_SOURCE_SDCS) $(SDC_CHECK_INPUTS)
 # $(1): case, $(2): run stem
 clocking-setting = $(if $(filter $(call case-mode,$(1)),$(HANDOFF_CLOCKED_MODES)),CHECK_CLOCKING=$(2).clocking)
 
-handoff-sdc-check: $(HANDOFF_SDCS) $(SDC_CHECK_INPUTS)
+handoff-sdc-check: $(HANDOFF_SDCS) $(SDC_CHECK_INPUTS) $(HANDOFF_SDC_WARNINGS) $(HANDOFF_SDC_UNCONSTRAINED)
 	@rm -f $(SDC_CHECK_RUNS)
 	@$(SUBMAKE) -j $(JOBS) $(SDC_CHECK_RUNS)
 	$(SDC_CHECK) $(foreach case,$(SDC_CASES),--case $(call case-mode,$(case)) $(call case-corner,$(case)) \
@@ -342,11 +352,15 @@ handoff-sdc-check: $(HANDOFF_SDCS) $(SDC_CHECK_INPUTS)
 
 # The same check on damaged copies of the views, each of which it must refuse:
 # the fast model replaced by the slow one, an equalizer pin moved to the north
-# edge, a cut-off SPEF and an abstract pin moved by 0.1 um. The stand-alone
-# constraints get three more: an equalizer input budget of 275 ps in place of
-# 276, a file that sources the sign-off's helper again, and release 1.1's
-# shift file at SS, which leaves the clock gates' test enables at the 1 of
-# scan_en and must be refused for its unclocked scan flops.
+# edge, a cut-off SPEF and an abstract pin moved by 0.1 um. Three more must be
+# refused by the drop-in pin list alone: a pin moved by 0.1 um in both the
+# layout and its abstract, an output that the fast model turns into an input,
+# and a ground strap on M9 moved by 0.1 um. The stand-alone constraints get
+# five more: an equalizer input budget of 275 ps in place of 276, a file that
+# sources the sign-off's helper again, a functional file without the bound on
+# rst_n, one without the output delays towards the equalizer, and release
+# 1.1's shift file at SS, which leaves the clock gates' test enables at the 1
+# of scan_en and must be refused for its unclocked scan flops.
 HANDOFF_HELD_GATES_SDC ?= tests/cases/nahanni_adp_shift_ss_release_1.1.sdc
 FAULTS_DIR = $(HANDOFF_DIR)/faults
 LIB_ARGS   = --lib $(HANDOFF_DIR)/lib/$(TOP)_ss.lib --lib $(HANDOFF_DIR)/lib/$(TOP)_tt.lib
@@ -354,13 +368,17 @@ SPEF_ARGS  = --spef $(HANDOFF_DIR)/spef/$(TOP)_ss.spef --spef $(HANDOFF_DIR)/spe
 GOOD_LIBS  = $(LIB_ARGS) --lib $(HANDOFF_DIR)/lib/$(TOP)_ff.lib
 GOOD_SPEFS = $(SPEF_ARGS) --spef $(HANDOFF_DIR)/spef/$(TOP)_ff.spef
 
+# $(3), where given, is what the first fault must name.
 define expect-refused
 	@if $(HANDOFF_REPORT) $(2) --out $(FAULTS_DIR)/report.txt > /dev/null; then \
 	  echo "handoff-check-faults: $(1) was accepted"; exit 1; fi; \
+	if ! grep -m1 '^FAULT' $(FAULTS_DIR)/report.txt | grep -q '$(3)'; then \
+	  echo "handoff-check-faults: $(1) refused for another reason: $$(grep -m1 '^FAULT' $(FAULTS_DIR)/report.txt)"; \
+	  exit 1; fi; \
 	echo "handoff-check-faults: $(1) refused: $$(grep -m1 '^FAULT' $(FAULTS_DIR)/report.txt)"
 endef
 
-handoff-check-faults: $(HANDOFF_LEF) $(HANDOFF_LIBS) $(HANDOFF_SPEFS) $(HANDOFF_PINS) $(HANDOFF_SDCS) \
+handoff-check-faults: $(HANDOFF_LEF) $(HANDOFF_LIBS) $(HANDOFF_SPEFS) $(HANDOFF_PINS) $(HANDOFF_PIN_LIST) $(HANDOFF_SDCS) \
     $(SDC_CHECK_DIR)/handoff_func_ss.slacks $(SDC_CHECK_DIR)/project_func_ss.slacks \
     $(SDC_CHECK_DIR)/project_shift_ss.slacks
 	@rm -rf $(FAULTS_DIR) && mkdir -p $(FAULTS_DIR)
@@ -368,23 +386,52 @@ handoff-check-faults: $(HANDOFF_LEF) $(HANDOFF_LIBS) $(HANDOFF_SPEFS) $(HANDOFF_
 	head -c 1000000 $(HANDOFF_DIR)/spef/$(TOP)_ff.spef > $(FAULTS_DIR)/ff.spef
 	awk '/^  PIN eq_x_valid$$/ { moved = 1 } moved && $$1 == "RECT" { $$3 += 0.1; $$5 += 0.1; moved = 0 } { print }' \
 	  $(HANDOFF_LEF) > $(FAULTS_DIR)/moved.lef
-	$(call expect-refused,equal corners,--lef $(HANDOFF_LEF) $(LIB_ARGS) --lib $(HANDOFF_DIR)/lib/$(TOP)_ss.lib \
-	  $(GOOD_SPEFS) --pins $(HANDOFF_PINS))
-	$(call expect-refused,pin on the wrong edge,--lef $(HANDOFF_LEF) $(GOOD_LIBS) $(GOOD_SPEFS) \
+	$(call expect-refused,equal corners,--def $(HANDOFF_DEF) --lef $(HANDOFF_LEF) $(LIB_ARGS) \
+	  --lib $(HANDOFF_DIR)/lib/$(TOP)_ss.lib $(GOOD_SPEFS) --pins $(HANDOFF_PINS))
+	$(call expect-refused,pin on the wrong edge,--def $(HANDOFF_DEF) --lef $(HANDOFF_LEF) $(GOOD_LIBS) $(GOOD_SPEFS) \
 	  --pins $(FAULTS_DIR)/pins.csv)
-	$(call expect-refused,cut-off SPEF,--lef $(HANDOFF_LEF) $(GOOD_LIBS) $(SPEF_ARGS) --spef $(FAULTS_DIR)/ff.spef \
-	  --pins $(HANDOFF_PINS))
-	$(call expect-refused,moved abstract pin,--lef $(FAULTS_DIR)/moved.lef $(GOOD_LIBS) $(GOOD_SPEFS) \
-	  --pins $(HANDOFF_PINS))
+	$(call expect-refused,cut-off SPEF,--def $(HANDOFF_DEF) --lef $(HANDOFF_LEF) $(GOOD_LIBS) $(SPEF_ARGS) \
+	  --spef $(FAULTS_DIR)/ff.spef --pins $(HANDOFF_PINS))
+	$(call expect-refused,moved abstract pin,--def $(HANDOFF_DEF) --lef $(FAULTS_DIR)/moved.lef $(GOOD_LIBS) \
+	  $(GOOD_SPEFS) --pins $(HANDOFF_PINS))
+
+	awk '/^UNITS DISTANCE MICRONS/ { step = $$4 / 10 } !done && /^ *- eq_x_valid / { moved = 1 } \
+	  moved && $$1 == "+" && ($$2 == "FIXED" || $$2 == "PLACED") { $$5 += step; moved = 0; done = 1 } { print }' \
+	  $(HANDOFF_DEF) > $(FAULTS_DIR)/moved.def
+	@! cmp -s $(FAULTS_DIR)/moved.def $(HANDOFF_DEF)
+	$(call expect-refused,pin moved in the layout and its abstract,--def $(FAULTS_DIR)/moved.def \
+	  --lef $(FAULTS_DIR)/moved.lef $(GOOD_LIBS) $(GOOD_SPEFS) --pins $(HANDOFF_PINS),drop-in pin list at pin eq_x_valid)
+	awk '/pin\("eq_x_valid"\)/ { turned = 1 } turned && /direction :/ { sub(/output/, "input"); turned = 0 } { print }' \
+	  $(HANDOFF_DIR)/lib/$(TOP)_ff.lib > $(FAULTS_DIR)/turned_ff.lib
+	@! cmp -s $(FAULTS_DIR)/turned_ff.lib $(HANDOFF_DIR)/lib/$(TOP)_ff.lib
+	$(call expect-refused,output turned into an input,--def $(HANDOFF_DEF) --lef $(HANDOFF_LEF) $(LIB_ARGS) \
+	  --lib $(FAULTS_DIR)/turned_ff.lib $(GOOD_SPEFS) --pins $(HANDOFF_PINS),drop-in pin list at liberty eq_x_valid)
+	awk '/^  PIN VSS$$/ { supply = 1 } supply && $$1 == "LAYER" { layer = $$2 } \
+	  supply && layer == "M9" && $$1 == "RECT" { $$2 += 0.1; $$4 += 0.1; supply = 0 } { print }' \
+	  $(HANDOFF_LEF) > $(FAULTS_DIR)/strap.lef
+	@! cmp -s $(FAULTS_DIR)/strap.lef $(HANDOFF_LEF)
+	$(call expect-refused,moved ground strap,--def $(HANDOFF_DEF) --lef $(FAULTS_DIR)/strap.lef $(GOOD_LIBS) \
+	  $(GOOD_SPEFS) --pins $(HANDOFF_PINS),drop-in pin list at supply VSS)
+
 	sed 's/^\(set_input_delay .* -max \)276 \(\[get_ports {eq_y\* det_\*}\]\)/\1275 \2/' \
 	  $(HANDOFF_DIR)/sdc/$(TOP)_func_ss.sdc > $(FAULTS_DIR)/budget.sdc
 	@! cmp -s $(FAULTS_DIR)/budget.sdc $(HANDOFF_DIR)/sdc/$(TOP)_func_ss.sdc
-	$(call sdc-check-session,func_ss,$(FAULTS_DIR)/budget.sdc,$(FAULTS_DIR)/budget)
+	$(call sdc-check-session,func_ss,$(FAULTS_DIR)/budget.sdc,$(FAULTS_DIR)/budget,$(call clocking-setting,func_ss,$(FAULTS_DIR)/budget))
 	{ echo 'source /opt/signoff/sdc.tcl'; cat $(HANDOFF_DIR)/sdc/$(TOP)_func_ss.sdc; } > $(FAULTS_DIR)/helper.sdc
 	$(call expect-sdc-refused,changed budget,--case func ss $(FAULTS_DIR)/budget.sdc $(FAULTS_DIR)/budget \
-	  $(SDC_CHECK_DIR)/project_func_ss)
+	  $(SDC_CHECK_DIR)/project_func_ss,setup slack)
 	$(call expect-sdc-refused,sourced helper,--case func ss $(FAULTS_DIR)/helper.sdc $(SDC_CHECK_DIR)/handoff_func_ss \
 	  $(SDC_CHECK_DIR)/project_func_ss)
+	grep -v '^set_max_delay .* -from \[get_ports rst_n\]' $(HANDOFF_DIR)/sdc/$(TOP)_func_ss.sdc > $(FAULTS_DIR)/reset.sdc
+	@! cmp -s $(FAULTS_DIR)/reset.sdc $(HANDOFF_DIR)/sdc/$(TOP)_func_ss.sdc
+	$(call sdc-check-session,func_ss,$(FAULTS_DIR)/reset.sdc,$(FAULTS_DIR)/reset,CHECK_CLOCKING=$(FAULTS_DIR)/reset.clocking)
+	$(call expect-sdc-refused,reset without its bound,--case func ss $(FAULTS_DIR)/reset.sdc $(FAULTS_DIR)/reset \
+	  $(SDC_CHECK_DIR)/project_func_ss,without a timed bound from their port)
+	grep -v '^set_output_delay .*\[get_ports {eq_x\* eq_coef\*}\]' $(HANDOFF_DIR)/sdc/$(TOP)_func_ss.sdc > $(FAULTS_DIR)/east.sdc
+	@! cmp -s $(FAULTS_DIR)/east.sdc $(HANDOFF_DIR)/sdc/$(TOP)_func_ss.sdc
+	$(call sdc-check-session,func_ss,$(FAULTS_DIR)/east.sdc,$(FAULTS_DIR)/east,CHECK_CLOCKING=$(FAULTS_DIR)/east.clocking)
+	$(call expect-sdc-refused,equalizer outputs without a budget,--case func ss $(FAULTS_DIR)/east.sdc $(FAULTS_DIR)/east \
+	  $(SDC_CHECK_DIR)/project_func_ss,unconstrained endpoints that the list does not give)
 	$(call sdc-check-session,shift_ss,$(HANDOFF_HELD_GATES_SDC),$(FAULTS_DIR)/held_gates,CHECK_CLOCKING=$(FAULTS_DIR)/held_gates.clocking)
 	$(call expect-sdc-refused,clock gates held by scan_en,--case shift ss $(HANDOFF_HELD_GATES_SDC) \
 	  $(FAULTS_DIR)/held_gates $(SDC_CHECK_DIR)/project_shift_ss,unconstrained endpoints)
@@ -398,6 +445,41 @@ define expect-sdc-refused
 	  exit 1; fi; \
 	echo "handoff-check-faults: $(1) refused: $$(grep -m1 '^FAULT' $(FAULTS_DIR)/sdc_report.txt)"
 endef
+
+# Port slacks against the sign-off's
+# The sign-off's timing tables give the worst path into every endpoint. Each
+# output's row, and each row that starts at an input beside the session's own
+# path between the same two points, is set against the stand-alone files:
+# once as handoff-sdc-check read them, on the hand-off's parasitics, and once
+# read again on the sign-off's own, where only the constraints differ. The
+# sign-off's timing runs once into SIGNOFF_COMPARE_RUN, or an earlier run of
+# it is named there. Its layout must be LAYOUT_DIR's.
+SIGNOFF_COMPARE_CONFIG  ?= $(SIGNOFF)
+SIGNOFF_COMPARE_RUN     ?= $(HANDOFF_DIR)/signoff_timing
+SIGNOFF_COMPARE_CORNERS ?= ss
+SIGNOFF_COMPARE_DIR      = $(HANDOFF_DIR)/signoff_compare
+SIGNOFF_COMPARE_CASES    = $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(SIGNOFF_COMPARE_CORNERS),$(mode)_$(corner)))
+signoff-corner           = $(shell echo $(call case-corner,$(1)) | tr a-z A-Z)
+
+$(SIGNOFF_COMPARE_RUN)/report.json:
+	taskset -c $(CPUS) signoff run $(SIGNOFF_COMPARE_CONFIG) --only timing -j $(JOBS) --out $(SIGNOFF_COMPARE_RUN) \
+	  || test -f $@
+
+$(SIGNOFF_COMPARE_DIR)/%.slacks: $(SIGNOFF_COMPARE_RUN)/report.json $(HANDOFF_SDCS) $(SDC_CHECK_INPUTS)
+	$(call sdc-check-session,$*,$(HANDOFF_DIR)/sdc/$(TOP)_$*.sdc,$(SIGNOFF_COMPARE_DIR)/$*,\
+	  CHECK_PATHS=$(SIGNOFF_COMPARE_DIR)/$*.paths CHECK_ARRIVALS=$(SIGNOFF_COMPARE_DIR)/$*.arrivals \
+	  CHECK_SIGNOFF_TABLE=$(SIGNOFF_COMPARE_RUN)/timing/$(call case-mode,$*)/$(call signoff-corner,$*)/sta.tsv,\
+	  $(SIGNOFF_COMPARE_RUN)/parasitics/$(call signoff-corner,$*).spef)
+
+handoff-signoff-compare: $(SIGNOFF_COMPARE_RUN)/report.json \
+    $(foreach case,$(SIGNOFF_COMPARE_CASES),$(SDC_CHECK_DIR)/handoff_$(case).slacks $(SIGNOFF_COMPARE_DIR)/$(case).slacks)
+	$(PYTHON) scripts/handoff_signoff_compare.py --signoff $(SIGNOFF_COMPARE_RUN) --def $(HANDOFF_DEF) \
+	  --expected $(HANDOFF_SDC_WARNINGS) $(foreach case,$(SIGNOFF_COMPARE_CASES),\
+	  --reading hand-off $(call case-mode,$(case)) $(call case-corner,$(case)) $(HANDOFF_DIR)/sdc/$(TOP)_$(case).sdc \
+	    $(SDC_CHECK_DIR)/handoff_$(case) \
+	  --reading sign-off $(call case-mode,$(case)) $(call case-corner,$(case)) $(HANDOFF_DIR)/sdc/$(TOP)_$(case).sdc \
+	    $(SIGNOFF_COMPARE_DIR)/$(case)) \
+	  --out $(SIGNOFF_COMPARE_DIR)/report.txt
 
 # ADC data slack
 # The sign-off's table gives the worst path into each capture flop, and that

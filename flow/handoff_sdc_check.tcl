@@ -50,6 +50,36 @@ close $out
 # counted here as well.
 if {[info exists ::env(CHECK_CLOCKING)]} {
   check_setup -verbose -no_clock -unconstrained_endpoints > $::env(CHECK_CLOCKING).check
+
+  # Unconstrained endpoints
+  # check_setup takes a setup check as constrained only where a clocked
+  # arrival reaches it, so a path bounded by set_max_delay from an unclocked
+  # port is listed too. Each endpoint is written with its setup slack, finite
+  # where such a bound is timed, and with the startpoints that reach it.
+  set in [open $::env(CHECK_CLOCKING).check]
+  set lines [split [read $in] \n]
+  close $in
+  set out [open $::env(CHECK_CLOCKING).ends w]
+  set section ""
+  foreach line $lines {
+    if {[regexp {^Warning: There (?:is|are) \d+ (unconstrained endpoint|unclocked)} $line -> section]} {
+      continue
+    }
+    if {$section ne "unconstrained endpoint" || ![regexp {^\s+(\S+)\s*$} $line -> name]} {
+      continue
+    }
+    set endpoint [get_ports -quiet $name]
+    if {$endpoint eq ""} {
+      set endpoint [get_pins $name]
+    }
+    set starts {}
+    foreach start [get_fanin -to $endpoint -flat -startpoints_only] {
+      lappend starts [get_full_name $start]
+    }
+    puts $out "$name [get_property $endpoint slack_max] [join [lsort $starts] { }]"
+  }
+  close $out
+
   set scan_flops [get_cells -filter "ref_name =~ SDF*"]
   set clocked 0
   set timed 0
@@ -79,4 +109,48 @@ if {[info exists ::env(CHECK_CLOCKING)]} {
   puts $out "register_clock_pins_without_rise $unclocked"
   close $out
 }
+# Paths from the inputs
+# The worst path from an input into each endpoint, one a path group, to set
+# beside another timer's table of the worst path into each endpoint.
+if {[info exists ::env(CHECK_PATHS)]} {
+  set out [open $::env(CHECK_PATHS) w]
+  foreach delay {max min} {
+    set paths [find_timing_paths -from [all_inputs] -path_delay $delay -group_path_count 1000000 -endpoint_path_count 1]
+    foreach path $paths {
+      set start [get_full_name [get_property $path startpoint]]
+      set end [get_full_name [get_property $path endpoint]]
+      puts $out "$delay $start $end [get_property $path slack]"
+    }
+  }
+  close $out
+}
+
+# Reference registers
+# The clock arrival at each register that a budget counts from, those that
+# the file names and those that the sign-off's table gives.
+if {[info exists ::env(CHECK_ARRIVALS)]} {
+  set references {}
+  set in [open $::env(CHECK_SDC)]
+  foreach line [split [read $in] \n] {
+    if {[regexp {^#   (\w+): (\S+)$} $line -> clock pin]} {
+      lappend references file $clock $pin
+    }
+  }
+  close $in
+  set in [open $::env(CHECK_SIGNOFF_TABLE)]
+  foreach line [split [read $in] \n] {
+    set fields [split $line \t]
+    if {[lindex $fields 0] eq "reference"} {
+      lappend references sign-off [lindex $fields 1] [lindex $fields 2]
+    }
+  }
+  close $in
+  set out [open $::env(CHECK_ARRIVALS) w]
+  foreach {side clock pin} $references {
+    set object [get_pins $pin]
+    puts $out "$side $clock $pin [get_property $object arrival_max_rise] [get_property $object arrival_min_rise]"
+  }
+  close $out
+}
+
 puts "slacks written: [llength [concat [all_inputs] [all_outputs]]] ports"
