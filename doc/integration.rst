@@ -380,7 +380,7 @@ lists must match a row, be reached from that row's port alone and have a
 setup slack, which only a timed bound gives. A chain head is known by its
 port, so a layout with other chains needs no new list. Release 1.2's
 functional files give 27 listed endpoints and no unclocked register at SS,
-TT and FF, and its shift files none of either (record r26 in ``runs/``).
+TT and FF, and its shift files none of either (record r32 in ``runs/``).
 
 Note that ``check_setup`` misses a port budget wherever the port's flop also
 sees a clocked arrival, such as the reset register's. With the input delays
@@ -406,7 +406,7 @@ where only the constraints differ. The target prints the largest difference
 of each reading with its port, the differences by clock, and the arrival at
 the file's reference register less that at the sign-off's.
 
-On release 1.2 at SS (record r26 in ``runs/``), as stand-alone slack less
+On release 1.2 at SS (record r32 in ``runs/``), as stand-alone slack less
 the sign-off's:
 
 .. list-table::
@@ -872,7 +872,7 @@ their directions, 2,508 records in all. The supply pins are listed with
 their direction and use, their M9 straps one by one (where the SoC's bumps
 feed them), and their other shapes as a count and a checksum for each layer
 and each via. Any record that differs, on either side, fails the check.
-Release 1.1's views give the same list (record r26 in ``runs/``).
+Release 1.1's views give the same list (record r32 in ``runs/``).
 
 It also times the stand-alone constraints. For each mode and corner a fresh
 timer session reads the hand-off netlist, the SPEF and the ADC's Liberty from

@@ -62,3 +62,4 @@ rebuild-releases,eco,,,,,,,"make releases at 4de20c9 on CPUs 8-10: releases 1.0,
 r28,eco,-13.5,-163.3,3.7,,0,14037.2,"CI on the mainline at 64ea1f1, the first layout of the rolled-in RTL and constraints: synthesis finds the clock out of reach (78,098 cells, -461 ps) and the die comes out 238.90 x 150.12 um; routed with 0 markers, 0 unrouted nets and 0 wiring faults, but the layout gate fails on -13.5 ps of setup at SS from u_error.target_q to u_error.ideal_s2; 13 of 14 CI steps passed in 794 s (see ci_layout_gate.rst)"
 r29,eco,-13.5,-163.3,3.7,,0,14037.2,"make synth eco on the mainline at 1ee7679 without spares, the reference for r30; layout gate fails on setup at SS (see r29_spares.rst)"
 r30,eco,-82.7,-82.7,5.3,,0,14167.5,"r29 with flow/spares.tcl after global placement: 60 spare groups (420 cells, 49.0 um2) reach final.def by name, chains unchanged, 0 router markers; the ECO stage's delay cell at g_tap[3] lane 0's wdata_in[18] (hold -5.8 ps) left -82.7 ps at SS; ten sign-off checks passed with no entry for the spares (see r29_spares.rst)"
+r32,handoff,,,,,,,"hand-off checks on release 1.2's views for a drop-in release: the committed pin list of release 1.2 (2,508 records) compared by make handoff-check, the 27 endpoints that the functional files leave unconstrained listed with their reasons, 12 faults refused; the stand-alone port slacks within 1.006 ps of the sign-off's at SS on the sign-off's SPEF and up to 31.4 ps apart on the hand-off's own (see r32_handoff_dropin.rst)"

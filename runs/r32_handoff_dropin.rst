@@ -1,4 +1,4 @@
-r26: hand-off checks for a drop-in release
+r32: hand-off checks for a drop-in release
 ==========================================
 
 Release 2.0 will be a new layout of the same RTL and must drop into release
