@@ -360,7 +360,8 @@ handoff-sdc-check: $(HANDOFF_SDCS) $(SDC_CHECK_INPUTS) $(HANDOFF_SDC_WARNINGS) $
 # sources the sign-off's helper again, a functional file without the bound on
 # rst_n, one without the output delays towards the equalizer, and release
 # 1.1's shift file at SS, which leaves the clock gates' test enables at the 1
-# of scan_en and must be refused for its unclocked scan flops.
+# of scan_en and must be refused for its unclocked scan flops. A netlist with
+# one spare flop on clk must be refused for its clocked spare.
 HANDOFF_HELD_GATES_SDC ?= tests/cases/nahanni_adp_shift_ss_release_1.1.sdc
 FAULTS_DIR = $(HANDOFF_DIR)/faults
 LIB_ARGS   = --lib $(HANDOFF_DIR)/lib/$(TOP)_ss.lib --lib $(HANDOFF_DIR)/lib/$(TOP)_tt.lib
@@ -435,15 +436,21 @@ handoff-check-faults: $(HANDOFF_LEF) $(HANDOFF_LIBS) $(HANDOFF_SPEFS) $(HANDOFF_
 	$(call sdc-check-session,shift_ss,$(HANDOFF_HELD_GATES_SDC),$(FAULTS_DIR)/held_gates,CHECK_CLOCKING=$(FAULTS_DIR)/held_gates.clocking)
 	$(call expect-sdc-refused,clock gates held by scan_en,--case shift ss $(HANDOFF_HELD_GATES_SDC) \
 	  $(FAULTS_DIR)/held_gates $(SDC_CHECK_DIR)/project_shift_ss,unconstrained endpoints)
+	sed 's/^\( SDFHx1_ASAP7_75t_R spare_0_flop (\.CLK(\)spare_0_low)/\1clk)/' $(HANDOFF_NETLIST) > $(FAULTS_DIR)/spare_clocked.v
+	@! cmp -s $(FAULTS_DIR)/spare_clocked.v $(HANDOFF_NETLIST)
+	$(call sdc-check-session,shift_ss,$(HANDOFF_DIR)/sdc/$(TOP)_shift_ss.sdc,$(FAULTS_DIR)/spare_clocked,\
+	  CHECK_NETLIST=$(FAULTS_DIR)/spare_clocked.v CHECK_CLOCKING=$(FAULTS_DIR)/spare_clocked.clocking)
+	$(call expect-sdc-refused,a spare flop on the clock,--case shift ss $(HANDOFF_DIR)/sdc/$(TOP)_shift_ss.sdc \
+	  $(FAULTS_DIR)/spare_clocked $(SDC_CHECK_DIR)/project_shift_ss,spare flops clocked)
 
-# $(3), where given, is what the first fault must name.
+# $(3), where given, is what one of the faults must name.
 define expect-sdc-refused
 	@if $(SDC_CHECK) $(2) --out $(FAULTS_DIR)/sdc_report.txt > /dev/null; then \
 	  echo "handoff-check-faults: $(1) was accepted"; exit 1; fi; \
-	if ! grep -m1 '^FAULT' $(FAULTS_DIR)/sdc_report.txt | grep -q '$(3)'; then \
+	if ! grep '^FAULT' $(FAULTS_DIR)/sdc_report.txt | grep -q '$(3)'; then \
 	  echo "handoff-check-faults: $(1) refused for another reason: $$(grep -m1 '^FAULT' $(FAULTS_DIR)/sdc_report.txt)"; \
 	  exit 1; fi; \
-	echo "handoff-check-faults: $(1) refused: $$(grep -m1 '^FAULT' $(FAULTS_DIR)/sdc_report.txt)"
+	echo "handoff-check-faults: $(1) refused: $$(grep '^FAULT' $(FAULTS_DIR)/sdc_report.txt | grep -m1 '$(3)')"
 endef
 
 # Port slacks against the sign-off's

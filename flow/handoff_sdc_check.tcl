@@ -80,7 +80,24 @@ if {[info exists ::env(CHECK_CLOCKING)]} {
   }
   close $out
 
-  set scan_flops [get_cells -filter "ref_name =~ SDF*"]
+  # Spare flops stand on no chain with their clock tied low, so they are
+  # counted apart and must have no clock edge at all.
+  set scan_flops {}
+  set spare_flops {}
+  foreach flop [get_cells -filter "ref_name =~ SDF*"] {
+    if {[string match spare_* [get_full_name $flop]]} {
+      lappend spare_flops $flop
+    } else {
+      lappend scan_flops $flop
+    }
+  }
+  set spares_clocked 0
+  foreach flop $spare_flops {
+    set arrival [get_property [get_pins [get_full_name $flop]/CLK] arrival_max_rise]
+    if {[string is double -strict $arrival] && abs($arrival) < 1e20} {
+      incr spares_clocked
+    }
+  }
   set clocked 0
   set timed 0
   foreach flop $scan_flops {
@@ -95,7 +112,12 @@ if {[info exists ::env(CHECK_CLOCKING)]} {
     }
   }
   set unclocked 0
+  set register_pins 0
   foreach pin [all_registers -clock_pins] {
+    if {[string match spare_* [get_full_name $pin]]} {
+      continue
+    }
+    incr register_pins
     set arrival [get_property $pin arrival_max_rise]
     if {!([string is double -strict $arrival] && abs($arrival) < 1e20)} {
       incr unclocked
@@ -105,8 +127,10 @@ if {[info exists ::env(CHECK_CLOCKING)]} {
   puts $out "scan_flops [llength $scan_flops]"
   puts $out "scan_flops_clocked $clocked"
   puts $out "scan_inputs_timed $timed"
-  puts $out "register_clock_pins [llength [all_registers -clock_pins]]"
+  puts $out "register_clock_pins $register_pins"
   puts $out "register_clock_pins_without_rise $unclocked"
+  puts $out "spare_flops [llength $spare_flops]"
+  puts $out "spare_flops_clocked $spares_clocked"
   close $out
 }
 # Paths from the inputs

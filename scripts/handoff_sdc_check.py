@@ -77,10 +77,11 @@ def foreign_files(sdc):
 
 
 def count_scan_flops(netlist):
-    """Scan flop instances in a netlist, by their cell names."""
+    """Scan flop instances in a netlist, by their cell names; spare flops stand on no chain and are left out."""
     count = 0
     for line in open(netlist):
-        if re.match(r"\s*SDF\w+\s", line):
+        match = re.match(r"\s*SDF\w+\s+\\?(\S+)", line)
+        if match and not match.group(1).startswith("spare_"):
             count += 1
     if not count:
         raise ValueError("%s: no scan flops" % netlist)
@@ -145,7 +146,7 @@ def read_clocking(stem, scan_flops, mode, entries):
             raise ValueError("%s.clocking: unparsed line: %s" % (stem, line.strip()))
         figures[fields[0]] = int(fields[1])
     for name in ("scan_flops", "scan_flops_clocked", "scan_inputs_timed", "register_clock_pins",
-                 "register_clock_pins_without_rise"):
+                 "register_clock_pins_without_rise", "spare_flops", "spare_flops_clocked"):
         if name not in figures:
             raise ValueError("%s.clocking: no %s" % (stem, name))
     figures["unconstrained"] = 0
@@ -159,7 +160,7 @@ def read_clocking(stem, scan_flops, mode, entries):
         if kind == "unconstrained endpoint":
             unconstrained += pins
         else:
-            figures["unclocked"] += count
+            figures["unclocked"] += sum(1 for pin in pins if not pin.startswith("spare_"))
     figures["unconstrained"] = len(unconstrained)
     figures["unconstrained_scan"] = sum(1 for pin in unconstrained if pin.endswith("/SI") or pin.startswith("scan_out"))
     ends = read_ends(stem + ".clocking.ends")
@@ -196,6 +197,8 @@ def read_clocking(stem, scan_flops, mode, entries):
         faults.append("%d unclocked register pins" % figures["unclocked"])
     if figures["register_clock_pins_without_rise"]:
         faults.append("%d register clock pins without a rising clock edge" % figures["register_clock_pins_without_rise"])
+    if figures["spare_flops_clocked"]:
+        faults.append("%d of %d spare flops clocked" % (figures["spare_flops_clocked"], figures["spare_flops"]))
     if figures["scan_flops"] != scan_flops:
         faults.append("the timer finds %d scan flops, the netlist holds %d" % (figures["scan_flops"], scan_flops))
     for name, what in (("scan_flops_clocked", "clocked on a rising edge"), ("scan_inputs_timed", "timed at the scan input")):
@@ -292,12 +295,13 @@ def main():
             report.write("%-6s %-7s %5d  %15.4f  %-20s  %14.4f  %s\n" % (mode, corner, ports, setup, setup_at, hold, hold_at))
         if clocking:
             report.write("\nmode   corner  scan flops  clocked  inputs timed  unconstrained  listed  of them scan"
-                         "  unclocked  no rising edge\n")
+                         "  unclocked  no rising edge  spare flops\n")
             for mode, corner, count, figures in clocking:
-                report.write("%-6s %-7s %10d  %7d  %12d  %13d  %6d  %12d  %9d  %14d\n"
+                report.write("%-6s %-7s %10d  %7d  %12d  %13d  %6d  %12d  %9d  %14d  %11d\n"
                              % (mode, corner, count, figures["scan_flops_clocked"], figures["scan_inputs_timed"],
                                 figures["unconstrained"], figures["unconstrained_listed"], figures["unconstrained_scan"],
-                                figures["unclocked"], figures["register_clock_pins_without_rise"]))
+                                figures["unclocked"], figures["register_clock_pins_without_rise"],
+                                figures["spare_flops"]))
             report.write("\nlisted unconstrained endpoints seen\n")
             for mode, corner, count, figures in clocking:
                 for index, seen in sorted(figures["seen"].items()):
