@@ -1,5 +1,5 @@
 Runs r31: the power measures of release 2.0, judged layout by layout
-====================================================================
+=====================================================================
 
 Release 1.2 draws 179.5 mW at TT on the workload (r26). Release 2.0 aims at
 172.0 mW at the same workload, outline, pins and clock. The measures follow
@@ -37,13 +37,18 @@ L1     hb with banks of 4 bits and up                        6.3        7.5     
 vr     L1 with cells on slack returned to RVT                3.8        5.3       89,040   166.42
 c1     committed flow, recovery in rounds, no spares         4.1        7.0       89,040   166.40
 c2     c1 with the spare cells                               1.1        6.4       89,857   167.92
+r33    c2 again from the committed flow, whole sign-off      1.1        6.4       89,857   167.92
 ====== ===================================================== ========== ========= ======== ===========
 
 cg1 also left 293 router markers at the delay line's pin edge, where a
 smaller die had moved the macros; they were gone with the fixed die (cg2).
 The sign-off's timing of c2 (``--only slack,clocks,electrical``) gave
 +8.6 ps of setup at SS and +6.4 ps of hold at FF in the functional mode,
-7.5 ps better than the flow's timer on setup.
+7.5 ps better than the flow's timer on setup. r33 is ``make signoff`` at
+1ba0dd2 with ``--record``, from an empty build: the same layout, and
+``SIGNOFF PASS`` with 167.9 mW, the goal of 172.0 mW met. Its hand-off check
+failed on the 57 spare flops, whose clocks are tied low, and now counts them
+apart (``runs/r32_handoff_dropin.rst``).
 
 What each measure gave
 ----------------------
@@ -106,18 +111,27 @@ gates, since the leaf buffers behind a closed gate stand still.
 Clock tree before and after
 ---------------------------
 
-============================== ========================= ==========================
-Figure                         Release 1.2               c2
-============================== ========================= ==========================
-Buffers (clk, axi_clk, apb_clk) 832 (550 BUFx12)          see release_2.0.rst
-Levels of clk                  9                         9
-Insertion of clk (tree builder) 375 to 386 ps             433 to 445 ps
-Skew of clk (tree builder)     11.5 ps                   12.7 ps
-Tree power at TT               12.79 mW                  9.72 mW (vr)
-============================== ========================= ==========================
+The tree builder's figures come from its log in the clock tree stage; the
+rest from the sign-off (r33 for release 2.0, release 1.2's release run).
 
-The gated branches are balanced against the rest, which adds the gate's delay
-to every other branch: the insertion grew by about 60 ps.
+=================================== ========================== ==========================
+Figure                              Release 1.2                Release 2.0 (r33)
+=================================== ========================== ==========================
+Buffers, all three clocks           832 (550 BUFx12)           1,265 (326 BUFx12)
+Buffers of ``clk``, levels          694, 9                     1,104, 9
+``clk`` insertion, tree builder     375 to 386 ps              403 to 416 ps
+``clk`` skew, tree builder          11.5 ps                    12.7 ps
+Clock gates                         21                         157
+Clock power at TT (sign-off)        12.95 mW                   11.00 mW
+Insertion at SS (sign-off)          358 ps                     378 ps
+Skew and slew (sign-off)            21 ps, 28.0 ps             29 ps, 27.7 ps
+=================================== ========================== ==========================
+
+The tree grew by 433 buffers, most of them behind the 136 new gates, and the
+gated branches are balanced against the rest, which adds the gates' delay
+to the free branches: the insertion grew by 20 ps at the sign-off. Its power
+still fell by 1.95 mW, because the leaf buffers behind a closed gate stand
+still.
 
 Not done
 --------
