@@ -610,7 +610,12 @@ signoff:
 RELEASE_TABLE := tests/cases/releases.csv
 RELEASE_DIR   := $(BUILD)/releases
 RELEASES      ?=
-STARTING_ENVIRONMENT = $(filter-out MAKE% MFLAGS PWD OLDPWD _,$(foreach name,$(.VARIABLES),$(if $(filter environment%,$(origin $(name))),$(name))))
+# The list is taken in the make that the user started and handed down, since
+# in a make under it the flow's exports arrive as its environment too.
+ifeq ($(MAKELEVEL),0)
+STARTING_ENVIRONMENT := $(filter-out MAKE% MFLAGS PWD OLDPWD _,$(foreach name,$(.VARIABLES),$(if $(filter environment%,$(origin $(name))),$(name))))
+export STARTING_ENVIRONMENT
+endif
 
 releases:
 	$(PYTHON) scripts/rebuild_releases.py --table $(RELEASE_TABLE) --work $(RELEASE_DIR) --cpus $(CPUS) \
