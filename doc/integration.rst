@@ -36,14 +36,35 @@ pins, outline, clock trees, scan chains and power grid are those of release
 enables at 0, so that OpenSTA clocks every scan register (see Stand-alone
 constraints).
 
-The figures on this page come from the release 1.0 build: ``make
-signoff`` on a fresh clone of commit 5ebc738 with an empty
-build folder, its hand-off views and its sign-off (record Release 1.0 in
-``runs/``). Its layout, views and figures equal those of the closure run
-r20 at 47ff123. Release 1.1's figures come from its release run on a fresh
-clone of commit 686af68 (record Release 1.1 in ``runs/``), and release
-1.2's from its release run on a fresh clone of commit 77dd52f (record
-Release 1.2). They are the same except where this page names them.
+Release 2.0 is a new layout of release 1.2's function and changes no port.
+The outline and the pins of its abstract equal release 1.2's, and so do the
+pins of its Liberty models, which ``make handoff-check`` holds to release
+1.2's pin list (see Hand-off files). The timing views are new. The clock
+insertion is longer, and the models' arcs change with the new layout. The
+``clk`` to ``eq_x_valid`` arc, for one, grows by 21 to 75 ps (see Timing at
+the top). The block draws 167.9 mW at the testbench's workload, against
+179.5 mW at release 1.2. Synthesis puts clock gates on the register banks
+that load under an enable, the tap slices load their pair sums only in drain
+cycles, hold repair uses the kit's delay cells, and cells with slack return
+to RVT after routing. The netlist therefore holds 157 clock gates, 136 of
+them new, and each has its test enable on ``scan_en``. The layout also
+carries 57 groups of spare cells (see Spare cells). Release 2.0's hand-off
+comes from ``make handoff`` at its commit (0ab9fed) and lands in
+``build/handoff/``.
+
+The figures on this page are release 2.0's wherever release 2.0 changed
+them. They come from the candidate run r33, ``make signoff`` from an empty
+build folder at commit 1ba0dd2, with its routed layout, hand-off views,
+hand-off check and whole sign-off, which ended in ``SIGNOFF PASS`` (record
+r31 in ``runs/``). The commits from there to release 2.0's change the
+hand-off checks, the release target and the documents, and leave the
+layout's scripts as they were. A figure of an earlier release is named as
+such. Those, and the figures that every release shares, such as the
+outline and the pins, come from the earlier release builds: ``make
+signoff`` on a fresh clone of commit 5ebc738 for release 1.0 (record
+Release 1.0 in ``runs/``), and the release runs at commit 686af68 for
+release 1.1 and at commit 77dd52f for release 1.2 (records Release 1.1 and
+Release 1.2).
 
 Outline and edges
 =================
@@ -131,10 +152,11 @@ synchronized inside the block, so the top needs no relation between them.
 
 Hold uncertainty is 8 ps and the on-chip variation derate is 5% on every
 clock. Each clock has its own tree inside the block, from its pin to the
-registers and macros. The top must balance its clock at the block's pin
-against the block's insertion delay below, the mean arrival at the block's
-registers as the sign-off's clocks check measured it at release. The port
-registers of each clock lie within 9 ps of its mean at every corner.
+registers and macros, and in release 2.0 each tree passes through clock
+gates, 157 in all (see Clock gates in the shift mode). The top must balance
+its clock at the block's pin against the block's insertion delay below, the
+mean arrival at the block's registers as the sign-off's clocks check
+measured it.
 
 .. list-table::
    :header-rows: 1
@@ -144,17 +166,27 @@ registers of each clock lie within 9 ps of its mean at every corner.
      - at TT
      - at FF
    * - ``clk``
-     - 358 ps
-     - 259 ps
-     - 201 ps
+     - 378 ps
+     - 270 ps
+     - 208 ps
    * - ``axi_clk``
-     - 205 ps
-     - 150 ps
-     - 118 ps
+     - 230 ps
+     - 167 ps
+     - 130 ps
    * - ``apb_clk``
-     - 89 ps
-     - 62 ps
-     - 47 ps
+     - 155 ps
+     - 108 ps
+     - 81 ps
+
+The insertion is longer than release 1.2's (358, 205 and 89 ps at SS), so
+a top that was balanced for release 1.2 must be balanced again. For
+``clk`` record r31 traces the 20 ps to the gated branches, which the tree
+builder balances against the rest. The port registers of each clock lie
+within 13 ps of its mean in the functional mode at every corner (9 ps at
+release 1.2). In the shift mode, where the first flops of the scan chains
+are port registers too, they lie within 19 ps. The sign-off measured 29 ps
+of clock skew, and 27.7 ps of clock slew at TT, against 21 ps and 28.0 ps
+at release 1.2.
 
 Port budgets
 ============
@@ -232,7 +264,7 @@ The register nearest the mean differs between corners, because the tree's
 branches do not scale alike from SS to FF. A file must therefore be read
 with the netlist and parasitics of its own corner. Taking another corner's
 pin moved the port slacks by up to 2.3 ps at SS on release 1.0. Both modes
-take the same pins, and so do releases 1.0 and 1.1:
+take the same pins. Release 2.0's files name:
 
 .. list-table::
    :header-rows: 1
@@ -242,25 +274,20 @@ take the same pins, and so do releases 1.0 and 1.1:
      - TT
      - FF
    * - ``clk``
-     - ``g_tap[18].u_slice.ew_a[0][7]$_DFF_P_/CLK``
-     - ``g_tap[11].u_slice.prod_lo[1][5]$_DFF_P_/CLK``
-     - ``u_error.y_s[0][1][2]$_DFF_P_/CLK``
+     - ``g_tap[15].u_slice.sum_q[0][26]$_DFF_P_/CLK``
+     - ``g_tap[17].u_slice.sum_q[0][29]$_DFF_P_/CLK``
+     - ``g_tap[14].u_slice.g_grad[1].pair_sum[2]$_DFFE_PP_/CLK``
    * - ``axi_clk``
-     - ``u_axi.u_w_out.main_data[0]$_DFFE_PP_/CLK``
-     - ``u_axi.u_aw_out.main_data[4]$_DFFE_PP_/CLK``
-     - ``u_axi.u_w_out.skid_data[58]$_DFFE_PP_/CLK``
+     - ``u_axi.u_ar_in.main_data[5]$_DFFE_PP_/CLK``
+     - ``u_axi.u_w_in.skid_data[136]$_DFFE_PP_/CLK``
+     - ``u_axi.u_aw_in.main_data[33]$_DFFE_PP_/CLK``
    * - ``apb_clk``
-     - ``u_apb_bridge.held_wdata[26]$_DFFE_PP_/CLK``
-     - ``u_apb_bridge.held_wdata[30]$_DFFE_PP_/CLK``
-     - ``u_apb_bridge.held_strb[0]$_DFFE_PP_/CLK``
+     - ``u_apb_bridge.held_wdata[22]$_DFFE_PP_/CLK``
+     - ``u_apb_bridge.held_wdata[23]$_DFFE_PP_/CLK``
+     - ``u_apb_bridge.held_wdata[23]$_DFFE_PP_/CLK``
 
-Release 1.2's files take the same pins for ``axi_clk`` and ``apb_clk``.
-For ``clk`` they name ``g_tap[6].u_slice.prod_hi[1][6]$_DFF_P_/CLK`` at SS,
-``g_tap[12].u_slice.base_q[1][45]$_DFF_P_/CLK`` at TT and
-``u_error.ew_s5[0][8]$_DFF_P_/CLK`` at FF, in both modes. The clock tree is
-release 1.0's, so the likely cause is the ECO's new routes coupling to
-nearby clock wires among registers that lie close to the mean. The
-arrivals at the old and new registers were not compared.
+Releases 1.0 to 1.2 named other registers of their own layouts, and their
+files stay with each release's hand-off.
 
 The pins are found by OpenSTA on the hand-off netlist and the hand-off SPEF of
 the corner, with the kit's Liberty. Another timer or another extraction can
@@ -272,12 +299,17 @@ example.
 Clock gates in the shift mode
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-In the shift mode ``scan_en`` holds the test enable (``SE``) of all 21
-clock gates at 1, so that the 5,336 registers behind them (the products,
-weighted errors and sums of the tap slices and the update unit's arithmetic)
-shift with the rest. The kit's gate cell describes the arc from ``CLK`` to
-``GCLK`` in three timing groups. Two are conditional, on ``ENA + !ENA*SE``
-and on ``!ENA*!SE``, and carry only the falling edge. The third has no
+In the shift mode ``scan_en`` holds the test enable (``SE``) of all 157
+clock gates at 1, so that the 9,491 registers behind them shift with the
+rest. The 21 gates of the RTL hold 5,217 of them (the products, weighted
+errors and sums of the tap slices and the update unit's arithmetic). The
+136 gates that synthesis added (``clockgate$_1`` to ``clockgate$_136``)
+hold the other 4,274, in banks of 4 to 64 registers that load under an
+enable. ``make gate-report`` lists every gate with its registers.
+
+The kit's gate cells describe the arc from ``CLK`` to ``GCLK`` in three
+timing groups. Two are conditional, on ``ENA + !ENA*SE`` and on
+``!ENA*!SE``, and carry only the falling edge. The third has no
 condition and carries both edges. OpenSTA 3.1.0 drops an unconditional arc
 whenever the case values make a conditional arc between the same pins
 certain, and with ``SE`` at 1 the first condition holds whatever ``ENA``
@@ -301,12 +333,14 @@ gate that the value propagated from ``scan_en`` differs from the case value
 (warning 1521). With every register clocked, the shift mode takes the
 functional mode's reference pins.
 
-``make handoff-check`` times each shift file in a session of its own and
-counts the endpoints that ``check_setup -unconstrained_endpoints`` finds, the
+``make handoff-check`` times each file in a session of its own and counts
+the endpoints that ``check_setup -unconstrained_endpoints`` finds, the
 registers that ``check_setup -no_clock`` finds, the register clock pins that
 no rising edge reaches, and the scan flops that are clocked on a rising edge
 and have a setup slack at their scan input. Each count of scan flops must
-equal the netlist's, and the others must be 0. On release 1.1's layout:
+equal the netlist's, and the others must be 0. The spare flops stand on no
+chain and have their clocks tied low, so the check counts them apart and
+fails if any of them has a clock edge. For the shift files:
 
 .. list-table::
    :header-rows: 1
@@ -316,25 +350,34 @@ equal the netlist's, and the others must be 0. On release 1.1's layout:
      - Scan inputs timed
      - Unconstrained endpoints
      - Clock pins without a rising edge
-   * - SS, TT and FF, each
+     - Spare flops
+   * - release 2.0's, SS, TT and FF, each
      - 15,738 of 15,738
      - 15,738
      - 0
      - 0
-   * - release 1.1's, SS, TT and FF, each
+     - 57, none clocked
+   * - release 1.1's on its own layout, SS, TT and FF, each
      - 10,402 of 15,738
      - 8,491
      - 6,321 (5,336 scan inputs and outputs)
      - 5,336
+     - none in the layout
 
-``check_setup -no_clock`` found no register in either. The sign-off command
-times the gated registers itself. Its shift runs of release 1.1 give a setup
-and a hold slack at all 15,738 scan inputs at SS, TT and FF, and list the
-5,336 gated registers among the tree's sinks, at 352 to 366 ps of latency at
-SS. The scan input of ``g_tap[0].u_slice.prod_q[0][0]``, behind the first
-slice's gate, has 9,560.3 ps of setup slack and 46.9 ps of hold slack at SS,
-for example, and the register the sign-off takes for the mean of ``clk`` in
-the shift mode (``g_tap[9].u_slice.prod_hi[1][12]``) is a gated one.
+In release 2.0's files ``check_setup -no_clock`` finds the 57 spare flops
+and no other register. It found no register in release 1.1's. Release 1.1's
+shift file at SS, which holds no gate at 0, is kept as one of the check's
+faults. On release 2.0's netlist it leaves the 9,491 gated registers without
+a rising clock edge and clocks 6,247 of the 15,738 scan flops.
+
+The sign-off command times the gated registers itself. Its shift runs of
+release 1.1 give a setup and a hold slack at all 15,738 scan inputs at SS,
+TT and FF, and list the 5,336 gated registers among the tree's sinks, at 352
+to 366 ps of latency at SS. The scan input of
+``g_tap[0].u_slice.prod_q[0][0]``, behind the first slice's gate, has
+9,560.3 ps of setup slack and 46.9 ps of hold slack at SS, for example, and
+the register the sign-off takes for the mean of ``clk`` in the shift mode
+(``g_tap[9].u_slice.prod_hi[1][12]``) is a gated one.
 
 Unconstrained endpoints in the functional mode
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -346,8 +389,9 @@ synchronizers. Each is reached from one port alone, which takes no input
 delay in this mode. Its bound is a ``set_max_delay -ignore_clock_latency``
 from the port with ``set_false_path -hold``, as for every asynchronous
 input. The timer does time that bound (``rst_n`` to ``u_rst_clk.stage1``
-has 487.2 ps of setup slack at SS, for example), but ``check_setup`` takes a
-setup check as constrained only where a clocked arrival reaches it.
+has 466.2 ps of setup slack at SS in release 2.0's file, for example), but
+``check_setup`` takes a setup check as constrained only where a clocked
+arrival reaches it.
 
 The files keep these bounds as they are. An input delay would make the
 ports clocked without a hold check, which the project's constraints give no
@@ -378,9 +422,10 @@ by pattern and with their reasons:
 registers of every file in both modes. Each endpoint that ``check_setup``
 lists must match a row, be reached from that row's port alone and have a
 setup slack, which only a timed bound gives. A chain head is known by its
-port, so a layout with other chains needs no new list. Release 1.2's
-functional files give 27 listed endpoints and no unclocked register at SS,
-TT and FF, and its shift files none of either (record r32 in ``runs/``).
+port, so a layout with other chains needs no new list. Release 2.0's
+functional files give the 27 listed endpoints at SS, TT and FF, as release
+1.2's did (record r32 in ``runs/``), and its shift files none. No file of
+either mode has an unclocked register besides the 57 spare flops.
 
 Note that ``check_setup`` misses a port budget wherever the port's flop also
 sees a clocked arrival, such as the reset register's. With the input delays
@@ -406,8 +451,9 @@ where only the constraints differ. The target prints the largest difference
 of each reading with its port, the differences by clock, and the arrival at
 the file's reference register less that at the sign-off's.
 
-On release 1.2 at SS (record r32 in ``runs/``), as stand-alone slack less
-the sign-off's:
+No comparison of release 2.0 is recorded, so the figures of this section
+are release 1.2's. On release 1.2 at SS (record r32 in ``runs/``), as
+stand-alone slack less the sign-off's:
 
 .. list-table::
    :header-rows: 1
@@ -533,14 +579,15 @@ tester. The scan ports are on the north edge.
      - 88
      - 88
 
-The lengths are those of the release build's chain list
-(``build/pnr/scan_chains.txt``), and ``make scan-shift`` returned every bit
-of every chain after its length at release. A shift of the longest chain
-takes 700 cycles. The chains invert, since the kit's scan flop has only an
-inverted output, so a pattern generator
-must read the chain order and polarity from the routed netlist
-(``netlist/nahanni_adp.v``). ``make scan-shift`` shifts a pattern through
-every chain of that netlist in simulation.
+The lengths are those of release 2.0's chain list
+(``build/pnr/scan_chains.txt``) and equal release 1.2's, though the chains
+were stitched anew on the new placement. A shift of the longest chain takes
+700 cycles. The chains invert, since the kit's scan flop has only an
+inverted output, so a pattern generator must read the chain order and
+polarity from the routed netlist (``netlist/nahanni_adp.v``). ``make
+scan-shift`` shifts a pattern through every chain of that netlist in
+simulation, and at release 1.2 it returned every bit of every chain after
+its length.
 
 Spare cells
 ===========
@@ -578,11 +625,11 @@ cell's kind:
      - spare register, on no scan chain
 
 The placement stage sizes the spares at 0.5% of the cells it counts, so
-their number follows the netlist. In run r30 (record r29 and r30 in
-``runs/``) it counted 83,366 cells and added 60 groups, 420 cells and
-49.0 um\ :sup:`2` in all. Every input of a group is on its tie net, the
-flop's clock, scan enable and scan input included, and every output is left
-open. So the spares never switch and draw only leakage.
+their number follows the netlist. In release 2.0 it counted 80,146 cells
+and added 57 groups, 399 cells and 46.5 um\ :sup:`2` in all. Every input of
+a group is on its tie net, the flop's clock, scan enable and scan input
+included, and every output is left open. So the spares never switch and
+draw only leakage.
 
 The placement stage adds the groups right after its timing-driven global
 placement and finds their places from the cells it has just placed. Half
@@ -592,9 +639,12 @@ likely. The tap field is taken as the box around the middle 90% of the
 ``g_tap[*]`` cells, and the update unit as the box around the middle 80% of
 the ``u_update`` cells. Each grid point moves to the nearest placed cell,
 so that no group lands on a macro or in the ADC's keep-out, and detailed
-placement then legalizes the spares with the rest. In run r30 the cells of
-a group ended within 3.6 um of each other, and the groups fell into the
-floorplan's regions as below:
+placement then legalizes the spares with the rest. In release 2.0, 28
+groups lie on the even grid, 17 over the tap field and 12 at the update
+unit. The cells of each group lie within a box of 3.7 x 1.6 um, and the
+groups fall into the floorplan's regions as below, each counted in the
+region of its centre (the west column ends at x = 59.6 um and the AXI band
+at 101.7 um, and the tap field's halves meet at y = 75.9 um):
 
 .. list-table::
    :header-rows: 1
@@ -611,41 +661,40 @@ floorplan's regions as below:
      - 9
    * - AXI band
      - 11
-     - 3
+     - 0
      - 4
-     - 18
+     - 15
    * - tap field, north half
      - 8
-     - 6
+     - 7
      - 0
-     - 14
+     - 15
    * - tap field, south half
+     - 8
      - 10
-     - 9
      - 0
-     - 19
-   * - all
-     - 30
      - 18
+   * - all
+     - 28
+     - 17
      - 12
-     - 60
+     - 57
 
-In that run the tap field box was x = 87.8 to 229.2 um and y = 10.3 to
-136.3 um, and the update unit box x = 41.0 to 74.3 um and y = 98.4 to
-135.7 um. Both follow the placement, so the routed DEF is the reference for
-where each group lies.
+The tap field box was x = 92.3 to 231.5 um and y = 12.2 to 136.6 um, and
+the update unit box x = 43.1 to 71.0 um and y = 96.9 to 136.9 um. Both
+follow the placement, so the routed DEF is the reference for where each
+group lies.
 
 The gates, the tie cells and the tie nets are marked dont_touch, so the
 repairs after placement neither size nor remove them. The flops are left
-free, because a dont_touch flop stops the clock tree builder, and no later
-step changed them in run r30. The floorplan check (``make check-layout``)
-holds the spare flops off the scan chains and requires their data, scan
-input, scan enable and clock to come from a tie cell. The sign-off's
-structure, equivalence, RTL, placement, grid, crossing, constraint, clock,
-electrical and power checks passed with the spares in place and need no
-entry for them. The equivalence check counts the 15,738 flops on the
-chains and leaves the unused spare flops out, and the placement check
-counts the spares among its placed cells.
+free, because a dont_touch flop stops the clock tree builder. In release
+2.0 no later step resized or removed a spare cell. The floorplan check
+(``make check-layout``) holds the spare flops off the scan chains and
+requires their data, scan input, scan enable and clock to come from a tie
+cell. Release 2.0's whole sign-off passed with the spares in place, and its
+configuration names none of them. The equivalence check counts the 15,738
+flops on the chains and leaves the unused spare flops out, and the
+placement check counts the spares among its placed cells.
 
 Using a spare
 -------------
@@ -679,9 +728,30 @@ Timing at the top
 The block's Liberty models (one a corner) carry every path from a port to
 the first register inside and from the last register to a port, with the
 block's clock insertion. An arc from ``clk`` to an output starts at the
-clock pin. In the release models the middle entry of the ``clk`` to
-``eq_x_valid`` table is 641 ps at SS, 489 ps at TT and 367 ps at
-FF. Paths inside the block are signed off and need no timing at the top.
+clock pin. Release 2.0's models come from the new layout, so a top must
+time the block with them rather than with release 1.2's. The ``clk`` to
+``eq_x_valid`` arc, for example, is longer at every corner, by more than
+the mean insertion grew. The middle entry of release 2.0's tables for it
+lies at an 80 ps clock transition and a 46.08 fF load, where the two
+releases' models give:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Release 2.0
+     - Release 1.2
+   * - SS
+     - 775 ps
+     - 700 ps
+   * - TT
+     - 529 ps
+     - 489 ps
+   * - FF
+     - 388 ps
+     - 367 ps
+
+Paths inside the block are signed off and need no timing at the top.
 
 Three things must be timed flat, with the routed netlist and the SPEF of
 each corner:
@@ -689,7 +759,8 @@ each corner:
 * hold into the block at FF, because hold inside a block read flat has
   come out 4 to 6 ps worse than the block alone on this kit (reported for
   other blocks, not measured on this one), and the block's least hold
-  slack at FF is +6.0 ps (release, ``apb_paddr[4]`` into the APB bridge),
+  slack at FF is +6.4 ps (release 2.0, at the scan input of
+  ``g_tap[1].u_slice.sum_q[0][22]`` from ``g_tap[2].u_slice.ctx_a[0][3]``),
 * the shift mode, which the models leave out,
 * any path that the top adds between the block's AXI ports, since the
   pass-through is two register slices and its ports are budgeted apart.
@@ -697,9 +768,10 @@ each corner:
 The models were written from constraints without ``set_driving_cell``,
 because the writer would otherwise count the clock port's driver into every
 arc (about 25 ps on ASAP7, reported for the kit and not measured here),
-and the top would then read hold from the block as better than it is. Each corner also has a session of its own, because
-with several corners loaded every model took the slow corner's
-clock-to-output, which hides hold at the top.
+and the top would then read hold from the block as better than it is.
+Each corner also has a session of its own, because with several corners
+loaded every model took the slow corner's clock-to-output, which hides hold
+at the top.
 
 Supplies
 ========
@@ -723,10 +795,10 @@ Supplies
 ``VDDA`` never joins ``VDD``, inside the block or at the top. Over the ADC
 every third M9 strap is ``VDDA`` (11 straps, 0.9 um wide), and each reaches
 the ADC's three ``VDDA`` pin straps on M8 through V8 arrays. It must come
-from bumps of its own. The sign-off's LVS found each of the ADC's supply
-pins on its own net, with no short and no open, at release (``VDDA``, ``VDD``
-and ``VSS`` of ``u_adc`` each on its own net in the netlist that the LVS
-traced).
+from bumps of its own. The sign-off's LVS found no short and no open among
+the 100,880 nets of release 2.0's layout. At release 1.2 it also showed
+``VDDA``, ``VDD`` and ``VSS`` of ``u_adc`` each on its own net in the
+netlist that it traced.
 
 Bump sites
 ----------
@@ -768,7 +840,7 @@ The block's share
 
 The 2% limit on each net counts from the bump sites above. The drop at the
 top comes on top of the block's own, so the SoC's budget must leave room
-for both. At release the block used:
+for both. Release 2.0's sign-off gives:
 
 .. list-table::
    :header-rows: 1
@@ -778,22 +850,55 @@ for both. At release the block used:
      - Share of the 2% used
      - Left for the top
    * - ``VDD``
-     - 1.45% (10.2 mV)
-     - 73%
-     - 0.55% (3.8 mV)
+     - 1.578% (11.0 mV)
+     - 79%
+     - 0.422% (3.0 mV)
    * - ``VSS``
-     - 1.46% (10.2 mV)
+     - 1.455% (10.2 mV)
      - 73%
-     - 0.54% (3.8 mV)
+     - 0.545% (3.8 mV)
    * - ``VDDA``
-     - 0.40% (2.8 mV)
+     - 0.396% (2.8 mV)
      - 20%
-     - 1.60% (11.2 mV)
+     - 1.604% (11.2 mV)
+
+The worst ``VDD`` drop lies at ``clkbuf_macro_9`` (192.2, 17.0 um) and the
+worst ``VSS`` drop at a context memory of ``g_tap[12]`` (201.4, 8.9 um),
+both near the south edge of the tap field, and the worst ``VDDA`` drop at
+the ADC. Release 1.2 used 1.45% on ``VDD``, 1.46% on ``VSS`` and 0.40% on
+``VDDA``, so a top planned for release 1.2's figures has less room on
+``VDD`` now.
 
 The figures are a static analysis at the typical corner with the power
-that the sign-off's power check estimated (179.5 mW in all, the ADC's
-40 mW included); no dynamic drop was analysed. A top with a coarser array,
-or without the cluster over the ADC, must repeat the drop analysis.
+that the sign-off's power check estimated on the testbench's workload. No
+dynamic drop was analysed. A top with a coarser array, or without the
+cluster over the ADC, must repeat the drop analysis. The power by group:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Release 2.0
+     - Release 1.2
+   * - clock tree and clock gates
+     - 11.00 mW
+     - 12.95 mW
+   * - registers
+     - 27.72 mW
+     - 34.95 mW
+   * - combinational logic
+     - 24.63 mW
+     - 27.01 mW
+   * - macros, the ADC's 40 mW included
+     - 104.57 mW
+     - 104.61 mW
+   * - all
+     - 167.92 mW
+     - 179.52 mW
+
+The macros' power comes from the ADC's views, the memories' typical views
+and the specification's memory estimates, so it barely moves. Release 1.2's
+groups are those of record r26 in ``runs/``.
 
 ADC views
 =========
@@ -872,14 +977,18 @@ their directions, 2,508 records in all. The supply pins are listed with
 their direction and use, their M9 straps one by one (where the SoC's bumps
 feed them), and their other shapes as a count and a checksum for each layer
 and each via. Any record that differs, on either side, fails the check.
-Release 1.1's views give the same list (record r32 in ``runs/``).
+Release 1.1's views give the same list (record r32 in ``runs/``). Release
+2.0's abstract matches all 1,401 records of the abstract, and each of its
+three timing models all 1,107 records of the models.
 
 It also times the stand-alone constraints. For each mode and corner a fresh
 timer session reads the hand-off netlist, the SPEF and the ADC's Liberty from
 the hand-off with the kit's cell and memory Liberty, and then one hand-off
 file alone. A second session reads the project's constraints, with the
 helper, on the same files. The worst setup and hold slack at every port must
-agree within 0.1 ps, no hand-off file may read another file, and neither
+agree within 0.1 ps. On release 2.0 they differ by 0.0000 ps at each of the
+1,076 ports of the functional files and the 1,100 ports of the shift files,
+at every corner. No hand-off file may read another file, and neither
 session may warn of anything but the warnings listed with their reasons in
 the check's list (``tests/cases/``). In every file of both modes it also
 counts the unconstrained endpoints and unclocked registers (see Stand-alone
@@ -889,6 +998,6 @@ a pin moved by 0.1 um in both the DEF and the abstract, an output that the FF
 model turns into an input, a ground strap on M9 moved by 0.1 um, an
 equalizer input budget of 275 ps in place of 276 ps, a hand-off file that
 sources the helper, a functional file without the bound on ``rst_n``, one
-without the output budget of ``eq_x`` and ``eq_coef``, and release 1.1's
-shift file at SS. Each of the three pin moves is refused by the pin list
-alone.
+without the output budget of ``eq_x`` and ``eq_coef``, release 1.1's
+shift file at SS, and a netlist with one spare flop clocked from ``clk``.
+Each of the three pin moves is refused by the pin list alone.
