@@ -20,8 +20,8 @@ bridge's response bit with ``apb_pready`` ahead of the ``apb_pslverr``
 output buffer, in the place of one DECAPx2 fill cell, and three nets were
 routed again. No other cell moved, and the pins, outline, clock trees and
 power grid are those of release 1.0. Release 1.1's hand-off comes from
-``make eco-handoff``, which writes the same set of files from the ECO's
-layout into ``build/eco/handoff/``.
+``make eco-handoff`` in its commit's tree, which writes the same set of
+files from the ECO's layout into ``build/eco/handoff/``.
 
 Release 1.2 changes no port. It mends the head/zone select: a select that
 followed an earlier one closely could start its first window at the earlier
@@ -31,8 +31,8 @@ an ECO on release 1.1's routed layout: one OA21 restarts the capture unit's
 fill count at each select, in the place of two fill cells, and four nets
 were routed again with every other net held as it was. No cell moved, and
 pins, outline, clock trees, scan chains and power grid are those of release
-1.0. Release 1.2's hand-off comes from ``make eco12-handoff`` and lands in
-``build/eco12/handoff/``. Its shift files also hold the clock gates' test
+1.0. Release 1.2's hand-off comes from ``make eco12-handoff`` in its
+commit's tree and lands in ``build/eco12/handoff/``. Its shift files also hold the clock gates' test
 enables at 0, so that OpenSTA clocks every scan register (see Stand-alone
 constraints).
 
@@ -58,7 +58,9 @@ build folder at commit 1ba0dd2, with its routed layout, hand-off views,
 hand-off check and whole sign-off, which ended in ``SIGNOFF PASS`` (record
 r31 in ``runs/``). The commits from there to release 2.0's change the
 hand-off checks, the release target and the documents, and leave the
-layout's scripts as they were. A figure of an earlier release is named as
+layout's scripts as they were: the release run at 0ab9fed wrote a final
+DEF and netlist equal to r33's byte for byte, and its sign-off ended in
+``SIGNOFF PASS`` as well (record Release 2.0 in ``runs/``). A figure of an earlier release is named as
 such. Those, and the figures that every release shares, such as the
 outline and the pins, come from the earlier release builds: ``make
 signoff`` on a fresh clone of commit 5ebc738 for release 1.0 (record
@@ -451,9 +453,9 @@ where only the constraints differ. The target prints the largest difference
 of each reading with its port, the differences by clock, and the arrival at
 the file's reference register less that at the sign-off's.
 
-No comparison of release 2.0 is recorded, so the figures of this section
-are release 1.2's. On release 1.2 at SS (record r32 in ``runs/``), as
-stand-alone slack less the sign-off's:
+On release 2.0's layout at SS (run on the candidate r33, whose layout
+release 2.0's release run rebuilt byte for byte), as stand-alone slack less
+the sign-off's:
 
 .. list-table::
    :header-rows: 1
@@ -465,47 +467,45 @@ stand-alone slack less the sign-off's:
      - Largest hold difference
    * - sign-off's
      - func
-     - 652 and 1,034
-     - +1.006 ps (``eq_coef[50]``)
-     - +0.424 ps (``m_axi_rdata[89]``)
+     - 711 and 1,041
+     - +0.798 ps (``m_axi_awready``)
+     - +0.752 ps (``m_axi_wdata[101]``)
    * - sign-off's
      - shift
-     - 663 and 1,085
-     - +1.006 ps (``eq_coef[47]``)
-     - +0.424 ps (``m_axi_rdata[89]``)
+     - 665 and 1,092
+     - -0.798 ps (``m_axi_awlen[4]``)
+     - +0.752 ps (``m_axi_wdata[101]``)
    * - hand-off's
      - func
-     - 652 and 1,034
-     - -21.8 ps (``scan_in[7]``)
-     - +16.3 ps (``m_axi_awaddr[20]``)
+     - 711 and 1,041
+     - -19.1 ps (``det_bit[0]``)
+     - +14.7 ps (``eq_coef[9]``)
    * - hand-off's
      - shift
-     - 663 and 1,085
-     - -31.4 ps (``scan_out[9]``)
-     - +27.2 ps (``scan_out[9]``)
+     - 665 and 1,092
+     - -26.6 ps (``scan_out[6]``)
+     - +22.1 ps (``scan_out[6]``)
 
 On the sign-off's SPEF each difference is the arrival difference between
-the two reference registers. For ``clk`` the files name
-``g_tap[6].u_slice.prod_hi[1][6]`` and the sign-off takes
-``g_tap[18].u_slice.sum_q[1][4]``. The file's register is reached 1.005 ps
-later on the late edge and 0.376 ps later on the early edge, which moves
-every ``clk`` budget by as much. The ``axi_clk`` registers differ by -0.233
-and +0.423 ps and the ``apb_clk`` ones by +0.090 and +0.061 ps. The ports
-bounded by ``set_max_delay``, which count from no register, agree within
-0.001 ps. Every row of the sign-off's table that starts at an input or ends
-at an output was matched. At TT and FF the largest differences are 0.897 ps
-and 0.553 ps, again the ``clk`` registers' arrival difference. Release 1.1's
-files, compared by hand the same way, differed by 0.44 ps, with other
-reference registers on both sides.
+the two reference registers. For ``axi_clk`` the files name
+``u_axi.u_ar_in.main_data[5]`` and the sign-off takes
+``u_axi.u_aw_in.skid_data[4]``; the file's register is reached 0.798 ps
+earlier on the late edge and 0.752 ps earlier on the early edge. The
+``clk`` registers differ by -0.576 and +0.417 ps and the ``apb_clk`` ones by
++0.130 and -0.108 ps. Every row of the sign-off's table that starts at an
+input or ends at an output was matched. At release 1.2 the largest
+difference was 1.006 ps, the ``clk`` registers' (record r32 in ``runs/``).
 
 On the hand-off's SPEF the differences are larger, because the two
-extractions differ. The hand-off session's extraction gives 115.2 pF of net
-capacitance in all, the sign-off's 105.5 pF, so a long port path is slower
-in the hand-off's SPEF and in the timing models written with it. Setup
-slack then reads up to 31 ps less than the sign-off's and hold slack up to
-27 ps more, both at ``scan_out[9]`` in the shift mode, whose path runs
-through eight cells. At FF, hold reads up to 11.5 ps more in the functional
-mode (``m_axi_awaddr[20]``) and 15.2 ps more in the shift mode. A top that
+extractions differ. At release 1.2 the hand-off session's extraction gave
+115.2 pF of net capacitance in all and the sign-off's 105.5 pF, so a long
+port path is slower in the hand-off's SPEF and in the timing models written
+with it (the totals were not measured again at release 2.0). At SS setup
+slack reads up to 26.6 ps less than the sign-off's and hold slack up to
+22.1 ps more, both at ``scan_out[6]`` in the shift mode. At release 1.2,
+at FF, hold read up to 11.5 ps more in the functional mode
+(``m_axi_awaddr[20]``) and 15.2 ps more in the shift mode; FF was not
+compared at release 2.0. A top that
 times hold into the block from the hand-off's SPEF or models must therefore
 keep that margin, on top of the flat timing asked for in Timing at the top.
 

@@ -343,3 +343,37 @@ changed nothing, so no netlist with ECO delay cells went through the
 equivalence step in this run. ``make signoff`` was not run with the gate
 among its checks at ee42c65; it was at 47ff123 (r20) and 5ebc738 (release
 1.0), where the gate passed 11 of 11.
+
+CI at release 2.0 (0ab9fed)
+---------------------------
+
+``.ci/run`` ran on a clean clone of release 2.0's commit ``0ab9fed`` with an
+empty build folder, under ``taskset -c 10-13``, beside the release run on
+CPUs 0-9, from 14:16 to 14:50 UTC on 2026-12-22. All 15 steps passed in
+2,056 s (34 min). The layout is release 2.0's: the floorplan takes the fixed
+outline, synthesis gates the banks that load under an enable, and the ECO
+stage returns cells on slack to RVT. An earlier run of the same commit on
+another machine of the same kind passed the same 15 steps in 839 s; its log
+went with that machine, and the times below are this run's. The release run
+beside it held ten CPUs throughout, so the steps that the sign-off command
+runs took longer than alone.
+
+=================  =======  ===============================================
+Step               Time     Note
+=================  =======  ===============================================
+views              2 s
+design             164 s    lock 3 of 3, design 14 of 14, bench 17 of 17
+coverage           168 s    5 of 5 items
+mutants            519 s    2 of 2 items: 26 of 30 and 18 of 20
+synthesis          21 s
+layout             686 s    floorplan to the ECO stage, 89,857 cells
+layout-gate        2 s      11 of 11, setup +1.134 ps at SS, hold +6.390 ps
+layout-gate-cases  3 s      12 cases, each accepted or refused as expected
+equivalence        56 s     ECO netlist, equivalent
+early              385 s    placement, exceptions, constrained, sdc
+floorplan          11 s     SLVT share 13.4% of 83,559 cells, placed
+xcheck             11 s     RTL and synthesized netlist
+xcheck-routed      25 s     routed netlist
+error-lag          1 s      113, 119 and 124 cycles at EQ_LAG 4, 10, 15
+select-bounds      2 s      6 cases
+=================  =======  ===============================================

@@ -65,3 +65,4 @@ r30,eco,-82.7,-82.7,5.3,,0,14167.5,"r29 with flow/spares.tcl after global placem
 r32,handoff,,,,,,,"hand-off checks on release 1.2's views for a drop-in release: the committed pin list of release 1.2 (2,508 records) compared by make handoff-check, the 27 endpoints that the functional files leave unconstrained listed with their reasons, 12 faults refused; the stand-alone port slacks within 1.006 ps of the sign-off's at SS on the sign-off's SPEF and up to 31.4 ps apart on the hand-off's own (see r32_handoff_dropin.rst)"
 r31,eco,1.1,0.0,6.4,0,0,13593.8,"the power measures layout by layout from the rolled-in RTL: synthesis clock gates (4 to 64 bits), pair sums loaded in drain cycles, delay cells for hold, cells on slack returned to RVT, spares; 179.5 mW at release 1.2 to 167.9 mW; two clock tree trials not kept (see r31_power_measures.rst)"
 r33,signoff,8.6,0.0,6.4,0,0,13593.8,"make signoff at 1ba0dd2 with --record from an empty build: SIGNOFF PASS (30 passed; frozen, antenna, levels N/A), power 167.9 mW (goal at most 172.0), 75,539 cells at synthesis; the hand-off check failed on the 57 spare flops, since mended (see r31_power_measures.rst)"
+release-2.0,signoff,8.6,0.0,6.4,0,0,13593.8,"make release on a fresh clone of 0ab9fed (release 2.0), 9,508 s on ten CPUs: releases 1.0 to 1.2 rebuilt equal to their release runs, SIGNOFF PASS (31 passed; frozen, antenna, levels N/A), goals 7/7, faults 2/2, record 19/19; final DEF and netlist equal to r33 (see release_2.0.rst); CI 15 of 15 in 2,056 s"
