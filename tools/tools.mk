@@ -21,7 +21,10 @@ SS_CELL_LIBS := $(foreach vt,RVT LVT SLVT,$(foreach group,AO INVBUF OA SIMPLE,$(
 EQUIV_LIBS    = $(SS_CELL_LIBS) $(KIT_LIB_DIR)/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib $(KIT_LIB_DIR)/asap7sc7p5t_SEQ_SLVT_SS_nldm_220123.lib
 PHYSICAL_ONLY = $(foreach vt,R L SL,$(foreach cell,DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10 FILLER FILLERxp5 TAPCELL,$(cell)_ASAP7_75t_$(vt)))
 
-SYNTH_SETTINGS = $(SYNTH_TOOL_VERSION) threads=$(SYNTH_THREADS) blackboxes=$(SYNTH_BLACKBOXES) gate_bits=$(SYNTH_GATE_MIN_BITS):$(SYNTH_GATE_MAX_BITS)
+SYNTH_SETTINGS = $(SYNTH_TOOL_VERSION) threads=$(SYNTH_THREADS) blackboxes=$(SYNTH_BLACKBOXES) gate_bits=$(SYNTH_GATE_MIN_BITS):$(SYNTH_GATE_MAX_BITS)$(if $(DEFINES), defines=$(DEFINES))
+
+# The design file's defines, as the RTL reader takes them
+SYNTH_DEFINE_ARGS = $(addprefix +define+,$(DEFINES))
 
 # Synthesis of $(TOP) into $(SYN_DIR)
 define run-synthesis
@@ -30,7 +33,7 @@ define run-synthesis
 	SYNTH_TOP=$(TOP) SYNTH_DIR=$(SYN_DIR) SYNTH_SDC=$(FUNC_SDC) \
 	SYNTH_MACRO_LIBS="$(MACRO_LIBS_SS)" SYNTH_BLACKBOXES="$(SYNTH_BLACKBOXES)" \
 	SYNTH_THREADS=$(SYNTH_THREADS) SYNTH_GATE_MIN_BITS=$(SYNTH_GATE_MIN_BITS) SYNTH_GATE_MAX_BITS=$(SYNTH_GATE_MAX_BITS) \
-	taskset -c $(SYNTH_CPUS) gatesyn tools/synth.tcl $(SYNTH_FILES) > $(SYN_DIR)/synth.log 2>&1 \
+	taskset -c $(SYNTH_CPUS) gatesyn tools/synth.tcl $(SYNTH_DEFINE_ARGS) $(SYNTH_FILES) > $(SYN_DIR)/synth.log 2>&1 \
 	  || { tail -30 $(SYN_DIR)/synth.log; exit 1; }
 	@grep -E "^(cells|registers|area|worst slack|total negative slack) " $(SYN_DIR)/reports/results.txt
 endef
@@ -49,7 +52,7 @@ define run-equivalence
 	rm -rf $(EQUIV_DIR) && mkdir -p $(EQUIV_DIR)/in
 	gatesyn ref --top $(TOP) $(foreach lib,$(SS_CELL_LIBS) $(MACRO_LIBS_SS),--lib $(lib)) \
 	  $(if $(2),--remove-port scan_out) -o $(EQUIV_DIR)/in/ref.v --findings $(EQUIV_DIR)/in/findings.txt \
-	  $(SYNTH_FILES) > $(EQUIV_DIR)/ref.log 2>&1 || { tail -20 $(EQUIV_DIR)/ref.log; exit 1; }
+	  $(SYNTH_DEFINE_ARGS) $(SYNTH_FILES) > $(EQUIV_DIR)/ref.log 2>&1 || { tail -20 $(EQUIV_DIR)/ref.log; exit 1; }
 	$(if $(2),$(PYTHON) tools/drop_output.py $(1) $(EQUIV_DIR)/in/net.v scan_out,cp $(1) $(EQUIV_DIR)/in/net.v)
 	cp -r $(SYN_DIR)/stages $(EQUIV_DIR)/in/stages
 	{ echo "input_paths:"; \
