@@ -1,10 +1,20 @@
 # Nahanni-ADP build: synthesis, layout, equivalence and sign-off
 
 TOP     := nahanni_adp
-BUILD   := build
-SYN_DIR := $(BUILD)/syn
-SIGNOFF := signoff/$(TOP).toml
 PYTHON  ?= python3
+
+# Configuration
+# CONFIG picks the design file, build folder, outline and sign-off file:
+# nahanni_adp is the block at 20 taps, nahanni_adp_t16 the derivative at 16.
+CONFIG  ?= nahanni_adp
+CONFIGS := nahanni_adp nahanni_adp_t16
+ifeq ($(filter $(CONFIG),$(CONFIGS)),)
+$(error CONFIG must be one of $(CONFIGS))
+endif
+CONFIG_FILE := config/$(CONFIG).mk
+include $(CONFIG_FILE)
+SYN_DIR := $(BUILD)/syn
+SIGNOFF := signoff/$(CONFIG).toml
 
 # CPUs
 # Every pinned step runs on CPUS unless given a set of its own, and CPUS
@@ -18,7 +28,13 @@ CPUS    ?= $(ALLOWED_CPUS)
 JOBS    ?= 4
 SIGNOFF_RUN = taskset -c $(CPUS) signoff run $(SIGNOFF) -j $(JOBS)
 
-RTL_FILES := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+RTL_FILES := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("$(DESIGN_FILE)"))["files"]))')
+
+# The design file's defines reach synthesis, the equivalence reference and
+# every simulation. TAPS is the package's default unless ADP_TAPS is given.
+DEFINES     := $(shell $(PYTHON) -c 'import json; print(" ".join("%s=%s" % item for item in (json.load(open("$(DESIGN_FILE)")).get("defines") or {}).items()))')
+SIM_DEFINES := $(addprefix +define+,$(DEFINES))
+TAPS        := $(or $(patsubst ADP_TAPS=%,%,$(filter ADP_TAPS=%,$(DEFINES))),20)
 FUNC_SDC  := constraints/$(TOP)_func.sdc
 SDC_FILES := $(wildcard constraints/*.sdc)
 
@@ -40,7 +56,7 @@ ROUTED_NETLIST      ?= $(BUILD)/pnr/final.v
 .PHONY: all synth equiv equiv-rollin ci signoff release releases clean macro-views FORCE
 .PHONY: xcheck xcheck-routed error-lag select-bounds enable-shares power-breakdown handoff handoff-gds handoff-lef handoff-lib handoff-spef handoff-netlist
 .PHONY: handoff-sdc handoff-adc handoff-pins handoff-check handoff-sdc-check handoff-check-faults adc-dout-slack
-.PHONY: handoff-signoff-compare
+.PHONY: handoff-signoff-compare same-as-release
 
 all: synth
 
@@ -85,6 +101,10 @@ ROLLIN_DIR     = $(realpath $(BUILD))/rollin
 ROLLIN_UNIT   := adp_tap_slice
 ROLLIN_FILES  := rtl/adp_pkg.sv rtl/adp_clock_gate.sv rtl/adp_sram_32x46.sv rtl/adp_tap_slice.sv
 
+# The package may differ from the rolled-in one only in taking TAPS from a
+# define. Without the define and with comments taken out, both must be equal.
+package-at-default = sed -e '/^`ifdef ADP_TAPS/,/^`else/d' -e '/^`endif/d' -e 's://.*$$::' -e '/^[[:space:]]*$$/d' $(1)
+
 equiv-rollin:
 	@mkdir -p $(BUILD)
 	rm -rf $(BUILD)/rollin && mkdir -p $(BUILD)/rollin/src
@@ -93,7 +113,11 @@ equiv-rollin:
 	  cmp -s $$file $(BUILD)/rollin/src/$$file || changed="$$changed $$file"; \
 	done; \
 	echo "changed since $(ROLLIN_COMMIT):$$changed"; \
-	[ "$$changed" = " rtl/$(ROLLIN_UNIT).sv" ] || { echo "equiv-rollin: expected only rtl/$(ROLLIN_UNIT).sv to change"; exit 1; }
+	[ "$$changed" = " rtl/adp_pkg.sv rtl/$(ROLLIN_UNIT).sv" ] || \
+	  { echo "equiv-rollin: expected only rtl/adp_pkg.sv and rtl/$(ROLLIN_UNIT).sv to change"; exit 1; }
+	$(call package-at-default,rtl/adp_pkg.sv) > $(BUILD)/rollin/adp_pkg_default.sv
+	$(call package-at-default,$(BUILD)/rollin/src/rtl/adp_pkg.sv) > $(BUILD)/rollin/adp_pkg_rollin.sv
+	cmp $(BUILD)/rollin/adp_pkg_default.sv $(BUILD)/rollin/adp_pkg_rollin.sv
 	$(call run-unit-equivalence,$(ROLLIN_UNIT),$(ROLLIN_FILES),$(addprefix $(ROLLIN_DIR)/src/,$(ROLLIN_FILES)),$(ROLLIN_DIR)/$(ROLLIN_UNIT))
 
 # Four-state reset check
@@ -103,7 +127,7 @@ equiv-rollin:
 XCHECK_DIR    := $(BUILD)/xcheck
 XCHECK_MODELS := $(foreach macro,fakeregfile_32x46 fakeregfile_128x64 fakeram7_64x256 rx_adc,--models models/$(macro).sv)
 XCHECK = $(PYTHON) scripts/xcheck.py --bench tests/xprop_tb.sv $(XCHECK_MODELS) \
-  --cells $(FLOW_HOME)/platforms/asap7/verilog/stdcell --simulator "$(XCHECK_SIM)"
+  --cells $(FLOW_HOME)/platforms/asap7/verilog/stdcell --simulator "$(XCHECK_SIM) $(SIM_DEFINES)"
 
 xcheck: $(SYN_DIR)/$(TOP).v
 	$(XCHECK) $(addprefix --design ,$(RTL_FILES)) --work $(XCHECK_DIR)/rtl
@@ -127,7 +151,7 @@ error-lag:
 	@failed=0; \
 	for lag in $(ERROR_LAG_LAGS); do \
 	  log=$(ERROR_LAG_DIR)/eq_lag_$$lag.log; \
-	  $(ERROR_LAG_SIM) $(addprefix -v ,$(ERROR_LAG_CELLS)) $(ERROR_LAG_MODELS) $(RTL_FILES) tests/error_lag_tb.sv \
+	  $(ERROR_LAG_SIM) $(SIM_DEFINES) $(addprefix -v ,$(ERROR_LAG_CELLS)) $(ERROR_LAG_MODELS) $(RTL_FILES) tests/error_lag_tb.sv \
 	    --top error_lag_tb +eq_lag=$$lag > $$log 2>&1; status=$$?; \
 	  grep -E '^(FIGURE|NOTE|ERROR)' $$log | sed "s/^/eq_lag_$$lag: /"; \
 	  if [ $$status -ne 0 ] || ! grep -q '^ERROR LAG PASS' $$log; then \
@@ -144,7 +168,7 @@ ENABLE_DIR := $(BUILD)/enables
 
 enable-shares:
 	@mkdir -p $(ENABLE_DIR)
-	$(ENABLE_SHARES_SIM) $(addprefix -v ,$(ERROR_LAG_CELLS)) $(ERROR_LAG_MODELS) $(RTL_FILES) \
+	$(ENABLE_SHARES_SIM) $(SIM_DEFINES) $(addprefix -v ,$(ERROR_LAG_CELLS)) $(ERROR_LAG_MODELS) $(RTL_FILES) \
 	  tb/adp_tb_pkg.sv tb/nahanni_adp_tb.sv scripts/enable_probe.sv \
 	  +test=workload +period_ns=0.68965 +enable_dump=$(ENABLE_DIR)/workload.vcd > $(ENABLE_DIR)/workload.log 2>&1 \
 	  || { tail -20 $(ENABLE_DIR)/workload.log; exit 1; }
@@ -173,7 +197,7 @@ SELECT_BOUNDS_SIM ?= $(ERROR_LAG_SIM)
 select-bounds:
 	@mkdir -p $(SELECT_BOUNDS_DIR)
 	@log=$(SELECT_BOUNDS_DIR)/select_bounds.log; \
-	$(SELECT_BOUNDS_SIM) $(addprefix -v ,$(ERROR_LAG_CELLS)) $(ERROR_LAG_MODELS) $(RTL_FILES) tests/select_bounds_tb.sv \
+	$(SELECT_BOUNDS_SIM) $(SIM_DEFINES) $(addprefix -v ,$(ERROR_LAG_CELLS)) $(ERROR_LAG_MODELS) $(RTL_FILES) tests/select_bounds_tb.sv \
 	  --top select_bounds_tb > $$log 2>&1; status=$$?; \
 	grep -E '^(NOTE|ERROR|SELECT BOUNDS)' $$log; \
 	if [ $$status -ne 0 ] || ! grep -q '^SELECT BOUNDS PASS' $$log; then \
@@ -620,6 +644,19 @@ endif
 releases:
 	$(PYTHON) scripts/rebuild_releases.py --table $(RELEASE_TABLE) --work $(RELEASE_DIR) --cpus $(CPUS) \
 	  --environment "$(STARTING_ENVIRONMENT)" $(if $(RELEASES),--only $(RELEASES))
+
+# The head against release 2.0
+# The block's configuration at this commit must still build release 2.0's
+# final DEF and netlist, byte for byte.
+SAME_AS_RELEASE := 2.0
+
+same-as-release:
+ifneq ($(CONFIG),nahanni_adp)
+	@echo "same-as-release: release $(SAME_AS_RELEASE) is the nahanni_adp configuration"; exit 1
+endif
+	$(SUBMAKE) final
+	$(PYTHON) scripts/rebuild_releases.py --table $(RELEASE_TABLE) --work $(RELEASE_DIR) --cpus $(CPUS) \
+	  --environment "" --built-here --only $(SAME_AS_RELEASE)
 
 # Release build: the earlier releases rebuilt from their commits, then the
 # whole sign-off with the release bars

@@ -14,6 +14,11 @@ SITE = 0.054
 M4_OFFSET, M4_PITCH = 0.012, 0.048
 M5_OFFSET, M5_PITCH = 0.012, 0.048
 
+# Narrowest channel between side-by-side coefficient memories, and the rows
+# kept south of an ADC at the column's south end
+MIN_CHANNEL = 6.0
+SOUTH_ROWS = 10
+
 # The router centres a pin on its location and makes it 0.084 um deep, so each
 # location sits half that depth inside the die to keep the pin within the outline.
 PIN_DEPTH = 0.084
@@ -134,6 +139,9 @@ def main():
     parser.add_argument("--aspect", type=float, required=True)
     parser.add_argument("--margin", type=float, required=True)
     parser.add_argument("--west-share", type=float, required=True)
+    parser.add_argument("--west-column", choices=("stack", "side"), default="stack")
+    parser.add_argument("--taps", type=int, required=True)
+    parser.add_argument("--context-master", default="fakeregfile_32x46")
     parser.add_argument("--adc-halo", type=float, required=True)
     parser.add_argument("--outline", required=True)
     parser.add_argument("--pins", required=True)
@@ -165,16 +173,28 @@ def main():
     if unknown:
         sys.exit("floorplan: no LEF view for %s" % ", ".join(sorted(unknown)))
 
+    # A netlist of another configuration must not pass for this one
+    contexts = masters.get(args.context_master, 0)
+    if contexts != 2 * args.taps:
+        sys.exit("floorplan: %d %s in the netlist, where %d taps need %d"
+                 % (contexts, args.context_master, args.taps, 2 * args.taps))
+
     core_area = (cell_area + macro_area) / args.utilization
     core_width = snap_up(math.sqrt(core_area * args.aspect), SITE)
     core_height = snap_up(core_width / args.aspect, 2 * ROW)
 
-    # The west column stacks both coefficient memories, the ADC and its two
-    # halos. A smaller netlist must not shrink the core below that stack, so
-    # the outline then grows at the same aspect and the utilization drops.
-    column = (2 * sizes[args.coefficient_master][1] + sizes[args.adc_master][1]
-              + 2 * args.adc_halo + 2 * ROW)
-    if core_height < column:
+    # The stacked west column holds both coefficient memories, the ADC and its
+    # two halos. A smaller netlist must not shrink the core below that stack,
+    # so the outline then grows at the same aspect and the utilization drops.
+    # Side by side, the memories sit north of the ADC and the core keeps its
+    # measured size.
+    coefficient_width, coefficient_height = sizes[args.coefficient_master]
+    adc_width, adc_height = sizes[args.adc_master]
+    if args.west_column == "stack":
+        column = 2 * coefficient_height + adc_height + 2 * args.adc_halo + 2 * ROW
+    else:
+        column = coefficient_height + adc_height + 2 * args.adc_halo + (SOUTH_ROWS + 2) * ROW
+    if core_height < column and args.west_column == "stack":
         core_height = snap_up(column, 2 * ROW)
         core_width = snap_up(core_height * args.aspect, SITE)
         print("floorplan: core raised to the west column's %.2f um, utilization %.1f%%"
@@ -204,8 +224,17 @@ def main():
     west_x1 = snap(core[0] + args.west_share * core_width, SITE)
     band = (west_x1, snap_up(west_x1 + band_width, SITE))
 
-    adc_width, adc_height = sizes[args.adc_master]
-    adc_y = snap(core[1] + (core_height - adc_height) / 2, ROW)
+    if args.west_column == "stack":
+        adc_y = snap(core[1] + (core_height - adc_height) / 2, ROW)
+    else:
+        # Ten rows stay south of the halo, so that the M9 straps over the ADC
+        # reach rails beyond both of its ends.
+        adc_y = snap_up(core[1] + SOUTH_ROWS * ROW + args.adc_halo, ROW)
+        if core_height < column:
+            sys.exit("floorplan: core %.2f um is lower than the side-by-side column's %.2f um" % (core_height, column))
+        channel = west_x1 - core[0] - 2 * coefficient_width
+        if channel < MIN_CHANNEL:
+            sys.exit("floorplan: the west column leaves %.2f um between the coefficient memories" % channel)
     adc = (core[0], adc_y, core[0] + adc_width, adc_y + adc_height)
 
     # West edge on M4
@@ -239,9 +268,16 @@ def main():
             layer, pin_x, pin_y = lef_pins[args.adc_master][adc_pin]
             place(port, "M4", 0.0, m4_track(adc[1] + pin_y))
             placed.add(port)
-    clock_y = m4_track(adc[3] + args.adc_halo + 3.0)
+    # With the ADC at the south end, the clock enters at mid-height between
+    # the ADC and the memories, and the reset beside the ADC.
+    if args.west_column == "stack":
+        clock_y = m4_track(adc[3] + args.adc_halo + 3.0)
+        reset_y = m4_track(adc[1] - args.adc_halo - 3.0)
+    else:
+        clock_y = m4_track(die_height / 2)
+        reset_y = m4_track(adc[3] + args.adc_halo + 3.0)
     place("clk", "M4", 0.0, clock_y)
-    place("rst_n", "M4", 0.0, m4_track(adc[1] - args.adc_halo - 3.0))
+    place("rst_n", "M4", 0.0, reset_y)
     placed.update(("clk", "rst_n"))
 
     # East edge on M4: detector and equalizer ports, spread over the middle half
@@ -292,6 +328,8 @@ def main():
         out.write("set band_box {%.4f %.4f %.4f %.4f}\n" % (band[0], core[1], band[1], core[3]))
         out.write("set adc_origin {%.4f %.4f}\n" % adc[:2])
         out.write("set adc_halo %.4f\n" % args.adc_halo)
+        out.write("set west_column %s\n" % args.west_column)
+        out.write("set west_x1 %.4f\n" % west_x1)
     with open(args.pins, "w") as out:
         out.write("# Written by flow/floorplan.py: edge pins\n")
         out.write("\n".join(pin_lines) + "\n")
@@ -303,6 +341,8 @@ def main():
         "die": [0, 0, die_width, die_height],
         "core": list(core),
         "west_x1": west_x1,
+        "west_column": args.west_column,
+        "taps": args.taps,
         "band": [band[0], band[1]],
         "adc": list(adc),
         "adc_halo": args.adc_halo,

@@ -2,9 +2,9 @@
 
 -include tools/pnr.mk
 
-PNR_DIR       ?= build/pnr
+PNR_DIR       ?= $(BUILD)/pnr
 FLOW_DIR      ?= flow
-PNR_NETLIST  ?= build/syn/nahanni_adp.v
+PNR_NETLIST  ?= $(BUILD)/syn/nahanni_adp.v
 FLOW_SDC      ?= constraints/nahanni_adp_func.sdc
 FLOW_SHIFT_SDC ?= constraints/nahanni_adp_shift.sdc
 ADC_LEF       ?= views/rx_adc.lef
@@ -19,12 +19,18 @@ KLAYOUT       ?= klayout
 # Floorplan
 # The die is the specification's outline, fixed at RTL freeze from a 62%
 # starting utilization, so that every netlist keeps the same outline and pins.
+# The configuration gives it, with the west column's share and arrangement:
+# stack puts a coefficient memory north and south of a centred ADC, side puts
+# both side by side north of an ADC at the column's south end. Until a
+# configuration's freeze, DIE_SIZE is empty and the outline is measured.
 DIE_SIZE         ?= 240.84 151.74
 CORE_UTILIZATION ?= 0.62
 CORE_ASPECT      ?= 1.6
 CORE_MARGIN      ?= 1.08
 WEST_SHARE       ?= 0.245
+WEST_COLUMN      ?= stack
 ADC_HALO         ?= 4
+TAPS             ?= 20
 
 # Scan
 SCAN_CHAINS     ?= 24
@@ -77,7 +83,7 @@ FORCE:
 
 COMMON_INPUTS = $(FLOW_DIR)/flow.mk $(FLOW_DIR)/libs.tcl $(ADC_LEF) $(ADC_LIB_SLOW) $(ADC_LIB_FAST)
 
-FLOORPLAN_INPUTS = $(COMMON_INPUTS) $(PNR_NETLIST) $(FLOW_SDC) $(FLOW_DIR)/floorplan.py \
+FLOORPLAN_INPUTS = $(COMMON_INPUTS) $(CONFIG_FILE) $(PNR_NETLIST) $(FLOW_SDC) $(FLOW_DIR)/floorplan.py \
   $(FLOW_DIR)/floorplan.tcl $(FLOW_DIR)/macros.tcl $(FLOW_DIR)/pdn.tcl $(FLOW_DIR)/scan.tcl \
   $(FLOW_DIR)/bumps.py
 
@@ -88,8 +94,9 @@ $(PNR_DIR)/1_floorplan.odb: $(call hashes,$(FLOORPLAN_INPUTS))
 	  --lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
 	  --lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
 	  $(patsubst %,--lef %,$(MACRO_LEFS) $(ADC_LEF)) \
-	  --utilization $(CORE_UTILIZATION) --die $(DIE_SIZE) --aspect $(CORE_ASPECT) --margin $(CORE_MARGIN) \
-	  --west-share $(WEST_SHARE) --adc-halo $(ADC_HALO) \
+	  --utilization $(CORE_UTILIZATION) $(if $(strip $(DIE_SIZE)),--die $(DIE_SIZE)) --aspect $(CORE_ASPECT) \
+	  --margin $(CORE_MARGIN) --west-share $(WEST_SHARE) --west-column $(WEST_COLUMN) --adc-halo $(ADC_HALO) \
+	  --taps $(TAPS) \
 	  --outline $(PNR_DIR)/outline.tcl --pins $(PNR_DIR)/pins.tcl --json $(PNR_DIR)/floorplan.json
 	$(PNR) -log $(PNR_DIR)/logs/1_floorplan.log $(FLOW_DIR)/floorplan.tcl
 	$(FLOW_PYTHON) $(FLOW_DIR)/bumps.py --def $(PNR_DIR)/1_floorplan.def --adc-lef $(ADC_LEF) \
@@ -184,7 +191,8 @@ CHECK_FLOORPLAN = $(FLOW_PYTHON) scripts/check_floorplan.py \
   --lef $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
   $(foreach vt,R L SL,--lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
   $(patsubst %,--lef %,$(MACRO_LEFS) $(ADC_LEF)) \
-  --utilization $(CORE_UTILIZATION) --die $(DIE_SIZE) --aspect $(CORE_ASPECT) --adc-halo $(ADC_HALO) \
+  --utilization $(CORE_UTILIZATION) $(if $(strip $(DIE_SIZE)),--die $(DIE_SIZE)) --aspect $(CORE_ASPECT) \
+  --adc-halo $(ADC_HALO) --taps $(TAPS) \
   --chains-expected $(SCAN_CHAINS) --max-chain $(SCAN_MAX_LENGTH)
 
 check-floorplan: $(PNR_DIR)/2_place.odb

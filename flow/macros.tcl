@@ -42,17 +42,33 @@ set adc_box [$adc getBBox]
 set adc_x1 [expr {[$adc_box xMax] / double($dbu)}]
 set adc_y1 [expr {[$adc_box yMax] / double($dbu)}]
 
-# Coefficient memories in the west corners, mirrored so their pins face the update logic
+# Coefficient memories
+# Stacked, they sit in the west corners, mirrored so their pins face the
+# update logic. Side by side at the north end of the column, the west one is
+# mirrored and the east one is not, so both pin edges face the channel
+# between them, which holds the update unit's memory registers.
 set coefficient_macros [macros_of $block fakeram7_64x256]
 if {[llength $coefficient_macros] != 2} {
   error "floorplan: expected two fakeram7_64x256, found [llength $coefficient_macros]"
 }
-set coefficient_height 46.8
+set coefficient_master [[lindex $coefficient_macros 0] getMaster]
+set coefficient_width [expr {[$coefficient_master getWidth] / double($dbu)}]
+set coefficient_height [expr {[$coefficient_master getHeight] / double($dbu)}]
 set north_y [snap_down [expr {$core_y1 - $coefficient_height}] $core_y0 $row_height]
-place_fixed [lindex $coefficient_macros 0] $core_x0 $north_y MY
-place_fixed [lindex $coefficient_macros 1] $core_x0 $core_y0 MY
-if {$north_y < $adc_y1 + $adc_halo || $core_y0 + $coefficient_height > $adc_y - $adc_halo} {
-  error "floorplan: the coefficient memories reach into the ADC halo; the core is too short"
+if {$west_column eq "stack"} {
+  place_fixed [lindex $coefficient_macros 0] $core_x0 $north_y MY
+  place_fixed [lindex $coefficient_macros 1] $core_x0 $core_y0 MY
+  if {$north_y < $adc_y1 + $adc_halo || $core_y0 + $coefficient_height > $adc_y - $adc_halo} {
+    error "floorplan: the coefficient memories reach into the ADC halo; the core is too short"
+  }
+} else {
+  set east_x [snap_down [expr {$west_x1 - $coefficient_width}] $core_x0 $site_width]
+  place_fixed [lindex $coefficient_macros 0] $core_x0 $north_y MY
+  place_fixed [lindex $coefficient_macros 1] $east_x $north_y R0
+  if {$north_y < $adc_y1 + $adc_halo} {
+    error "floorplan: the coefficient memories reach into the ADC halo; the core is too short"
+  }
+  puts "floorplan: coefficient channel [format %.2f [expr {$east_x - $core_x0 - $coefficient_width}]] um"
 }
 
 # Delay line at the west end of the tap field, pins towards the error unit

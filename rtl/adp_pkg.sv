@@ -1,7 +1,13 @@
 package adp_pkg;
 
   // sizing
+  // TAPS is set for each configuration by its design file's ADP_TAPS: 20 for
+  // the block, 16 for the derivative. Without the define it is 20.
+`ifdef ADP_TAPS
+  localparam int TAPS = `ADP_TAPS;
+`else
   localparam int TAPS = 20;
+`endif
   localparam int SCAN_CHAINS = 24;
 
   // sample formats

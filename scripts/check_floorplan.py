@@ -20,6 +20,8 @@ EDGES = [
 SIGNAL_LAYERS = {"M1", "M2", "M3", "M4", "M5", "M6", "M7"}
 SLVT_LIMIT = 28.0
 REGION_DENSITY_LIMIT = 0.85
+# Side by side, the west coefficient memory is mirrored and the east one is not
+SIDE_ORIENTATIONS = {True: "FN", False: "N"}
 ORIENTATIONS = {"fakeregfile_32x46": "FN", "fakeregfile_128x64": "FN",
                 "fakeram7_64x256": "FN", "rx_adc": "N"}
 
@@ -144,7 +146,9 @@ def main():
     parser.add_argument("--route", required=True)
     parser.add_argument("--lef", action="append", required=True)
     parser.add_argument("--utilization", type=float, required=True)
-    parser.add_argument("--die", type=float, nargs=2, required=True, metavar=("WIDTH", "HEIGHT"))
+    parser.add_argument("--die", type=float, nargs=2, metavar=("WIDTH", "HEIGHT"),
+                        help="the frozen outline; without it, the floorplan step's measured one")
+    parser.add_argument("--taps", type=int, required=True)
     parser.add_argument("--aspect", type=float, required=True)
     parser.add_argument("--adc-halo", type=float, required=True)
     parser.add_argument("--chains-expected", type=int, required=True)
@@ -168,8 +172,15 @@ def main():
     # Outline
     # The outline is fixed, so the starting utilization of a new netlist is
     # reported against the 62% that set it.
-    result.check(abs(die[2] - die[0] - args.die[0]) < 1e-6 and abs(die[3] - die[1] - args.die[1]) < 1e-6,
-                 "die %.3f x %.3f um (fixed %.3f x %.3f)" % (die[2] - die[0], die[3] - die[1], *args.die))
+    if args.die:
+        result.check(abs(die[2] - die[0] - args.die[0]) < 1e-6 and abs(die[3] - die[1] - args.die[1]) < 1e-6,
+                     "die %.3f x %.3f um (fixed %.3f x %.3f)" % (die[2] - die[0], die[3] - die[1], *args.die))
+    else:
+        measured = plan["die"][2:]
+        result.check(abs(die[2] - die[0] - measured[0]) < 1e-6 and abs(die[3] - die[1] - measured[1]) < 1e-6,
+                     "die %.3f x %.3f um (measured %.3f x %.3f, not yet frozen)"
+                     % (die[2] - die[0], die[3] - die[1], *measured))
+    column = plan.get("west_column", "stack")
     start = (plan["cell_area_scan_um2"] + plan["macro_area_um2"]) / core_area
     print("note  starting utilization %.1f%% (the outline was set at %.0f%%)" % (100 * start, 100 * args.utilization))
     result.check(abs(core_width / core_height - args.aspect) <= 0.02,
@@ -204,6 +215,8 @@ def main():
         inside = core[0] - 1e-6 <= x and x + width <= core[2] + 1e-6 and core[1] - 1e-6 <= y and y + height <= core[3] + 1e-6
         result.check(inside, "%s inside the core" % name)
         expected = ORIENTATIONS.get(master)
+        if master == "fakeram7_64x256" and column == "side":
+            expected = SIDE_ORIENTATIONS[min(m[2] for m in macros if m[1] == master) == x]
         result.check(orient == expected, "%s orientation %s (expected %s)" % (name, orient, expected))
     clashes = []
     for i, a in enumerate(macros):
@@ -223,6 +236,14 @@ def main():
     coefficient = sorted([m for m in macros if m[1] == "fakeram7_64x256"], key=lambda m: m[3])
     result.check(len(coefficient) == 2 and all(m[2] + m[4] <= plan["west_x1"] for m in coefficient),
                  "coefficient memories in the west column")
+    halo_top = adc_box[3] + args.adc_halo
+    if column == "side" and len(coefficient) == 2:
+        west, east = sorted(coefficient, key=lambda m: m[2])
+        result.check(adc_box[3] < (core[1] + core[3]) / 2, "ADC at the south end of the west column")
+        result.check(west[3] == east[3] and west[3] >= halo_top - 1e-6,
+                     "coefficient memories side by side north of the ADC's halo")
+        result.check(east[2] - west[2] - west[4] >= 6.0 - 1e-6,
+                     "channel of %.2f um between the coefficient memories" % (east[2] - west[2] - west[4]))
     delay = [m for m in macros if m[1] == "fakeregfile_128x64"]
     result.check(len(delay) == 1 and plan["band"][1] - 0.1 <= delay[0][2] <= plan["band"][1] + 10,
                  "delay line at the west end of the tap field")
@@ -232,6 +253,7 @@ def main():
         index = int(re.search(r"(\d+)", m[0]).group(1))
         slices[index].append(m)
     taps = len(slices)
+    result.check(taps == args.taps, "%d tap slices (the configuration's %d)" % (taps, args.taps))
     middle = (core[1] + core[3]) / 2
     north = [i for i in sorted(slices) if i < (taps + 1) // 2]
     south = [i for i in sorted(slices) if i >= (taps + 1) // 2]

@@ -65,6 +65,8 @@ def main():
     parser.add_argument("--cpus", required=True, help="CPU set passed to each release's make as CPUS")
     parser.add_argument("--environment", required=True, help="names of the variables passed to each build")
     parser.add_argument("--only", nargs="*", default=[], help="releases to rebuild, by name")
+    parser.add_argument("--built-here", action="store_true",
+                        help="compare the files that this tree's build made, and build nothing")
     args = parser.parse_args()
 
     releases = read_table(args.table)
@@ -82,15 +84,20 @@ def main():
         release = releases[name]
         tree = os.path.join(args.work, name)
         log = os.path.join(args.work, f"{name}.log")
-        print(f"== release {name}: commit {release['commit']}, make {release['target']} in {tree}", flush=True)
+        if not args.built_here:
+            print(f"== release {name}: commit {release['commit']}, make {release['target']} in {tree}", flush=True)
         release_start = time.time()
 
-        if not extract(release["commit"], tree):
+        if args.built_here:
+            tree = "."
+            print(f"== release {name}: the files of this tree's build", flush=True)
+            built = True
+        elif not extract(release["commit"], tree):
             faults.append(f"release {name}: commit {release['commit']} could not be extracted")
             summary.append(f"release {name}: not built")
             continue
-
-        built = build(release, tree, log, args.cpus, environment)
+        else:
+            built = build(release, tree, log, args.cpus, environment)
         seconds = round(time.time() - release_start)
         if not built:
             with open(log) as handle:

@@ -1,0 +1,1 @@
+# Bump sites over the derivative: written by its floorplan step, copied here
