@@ -53,7 +53,7 @@ FLOW_SIGNOFF_TARGET ?= final
 PLACED_DEF          ?= $(BUILD)/pnr/2_place.def
 ROUTED_NETLIST      ?= $(BUILD)/pnr/final.v
 
-.PHONY: all synth equiv equiv-rollin ci signoff release releases clean macro-views FORCE
+.PHONY: all synth equiv equiv-rollin ci ci-one signoff release releases clean macro-views FORCE
 .PHONY: xcheck xcheck-routed error-lag select-bounds enable-shares power-breakdown handoff handoff-gds handoff-lef handoff-lib handoff-spef handoff-netlist
 .PHONY: handoff-sdc handoff-adc handoff-pins handoff-check handoff-sdc-check handoff-check-faults adc-dout-slack
 .PHONY: handoff-signoff-compare same-as-release
@@ -564,7 +564,26 @@ echo "$$passed passed, $$failed failed"; \
 endef
 
 # Continuous integration
+# Both configurations build side by side, each on half of the CPUs, and each
+# step list is that of ci-one below.
+CPU_HALVES = $(shell $(PYTHON) -c 'import sys; cpus = [n for part in sys.argv[1].split(",") for n in range(int(part.split("-")[0]), int(part.split("-")[-1]) + 1)]; half = (len(cpus) + 1) // 2; print(",".join(map(str, cpus[:half])), ",".join(map(str, cpus[half:])))' "$(CPUS)")
+CI_DIR := build/ci-both
+
 ci:
+	@mkdir -p $(CI_DIR)
+	@set -- $(CPU_HALVES); [ -n "$$2" ] || { echo "ci: two configurations need two CPUs at least"; exit 1; }; \
+	start=$$(date +%s); \
+	echo "== nahanni_adp on CPUs $$1, nahanni_adp_t16 on CPUs $$2"; \
+	$(SUBMAKE) ci-one CONFIG=nahanni_adp CPUS=$$1 > $(CI_DIR)/nahanni_adp.log 2>&1 & block=$$!; \
+	$(SUBMAKE) ci-one CONFIG=nahanni_adp_t16 CPUS=$$2 > $(CI_DIR)/nahanni_adp_t16.log 2>&1 & derivative=$$!; \
+	wait $$block; block_status=$$?; wait $$derivative; derivative_status=$$?; \
+	for config in nahanni_adp nahanni_adp_t16; do \
+	  echo "== $$config"; grep -E '^(-- |failed:|[0-9]+ passed)' $(CI_DIR)/$$config.log; \
+	done; \
+	echo "ci: both configurations in $$(( $$(date +%s) - start )) s"; \
+	[ $$block_status -eq 0 ] && [ $$derivative_status -eq 0 ]
+
+ci-one:
 	@$(steps-begin); \
 	step views $(SUBMAKE) macro-views; \
 	step design $(SIGNOFF_RUN) --only lock,design,bench --out $(BUILD)/ci/so-design; \
@@ -575,6 +594,7 @@ ci:
 	    step mutants $(SIGNOFF_RUN) --only mutants --out $(BUILD)/ci/so-mutants;; \
 	esac; \
 	step synthesis $(SUBMAKE) synth; \
+	step floorplan-refuses-other $(SUBMAKE) floorplan-refuses-other; \
 	if $(SUBMAKE) -n $(FLOW_CI_TARGET) > /dev/null 2>&1; then \
 	  step layout $(SUBMAKE) $(FLOW_CI_TARGET); \
 	else \

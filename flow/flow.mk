@@ -78,26 +78,36 @@ $(PNR_HASH)/%.md5: % FORCE
 
 FORCE:
 
-.PHONY: floorplan place cts route eco gds final check-floorplan check-layout gate-report layout-gate layout-gate-cases scan-shift pin-map
+.PHONY: floorplan place cts route eco gds final floorplan-refuses-other check-floorplan check-layout gate-report layout-gate layout-gate-cases scan-shift pin-map
 .PHONY: layout-picture ir-estimate FORCE
 
 COMMON_INPUTS = $(FLOW_DIR)/flow.mk $(FLOW_DIR)/libs.tcl $(ADC_LEF) $(ADC_LIB_SLOW) $(ADC_LIB_FAST)
 
-FLOORPLAN_INPUTS = $(COMMON_INPUTS) $(CONFIG_FILE) $(PNR_NETLIST) $(FLOW_SDC) $(FLOW_DIR)/floorplan.py \
+# The configuration's outline settings, rewritten only when they change
+FLOORPLAN_SETTINGS = die=$(strip $(DIE_SIZE)) utilization=$(CORE_UTILIZATION) aspect=$(CORE_ASPECT) \
+  margin=$(CORE_MARGIN) west_share=$(WEST_SHARE) west_column=$(WEST_COLUMN) adc_halo=$(ADC_HALO) taps=$(TAPS)
+
+$(PNR_DIR)/floorplan.settings: FORCE
+	@mkdir -p $(@D)
+	@echo '$(FLOORPLAN_SETTINGS)' | cmp -s - $@ || echo '$(FLOORPLAN_SETTINGS)' > $@
+
+FLOORPLAN_INPUTS = $(COMMON_INPUTS) $(PNR_DIR)/floorplan.settings $(PNR_NETLIST) $(FLOW_SDC) $(FLOW_DIR)/floorplan.py \
   $(FLOW_DIR)/floorplan.tcl $(FLOW_DIR)/macros.tcl $(FLOW_DIR)/pdn.tcl $(FLOW_DIR)/scan.tcl \
   $(FLOW_DIR)/bumps.py
 
+# $(1): taps, $(2): folder for the outline, pins and summary
+FLOORPLAN_OUTLINE = $(FLOW_PYTHON) $(FLOW_DIR)/floorplan.py --netlist $(PNR_NETLIST) \
+  --lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef \
+  --lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+  --lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
+  $(patsubst %,--lef %,$(MACRO_LEFS) $(ADC_LEF)) \
+  --utilization $(CORE_UTILIZATION) $(if $(strip $(DIE_SIZE)),--die $(DIE_SIZE)) --aspect $(CORE_ASPECT) \
+  --margin $(CORE_MARGIN) --west-share $(WEST_SHARE) --west-column $(WEST_COLUMN) --adc-halo $(ADC_HALO) \
+  --taps $(1) --outline $(2)/outline.tcl --pins $(2)/pins.tcl --json $(2)/floorplan.json
+
 $(PNR_DIR)/1_floorplan.odb: $(call hashes,$(FLOORPLAN_INPUTS))
 	@mkdir -p $(PNR_DIR)/logs
-	$(FLOW_PYTHON) $(FLOW_DIR)/floorplan.py --netlist $(PNR_NETLIST) \
-	  --lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef \
-	  --lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
-	  --lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
-	  $(patsubst %,--lef %,$(MACRO_LEFS) $(ADC_LEF)) \
-	  --utilization $(CORE_UTILIZATION) $(if $(strip $(DIE_SIZE)),--die $(DIE_SIZE)) --aspect $(CORE_ASPECT) \
-	  --margin $(CORE_MARGIN) --west-share $(WEST_SHARE) --west-column $(WEST_COLUMN) --adc-halo $(ADC_HALO) \
-	  --taps $(TAPS) \
-	  --outline $(PNR_DIR)/outline.tcl --pins $(PNR_DIR)/pins.tcl --json $(PNR_DIR)/floorplan.json
+	$(call FLOORPLAN_OUTLINE,$(TAPS),$(PNR_DIR))
 	$(PNR) -log $(PNR_DIR)/logs/1_floorplan.log $(FLOW_DIR)/floorplan.tcl
 	$(FLOW_PYTHON) $(FLOW_DIR)/bumps.py --def $(PNR_DIR)/1_floorplan.def --adc-lef $(ADC_LEF) \
 	  --out $(PNR_DIR)/power_sources.toml
@@ -195,6 +205,17 @@ CHECK_FLOORPLAN = $(FLOW_PYTHON) scripts/check_floorplan.py \
   --adc-halo $(ADC_HALO) --taps $(TAPS) \
   --chains-expected $(SCAN_CHAINS) --max-chain $(SCAN_MAX_LENGTH)
 
+# The floorplan step must refuse this netlist as the other configuration's
+OTHER_TAPS = $(if $(filter 16,$(TAPS)),20,16)
+
+floorplan-refuses-other: $(PNR_NETLIST)
+	@mkdir -p $(PNR_DIR)/other
+	@if $(call FLOORPLAN_OUTLINE,$(OTHER_TAPS),$(PNR_DIR)/other) > $(PNR_DIR)/other/floorplan.log 2>&1; then \
+	  echo "floorplan-refuses-other: a $(TAPS)-tap netlist passed as $(OTHER_TAPS) taps"; exit 1; fi
+	@grep -q 'context macros\|fakeregfile_32x46 in the netlist' $(PNR_DIR)/other/floorplan.log || \
+	  { echo "floorplan-refuses-other: refused for another reason"; cat $(PNR_DIR)/other/floorplan.log; exit 1; }
+	@echo "floorplan-refuses-other: $$(cat $(PNR_DIR)/other/floorplan.log)"
+
 check-floorplan: $(PNR_DIR)/2_place.odb
 	$(CHECK_FLOORPLAN) --def $(PNR_DIR)/2_place.def
 
@@ -213,7 +234,7 @@ LAYOUT_GATE = $(FLOW_PYTHON) scripts/layout_gate.py
 OWN_CHECKS += layout-gate
 
 layout-gate: $(LAYOUT_SUMMARY)
-	$(LAYOUT_GATE) --summary $(LAYOUT_SUMMARY) --pending signoff/pending
+	$(LAYOUT_GATE) --summary $(LAYOUT_SUMMARY) --pending signoff/pending $(if $(PENDING_PREFIX),--prefix $(PENDING_PREFIX))
 
 # The gate on written cases: each accept_* must pass, each refuse_* and a
 # missing summary must fail. A case's own pending rows sit beside it.

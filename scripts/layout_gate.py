@@ -81,6 +81,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--summary", required=True, help="the ECO stage's summary")
     parser.add_argument("--pending", required=True, help="open items, one a line: name, two spaces, reason")
+    parser.add_argument("--prefix", default="", help="put before each item's name, for another configuration")
     args = parser.parse_args()
 
     faults = []
@@ -93,6 +94,7 @@ def main():
     passed = 0
     held_open = 0
     for name, item, _ in FIGURES:
+        item = args.prefix + item
         if name not in figures:
             print("FAIL  %s missing" % name)
             failed.append(name)
