@@ -2,7 +2,14 @@
 DESIGN_FILE := design_t16.json
 BUILD       := build/t16
 
-# Outline measured from the netlist until the derivative's freeze
-DIE_SIZE    :=
+# Outline fixed at the derivative's freeze from its first synthesis
+# (10,474 um2 of cells with scan flops and 8,390 um2 of macros at 62%, 1.6:1)
+DIE_SIZE    := 222.804 140.40
 WEST_SHARE  := 0.35
 WEST_COLUMN := side
+
+# The layout gate's own open items carry the configuration's name
+PENDING_PREFIX := nahanni_adp_t16-
+
+# The derivative's own drop-in pin list, from its first hand-off views
+HANDOFF_PIN_LIST := tests/cases/nahanni_adp_t16_pins.txt
