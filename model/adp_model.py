@@ -154,6 +154,8 @@ def memory_words(coefs):
 
 
 def package_taps(path):
+    # The ADP_TAPS branch of the package gives no number, so this finds the
+    # value without the define.
     text = Path(path).read_text()
     found = re.search(r"localparam\s+int\s+TAPS\s*=\s*(\d+)\s*;", text)
     if not found:

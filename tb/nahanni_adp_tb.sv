@@ -1147,9 +1147,15 @@ module nahanni_adp_tb;
              name, residue, case_seen, zone, misses);
   endtask
 
+  // The 20-tap cases keep their place in tests/cases, and other sizes have a
+  // folder each.
+  function automatic string case_path(string name);
+    if (TAPS == 20) return {"tests/cases/", name, ".txt"};
+    return $sformatf("tests/cases/taps%0d/%s.txt", TAPS, name);
+  endfunction
+
   task automatic test_preamble();
-    string cases[3] = '{"tests/cases/preamble_2t.txt", "tests/cases/mixed_contexts.txt",
-                        "tests/cases/marginal_step.txt"};
+    string cases[3] = '{"preamble_2t", "mixed_contexts", "marginal_step"};
     start_up();
     set_step(8, 8);
     apb_write(REG_CTX_LO, 32'h9C6B_E4D2);
@@ -1166,7 +1172,7 @@ module nahanni_adp_tb;
     wait_updates(1);
     wait_position(400, 1200);
     check_counters();
-    foreach (cases[i]) run_case(cases[i]);
+    foreach (cases[i]) run_case(case_path(cases[i]));
   endtask
 
   // access rules: strobes, refused writes, unmapped offsets, the index bound
