@@ -24,9 +24,57 @@ Numbers are two's complement unless a field is called unsigned. Bit 0 is
 the least significant bit.
 
 ``TAPS`` is the number of equalizer taps per reader, a constant of the
-design package. It is 20 in this design (the specification accepts 8 to
-20). A coefficient set holds ``N = 2*TAPS + 5`` coefficients, which are
-sent in ``B = ceil(N/5)`` beats, so N = 45 and B = 9.
+design package. It is 20 in the block (``nahanni_adp``) and 16 in the
+derivative (``nahanni_adp_t16``), whose design file sets it through the
+define ``ADP_TAPS``. The specification accepts 8 to 20. A coefficient set
+holds ``N = 2*TAPS + 5`` coefficients, which are sent in
+``B = ceil(N/5)`` beats. The figures below follow ``TAPS``, and the
+sections that use them give only the formula.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Formula
+     - 16 taps
+     - 20 taps
+   * - coefficients a set, N
+     - 2\*\ ``TAPS`` + 5
+     - 37
+     - 45
+   * - highest coefficient index
+     - N - 1
+     - 36
+     - 44
+   * - ``eq_coef`` beats a set, B
+     - ceil(N/5)
+     - 8
+     - 9
+   * - products added a cycle (two lanes, two readers)
+     - 4\*\ ``TAPS``
+     - 64
+     - 80
+   * - update's last beat, cycles after *t0* (see `Windows and drain`_)
+     - N + 81 + B
+     - 126
+     - 135
+   * - the same when the normalization floor is hit
+     - N + 7 + B
+     - 52
+     - 61
+   * - wait of a ``COEF_DATA`` access behind an update, at most
+     - N + B + 124 ``clk`` cycles
+     - 169 (116.6 ns)
+     - 178 (122.8 ns)
+   * - wait states of that access in all, about
+     - 3 + the wait in ``apb_clk`` cycles, rounded up
+     - 15
+     - 16
+   * - pairs that a select costs at the reset values (see
+       `Head/zone select`_)
+     - B + ``COEF_SETTLE`` + ``EQ_LAG`` + 108
+     - 134
+     - 135
 
 Clocks and resets
 =================
@@ -452,7 +500,7 @@ its drain. Let *t0* be that cycle, which is pair time
 window *k* + 1 accumulates. It writes its set through at the edge that
 launches beat 0, and its last beat is on ``eq_coef`` in cycle
 *t0* + N + 81 + B, or *t0* + N + 7 + B when the normalization floor is
-hit. With 20 taps that is *t0* + 135, or *t0* + 61.
+hit (see `Conventions`_ for both sizes).
 
 The window settings are copied into shadow registers at the start of each
 window and hold for all pairs of that window and its update. A write to
@@ -700,8 +748,8 @@ setup phase and for every wait state. After an access completes, both
 handshake levels must fall again before the next one is taken, so the
 bridge takes the next access no earlier than the end of the third
 ``apb_clk`` cycle after the ``apb_pready`` cycle. The wait states below
-were measured in the four-state simulator at 16 taps. Only the wait
-behind an update depends on ``TAPS``, and it is given here by its rule.
+follow from the two synchronizers and the handshake. Only the wait behind
+an update depends on ``TAPS``, and it is given here by its rule.
 
 .. list-table::
    :header-rows: 1
@@ -719,8 +767,8 @@ behind an update depends on ``TAPS``, and it is given here by its rule.
      - 4
    * - ``COEF_DATA`` behind an update
      - 3 plus the wait from the first drain pair until the update's last
-       beat, at most N + B + 124 ``clk`` cycles (178, or 123 ns), so
-       about 16 in all
+       beat, at most N + B + 124 ``clk`` cycles (see `Conventions`_ for
+       both sizes)
    * - access whose request is raised during a ``clk`` reset
      - completes with ``apb_pslverr``, with ``apb_pready`` high from the
        third ``apb_clk`` edge after the ``clk`` logic's release (the
@@ -791,7 +839,8 @@ value, because the earlier select ends (``CHANGE_BUSY`` falls) in cycle
 
 A select costs the pairs of the discarded partial window plus the pairs
 from its pair time to *s*. With no drain or update in progress that is
-B + ``COEF_SETTLE`` + ``EQ_LAG`` + 108 pairs, 135 at the reset values.
+B + ``COEF_SETTLE`` + ``EQ_LAG`` + 108 pairs (see `Conventions`_ for the
+figure at the reset values).
 
 Selecting the zone that is already active reloads its entry, which equals
 the active set, and restarts the windows.

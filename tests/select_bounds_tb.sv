@@ -7,13 +7,13 @@ module select_bounds_tb;
   import adp_pkg::*;
 
   // The interface specification's figures, typed in so that the package is not
-  // checked against itself
-  localparam int SPEC_BEATS = 9;
+  // checked against itself. The set's coefficients and beats follow TAPS, so
+  // they come from the package and are held to the specification's formulas.
   localparam int SPEC_EQ_LAG = 10;
   localparam int DETECTOR_CYCLES = 104;
   localparam int WINDOW_PAIRS = 2048;
   localparam int DRAIN_END = 2091;
-  localparam int UPDATE_TO_LAST_BEAT = 135;
+  localparam int UPDATE_TO_LAST_BEAT = SET_COEFS + 81 + BEATS;
   localparam int UPDATE_TO_SELECT_BEAT = 4;
   localparam int START_TO_BEAT = 4;
   localparam int CLEAR_CYCLES = 43;
@@ -186,7 +186,7 @@ module select_bounds_tb;
       if (eq_coef[59:56] == 4'd0) beat_first = cycle;
       beat_next = int'(eq_coef[59:56]) + 1;
       if (eq_coef[60]) begin
-        if (beat_next != SPEC_BEATS) fail($sformatf("set of %0d beats ends in cycle %0d", beat_next, cycle));
+        if (beat_next != BEATS) fail($sformatf("set of %0d beats ends in cycle %0d", beat_next, cycle));
         set_first.push_back(beat_first);
         set_last.push_back(cycle);
         set_zone.push_back(int'(eq_coef[55:50]));
@@ -309,7 +309,7 @@ module select_bounds_tb;
     update_last = restart_pair + DRAIN_END + SPEC_EQ_LAG + DETECTOR_CYCLES + UPDATE_TO_LAST_BEAT;
     held_beat = update_last + UPDATE_TO_SELECT_BEAT;
     held_start = held_beat - START_TO_BEAT;
-    cancel_last = held_beat + SPEC_BEATS - 1 + settle - 2;
+    cancel_last = held_beat + BEATS - 1 + settle - 2;
     acts = cancel_last + offset;
 
     // settle value in mid-window, the held select in the drain, then the write
@@ -318,7 +318,7 @@ module select_bounds_tb;
     sets = set_last.size();
     apb_access(1'b1, 12'h004, 32'(held), restart_pair + WINDOW_PAIRS + 2 + SPEC_EQ_LAG + DETECTOR_CYCLES - ACT_EDGE);
     apb_access(1'b1, 12'h004, 32'(next), acts - ACT_EDGE);
-    wait_cycle(held_beat + HELD_BEAT_GAP + SPEC_BEATS + 4);
+    wait_cycle(held_beat + HELD_BEAT_GAP + BEATS + 4);
 
     // the update, the held select and the next one
     if (set_last.size() != sets + 3) begin
@@ -382,6 +382,10 @@ module select_bounds_tb;
     int active_settle;
     int cases;
     verbose = $test$plusargs("verbose");
+
+    // set size
+    if (SET_COEFS != 2 * TAPS + 5 || BEATS != (2 * TAPS + 9) / 5)
+      fail($sformatf("the package gives %0d coefficients in %0d beats at %0d taps", SET_COEFS, BEATS, TAPS));
 
     repeat (4) @(posedge apb_clk);
     #2.1 apb_rst_n = 1'b1;
