@@ -13,3 +13,4 @@ PENDING_PREFIX := nahanni_adp_t16-
 
 # The derivative's own drop-in pin list, from its first hand-off views
 HANDOFF_PIN_LIST := tests/cases/nahanni_adp_t16_pins.txt
+LAYOUT_PICTURE   := runs/layout_t16.png

@@ -174,7 +174,9 @@ $(IR_DIR)/summary.txt: $(IR_DEF) $(FLOW_DIR)/ir_estimate.tcl $(FLOW_DIR)/bumps.p
 	  $(PNR) -log $(@D)/ir.log $(FLOW_DIR)/ir_estimate.tcl
 	grep -A 9 '^Net ' $(@D)/ir.log > $@
 
-runs/layout.png: $(PNR_DIR)/final.def scripts/layout_picture.tcl
+LAYOUT_PICTURE ?= runs/layout.png
+
+$(LAYOUT_PICTURE): $(PNR_DIR)/final.def scripts/layout_picture.tcl
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(PNR_DIR)/final.def ADC_LEF=$(ADC_LEF) PICTURE_PNG=$@ \
 	  PICTURE_WIDTH=900 openroad -exit -no_splash scripts/layout_picture.tcl > $(PNR_DIR)/logs/picture.log 2>&1
 
@@ -185,7 +187,7 @@ route: $(PNR_DIR)/4_route.odb
 eco: $(PNR_DIR)/5_eco.odb
 gds: $(PNR_DIR)/final.gds
 pin-map: $(PNR_DIR)/edge_pins.csv
-layout-picture: runs/layout.png
+layout-picture: $(LAYOUT_PICTURE)
 ir-estimate: $(IR_DIR)/summary.txt
 final: $(PNR_DIR)/final.gds $(PNR_DIR)/edge_pins.csv
 
