@@ -8,7 +8,8 @@ across boundaries and corners, the clock and power plans, and the
 design's own hazards. Rows R1 to R13 are the faults that review showed,
 each with its failing case. Rows S1 to S3 come from a second reading of
 the plan, in which nothing was run. Rows B1 and B2 came from testbench
-runs against the specification. The plan and the interface
+runs against the specification. Rows D1 to D5 come from a reading of the
+16-tap derivative's part of the plan. The plan and the interface
 specification carry every fix below, and no requirement was eased.
 
 The last column names the testbench run (``+test=NAME``) or flow stage
@@ -223,3 +224,62 @@ and in the sign-off's pending list, not here.
        the safe answer, since the reset has undone any register write.
      - ``reset_clk``: ``TRIM`` reads with pulses of 40 and 6 cycles that
        start just after the acknowledge was taken
+   * - D1
+     - The testbench opens ``preamble_2t``, ``mixed_contexts`` and
+       ``marginal_step`` by fixed names, and each file holds 20-tap sets of
+       45 coefficients. At 16 taps ``preamble_2t`` stops with "is for 20
+       taps", so the derivative can pass neither the testbench nor its
+       mutants, and dropping the run would lose the 2T preamble's
+       distance-2 forwarding check.
+     - high
+     - The testbench opens the case files of its ``TAPS``. The 16-tap
+       files in ``tests/cases/taps16`` are written by the reference model's
+       generator, and the 20-tap files stay as they are.
+     - All twelve runs at 16 and at 20 taps, with ``preamble_2t`` against
+       its own 16-tap sets
+   * - D2
+     - With the ADC at mid-height, a coefficient macro north or south of it
+       needs a core of at least 137.6 um, and the derivative's core is
+       about 135.5 um. The floorplan step would raise the core instead.
+     - high
+     - The ADC sits at the south end of the west edge and both coefficient
+       macros side by side north of it, their pin edges facing a channel.
+       The west column takes 35% of the core width, and the rule that
+       raises the core applies only to the stacked column. The floorplan
+       check follows the arrangement.
+     - ``make check-floorplan`` on the derivative's placement: utilization,
+       1.6:1, halo, macro orientation, the side-by-side column, pin sides
+   * - D3
+     - The Makefile reads only the design file's file list, and the flow's
+       die defaults to the 20-tap outline, so the derivative's synthesis,
+       equivalence reference and own simulations would build a 20-tap
+       netlist on the 20-tap die, and every step but the testbench would
+       pass.
+     - medium
+     - ``CONFIG`` picks the design file, build folder, die, column and
+       sign-off file. The design file's defines reach every step, and the
+       floorplan step refuses a netlist without 2 x ``TAPS`` context
+       macros.
+     - The derivative's synthesis with 32 context macros, and ``make
+       floorplan-refuses-other`` in CI for both configurations
+   * - D4
+     - ``tests/select_bounds_tb.sv`` fixes 9 beats and 135 cycles from the
+       update's start to the last beat, so it fails at 16 taps, where a
+       set has 8 beats and the last beat comes at 126 cycles.
+     - medium
+     - The test takes ``BEATS`` and ``SET_COEFS`` from the package, held to
+       the formulas that the interface specification gives with both
+       sizes' values.
+     - ``make select-bounds`` at 16 and at 20 taps
+   * - D5
+     - Renaming only the LEF macro, Liberty cell, GDS top cell and netlist
+       module leaves both configurations with the same file and library
+       names, and the hand-off check's own timing sessions would fail on
+       the renamed netlist.
+     - medium
+     - One hand-off name, ``nahanni_adp_t16``, for every file, library,
+       cell, macro, top cell, module, SPEF design and check session, with
+       a check that the renamed GDS and netlist differ from the checked
+       ones only in that name.
+     - Not covered yet. The derivative's hand-off still uses the block's
+       names. The rename and its check belong to the derivative's release.

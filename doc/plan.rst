@@ -728,6 +728,117 @@ because the drain runs in them and the window must keep shifting.
 Flops and clock buffers are RVT. SLVT is kept for the paths that need it,
 and the specification allows at most 28% of cells.
 
+Derivative at 16 taps
+=====================
+
+The derivative (``nahanni_adp_t16``) is the same RTL, testbench and flow
+at ``TAPS`` = 16, the specification's planned size. It has 32 context
+macros, so 35 SRAMs with the delay line and the two coefficient macros,
+and the ADC. ``make CONFIG=nahanni_adp_t16`` builds it in ``build/t16``
+from the design file ``design_t16.json``, which sets ``ADP_TAPS`` for the
+RTL and the testbench. Every target of the specification holds for it
+unchanged. The RTL top stays ``nahanni_adp``.
+
+Area and outline
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Count
+     - Area (um\ :sup:`2`)
+   * - context macros, 6.08 x 16.80
+     - 32
+     - 3,268.6
+   * - delay line, 8.36 x 33.60
+     - 1
+     - 280.9
+   * - coefficient macros, 33.25 x 46.80
+     - 2
+     - 3,112.2
+   * - ADC, 48 x 36
+     - 1
+     - 1,728.0
+   * - all macros
+     -
+     - 8,389.7
+   * - standard cells with scan, first synthesis
+     - 65,041
+     - 10,473.9
+
+The outline follows the same rule as the block's: the measured cells and
+macros fill 62% of a 1.6:1 core. We expected about 9,800 um\ :sup:`2` of
+cells from release 1.0's 16-tap figure less 6% fewer cells, but the
+measured area is 1% above release 1.0's 10,375 um\ :sup:`2` (fewer but
+larger cells, which we have not broken down by unit), so the core came out
+at 220.64 x 138.24 um rather than about 216 x 135.5 um. The outline was frozen with that first
+synthesis.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Figure
+   * - die
+     - 222.804 x 140.40 um (31,282 um\ :sup:`2`)
+   * - core
+     - 220.644 x 138.24 um, 1.08 um inside the die (30,502 um\ :sup:`2`)
+   * - aspect ratio of the core
+     - 1.596
+   * - starting utilization
+     - 61.8%
+
+West column
+-----------
+
+At 138.24 um the core is too short for the block's column, which stacks
+a coefficient macro north and south of a centred ADC and needs
+36 + 2 x 4 + 2 x 46.80 = 137.6 um before any channel. The kit's memories
+keep their M4 pins on a horizontal layer only in N, S, FN and FS, so they
+cannot be turned either. The derivative's column is arranged differently:
+
+* The ADC sits on the west edge at the column's south end, 10 rows and
+  its 4 um halo above the core edge (y 7.87 to 43.87 um). The rows south
+  of it keep rails there, so the M9 straps over the ADC reach rails at
+  both ends and keep their VDD and VSS pieces beyond it.
+* Both coefficient macros sit side by side at the north end
+  (y 92.35 um up). The west one is mirrored and the east one is not, so
+  both pin edges face a 10.71 um channel between them, and their wires
+  leave on M4 into the channel and on M5 to M7 over the macros, which
+  block only M1 to M4.
+* The update unit, the APB bridge and the capture registers fill the
+  44 um between the ADC's halo and the macros and the channel itself.
+
+The column takes 35% of the core width (77.2 um) for two macros of
+33.25 um and the channel. ``rst_n`` enters 3 um north of the ADC's halo
+and ``clk`` at mid-height, between the ADC and the memories. The AXI band
+(42.2 um) and the tap field keep the block's order. The eight columns of
+slices have a pitch of 12.66 um, slices 0 to 7 along the north edge and 8
+to 15 back along the south edge, with the delay line and the error unit
+at the field's west end. The pins keep their edges, layers and order, and
+their positions follow the outline.
+
+Clock tree
+----------
+
+The ``clk`` root enters at mid-height of the west edge, so the two rows
+of slices lie at the same distance from it, north and south of the
+delay line. The tree builder draws the trunk from there to the west
+column, the band and both rows. The macros' clock pins are driven by a
+twin of their nearest register leaf's buffer, as in the block, and the
+142 clock gates of the derivative are leaves of the tree, each with its
+registers placed around it (a median of 1.5 um to their centre).
+
+Leaf size comes from the clock-pin slew limit of 60 ps at the typical
+corner. Kept to half of it, a leaf buffer drives about 10 fF (BUFx4) to
+20 fF (BUFx8), and a scan flop's clock pin is 0.48 fF, so a leaf can take
+about 20 to 40 flops with their wire. Bounding the clusters at 30 flops
+within 10 um or 20 um, as the register density suggests, gave more and
+smaller leaves than the builder's own clustering and cost setup in one of
+the two trials (run r34), so the builder's clustering is kept: 897 leaves
+of 15 flops on average and at most 34, with 1,179 buffers.
+
 Estimates and open points
 =========================
 

@@ -66,3 +66,5 @@ r32,handoff,,,,,,,"hand-off checks on release 1.2's views for a drop-in release:
 r31,eco,1.1,0.0,6.4,0,0,13593.8,"the power measures layout by layout from the rolled-in RTL: synthesis clock gates (4 to 64 bits), pair sums loaded in drain cycles, delay cells for hold, cells on slack returned to RVT, spares; 179.5 mW at release 1.2 to 167.9 mW; two clock tree trials not kept (see r31_power_measures.rst)"
 r33,signoff,8.6,0.0,6.4,0,0,13593.8,"make signoff at 1ba0dd2 with --record from an empty build: SIGNOFF PASS (30 passed; frozen, antenna, levels N/A), power 167.9 mW (goal at most 172.0), 75,539 cells at synthesis; the hand-off check failed on the 57 spare flops, since mended (see r31_power_measures.rst)"
 release-2.0,signoff,8.6,0.0,6.4,0,0,13593.8,"make release on a fresh clone of 0ab9fed (release 2.0), 9,508 s on ten CPUs: releases 1.0 to 1.2 rebuilt equal to their release runs, SIGNOFF PASS (31 passed; frozen, antenna, levels N/A), goals 7/7, faults 2/2, record 19/19; final DEF and netlist equal to r33 (see release_2.0.rst); CI 15 of 15 in 2,056 s"
+r34-t16,place,3.8,0.0,-4.4,,,10813.4,"16-tap derivative (nahanni_adp_t16), first layout at 8ebe5b2 on the measured outline 222.804 x 140.40 um: ADC at the west column's south end, coefficient macros side by side north of it (see r34_derivative_layout.rst)"
+r34-t16,eco,5.6,0.0,7.0,0,0,11425.4,"16-tap derivative, the same layout after the ECO stage: no router marker, setup SS +5.6 ps, hold FF +7.0 ps, shift +440.9/+21.2 ps; outline frozen from it (f87dbb2) and rebuilt equal; two clock-tree cluster trials not kept"
