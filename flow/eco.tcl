@@ -186,6 +186,19 @@ foreach threshold $::env(ECO_RECOVER_SLACKS) {
 }
 puts [format "eco: flavours after recovery %s, worst setup %.1f ps" [flavour_counts] [worst_slack -max]]
 
+# Slew on the scan controls' trees
+# scan_en and test_mode are constants in both modes, so the timer gives their
+# trees no slew, while the sign-off's slew check counts them from the ports.
+# With the functional mode's case analysis lifted, any pin over its limit is
+# repaired; where none is, nothing here changes the layout.
+unset_case_analysis [get_ports {scan_en test_mode}]
+set slew_violations [sta::max_slew_violation_count]
+if {$slew_violations > 0} {
+  repair_design -slew_margin 10
+}
+puts "eco: $slew_violations pins over their slew limit on the scan controls' trees, [sta::max_slew_violation_count] after repair"
+set_case_analysis 0 [get_ports {scan_en test_mode}]
+
 # Legalize the new and resized cells only
 set changed {}
 foreach inst [$block getInsts] {
