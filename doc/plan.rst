@@ -846,4 +846,5 @@ The cell area, the logic power, the clock insertion delay and the M8 and
 M9 sheet resistance are estimates, and so is every figure that rests on
 the typical-only SRAM views. The outline is fixed at RTL freeze from the
 measured netlist, and the region densities are computed at that point.
-``TAPS`` is 20, as chosen from the first synthesis.
+``TAPS`` is 20 in the block, as chosen from the first synthesis, and 16
+in the derivative.
