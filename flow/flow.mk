@@ -2,9 +2,12 @@
 
 -include tools/pnr.mk
 
-PNR_DIR       ?= $(BUILD)/pnr
+# The layout's folders follow the configuration's build folder and are never
+# taken from the environment, where a make of the other configuration (CI
+# runs both) would have left its own.
+PNR_DIR       := $(BUILD)/pnr
 FLOW_DIR      ?= flow
-PNR_NETLIST  ?= $(BUILD)/syn/nahanni_adp.v
+PNR_NETLIST   := $(BUILD)/syn/nahanni_adp.v
 FLOW_SDC      ?= constraints/nahanni_adp_func.sdc
 FLOW_SHIFT_SDC ?= constraints/nahanni_adp_shift.sdc
 ADC_LEF       ?= views/rx_adc.lef
