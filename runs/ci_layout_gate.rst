@@ -377,3 +377,44 @@ xcheck-routed      25 s     routed netlist
 error-lag          1 s      113, 119 and 124 cycles at EQ_LAG 4, 10, 15
 select-bounds      2 s      6 cases
 =================  =======  ===============================================
+
+CI with both configurations (0c75281)
+-------------------------------------
+
+Since the derivative, ``make ci`` runs ``make ci-one`` for the block and
+for the derivative side by side, each on half of the CPUs. ``.ci/run`` ran
+on a clean clone of 0c75281 with an empty build folder, with no other job
+on the machine, from 21:59 to 22:18 UTC on 2026-12-22. Both passed their 16
+steps, and the whole took 1,120 s (18.7 min) on 15 CPUs: the block on CPUs
+0-7 and the derivative on 8-14. The block's final DEF in this run equals
+release 2.0's (``d8651dd6…``).
+
+==========================  =========  =========  ============================================
+Step                        20 taps    16 taps    Note
+==========================  =========  =========  ============================================
+views                       1 s        1 s
+design                      82 s       82 s       lock, design 14 of 14, bench 17 of 17
+coverage                    96 s       92 s       5 of 5 items
+mutants                     332 s      278 s      26 of 30 and 18 of 20; 27 of 30 and 18 of 20
+synthesis                   13 s       10 s
+floorplan-refuses-other     1 s        2 s        each netlist refused as the other's
+layout                      331 s      285 s      floorplan to the ECO stage
+layout-gate                 2 s        2 s        11 of 11 each
+layout-gate-cases           2 s        2 s        12 cases as expected
+equivalence                 32 s       25 s       ECO netlist, equivalent
+early                       198 s      209 s      placement, exceptions, constrained, sdc
+floorplan                   4 s        5 s        floorplan and scan check
+xcheck                      4 s        4 s        RTL and synthesized netlist
+xcheck-routed               17 s       12 s       routed netlist
+error-lag                   2 s        1 s
+select-bounds               1 s        1 s        6 cases
+==========================  =========  =========  ============================================
+
+The first run of both, at 66d4499, failed five of the derivative's steps
+(floorplan-refuses-other, layout, layout-gate, floorplan, xcheck-routed)
+while the block's 16 passed in about 18 minutes. The block's make had
+exported its ``build/pnr`` folder into the environment, and the derivative's
+flow took it from there, so its floorplan step read the block's netlist and
+refused it ("40 fakeregfile_32x46 in the netlist, where 16 taps need 32").
+The layout folders now follow the configuration's build folder whatever the
+environment holds (0c75281).
