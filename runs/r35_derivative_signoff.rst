@@ -1,5 +1,5 @@
-Run r35: the derivative's first whole sign-off
-==============================================
+Runs r35 and r36: the derivative's whole sign-off
+=================================================
 
 ``make CONFIG=nahanni_adp_t16 signoff`` ran on a fresh clone of c72139d
 with an empty build folder, on CPUs 0 to 9, from 20:25 to 21:37 UTC
@@ -83,3 +83,37 @@ slice 5 (11.5 mV); the ADC's VDDA drop is 2.77 mV.
 
 Not run here: the release bars, and CI, which ran on its own (see the run
 table).
+
+Run r36: the whole sign-off with the slew repair
+------------------------------------------------
+
+The same target with ``SIGNOFF_FLAGS=--record`` ran on a fresh clone of
+0c75281 (the ECO stage's slew repair and the layout folders fixed for CI),
+on CPUs 0 to 14, from 22:20 to 23:21 UTC (3,643 s, of which the sign-off
+command took 2,273 s). Every own check passed again, and the ECO stage
+reported "19 pins over their slew limit on the scan controls' trees, 0
+after repair". The verdict::
+
+  SIGNOFF PASS nahanni_adp_t16: 30 passed; not applicable: frozen, antenna, levels, record
+
+``record`` wrote the derivative's 17 main figures to ``runs/signoff.csv``,
+so later runs are compared with them. The electrical check's worst slew at
+SS is now 0.2929 ns at ``hold11421/Y`` (at most 0.32). The figures of r35
+stand but for these:
+
+================================ ================== ==================
+Figure                           r35 (c72139d)      r36 (0c75281)
+================================ ================== ==================
+slew at SS, pins over 320 ps     10 (338 ps)        0 (292.9 ps)
+hold FF (ps)                     +4.4               +0.37
+setup SS / TT / FF (ps)          +8.0 / +155.9 / +215.9 +8.0 / +156.2 / +216.1
+placed cells                     78,272             78,281
+power at the workload (mW)       148.97             148.97
+================================ ================== ==================
+
+The least hold slack at FF, +0.37 ps, is the read enable of a context
+macro of slice 12 (``g_tap[12].u_slice.g_lane[1].u_ctx.u_mem/ren_in``),
+one of three memory enables under 3 ps. The paths into the memories are
+timed with their typical view at every corner. The flow's own timer read
++1.6 ps at FF on the same layout. Hold has no margin to spare here, and
+it is left to the derivative's closure.
