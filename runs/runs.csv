@@ -68,6 +68,6 @@ r33,signoff,8.6,0.0,6.4,0,0,13593.8,"make signoff at 1ba0dd2 with --record from 
 release-2.0,signoff,8.6,0.0,6.4,0,0,13593.8,"make release on a fresh clone of 0ab9fed (release 2.0), 9,508 s on ten CPUs: releases 1.0 to 1.2 rebuilt equal to their release runs, SIGNOFF PASS (31 passed; frozen, antenna, levels N/A), goals 7/7, faults 2/2, record 19/19; final DEF and netlist equal to r33 (see release_2.0.rst); CI 15 of 15 in 2,056 s"
 r34-t16,place,3.8,0.0,-4.4,,,10813.4,"16-tap derivative (nahanni_adp_t16), first layout at 8ebe5b2 on the measured outline 222.804 x 140.40 um: ADC at the west column's south end, coefficient macros side by side north of it (see r34_derivative_layout.rst)"
 r34-t16,eco,5.6,0.0,7.0,0,0,11425.4,"16-tap derivative, the same layout after the ECO stage: no router marker, setup SS +5.6 ps, hold FF +7.0 ps, shift +440.9/+21.2 ps; outline frozen from it (f87dbb2) and rebuilt equal; two clock-tree cluster trials not kept"
-r35-t16,signoff,8.0,0.0,4.4,0,0,11495.8,"16-tap derivative, make CONFIG=nahanni_adp_t16 signoff at c72139d from an empty build: own checks 17 of 17, SIGNOFF FAIL (29 passed; electrical: 10 pins of one scan_en net at 338 ps against 320 ps at SS; record: no row yet); 148.97 mW at the workload, IR 1.83% (see r35_derivative_signoff.rst)"
+r35-t16,signoff,8.0,0.0,4.4,0,0,11495.8,"16-tap derivative, make CONFIG=nahanni_adp_t16 signoff at c72139d from an empty build: 17 of 18 steps, the own checks all passing, SIGNOFF FAIL (29 passed; electrical: 10 pins of one scan_en net at 338 ps against 320 ps at SS; record: no row yet); 148.97 mW at the workload, IR 1.83% (see r35_derivative_signoff.rst)"
 ci-both,ci,,,,,,,"make ci at 0c75281 on 15 CPUs: the block (CPUs 0-7) and the derivative (8-14) side by side, 16 of 16 steps each in 1,120 s; the run at 66d4499 had failed 5 derivative steps on the block's exported layout folder (see ci_layout_gate.rst)"
-r36-t16,signoff,8.0,0.0,0.4,0,0,11496.3,"16-tap derivative, make CONFIG=nahanni_adp_t16 signoff SIGNOFF_FLAGS=--record at 0c75281 from an empty build, 3,643 s on 15 CPUs: own checks 18 of 18, SIGNOFF PASS (30 passed; frozen, antenna, levels, record N/A), the scan_en slew repaired in the ECO stage; 148.97 mW; hold at FF +0.37 ps into a context macro's read enable (see r35_derivative_signoff.rst)"
+r36-t16,signoff,8.0,0.0,0.4,0,0,11496.3,"16-tap derivative, make CONFIG=nahanni_adp_t16 signoff SIGNOFF_FLAGS=--record at 0c75281 from an empty build, 3,643 s on 15 CPUs: 18 of 18 steps, SIGNOFF PASS (30 passed; frozen, antenna, levels, record N/A), the scan_en slew repaired in the ECO stage; 148.97 mW; hold at FF +0.37 ps into a context macro's read enable (see r35_derivative_signoff.rst)"
