@@ -13,18 +13,18 @@ final DEF and netlist came out the same (sha256 ``348fb076…`` and
 First synthesis and outline
 ---------------------------
 
-============================================ ============== ===============
-Figure                                       20 taps (2.0)  16 taps (r34)
-============================================ ============== ===============
-cells at synthesis (synthesis's count)       75,583         65,077
-standard cells (floorplan's count)           75,539         65,041
-registers                                    15,738         13,438
-context macros / SRAMs                       40 / 43        32 / 35
-standard cells with scan flops (um2)         12,317         10,474
-macros with the ADC (um2)                    9,207          8,390
+============================================ =============== ================
+Figure                                       20 taps (2.0)   16 taps (r34)
+============================================ =============== ================
+cells at synthesis (synthesis's count)       75,583          65,077
+standard cells (floorplan's count)           75,539          65,041
+registers                                    15,738          13,438
+context macros / SRAMs                       40 / 43         32 / 35
+standard cells with scan flops (um2)         12,317          10,474
+macros with the ADC (um2)                    9,207           8,390
 die (um)                                     240.84 x 151.74 222.804 x 140.40
-utilization at the fixed outline             60.2%          61.8%
-============================================ ============== ===============
+utilization at the fixed outline             60.2%           61.8%
+============================================ =============== ================
 
 The 20-tap synthesis count is the one the same commit gives for the block,
 whose layout equals release 2.0's (``make same-as-release``).

@@ -50,18 +50,18 @@ Misses
 Figures
 -------
 
-================================ ================== ==================
-Figure                           20 taps (2.0)      16 taps (r35)
-================================ ================== ==================
-setup SS / TT / FF (ps)          +8.6 / +116 / +145 +8.0 / +155.9 / +215.9
-hold SS / TT / FF (ps)           +18.4 / +13.0 / +6.4 +19.0 / +12.3 / +4.4
-scan shift setup SS (ps)         +488               +455.4
-cells at synthesis / placed      75,539 / 91,851    65,041 / 78,272
-cell area placed (um2)           13,594             11,496
-clock insertion SS, skew (ps)    378, 29            363, 27.2
-clock slew TT (ps)               27.7               26.8
-IR VDD / VSS / VDDA              1.58 / 1.45 / 0.40% 1.83 / 1.64 / 0.40%
-================================ ================== ==================
+=============================  ====================  ======================
+Figure                         20 taps (2.0)         16 taps (r35)
+=============================  ====================  ======================
+setup SS / TT / FF (ps)        +8.6 / +116 / +145    +8.0 / +155.9 / +215.9
+hold SS / TT / FF (ps)         +18.4 / +13.0 / +6.4  +19.0 / +12.3 / +4.4
+scan shift setup SS (ps)       +488                  +455.4
+cells at synthesis / placed    75,539 / 91,851       65,041 / 78,272
+cell area placed (um2)         13,594                11,496
+clock insertion SS, skew (ps)  378, 29               363, 27.2
+clock slew TT (ps)             27.7                  26.8
+IR VDD / VSS / VDDA            1.58 / 1.45 / 0.40%   1.83 / 1.64 / 0.40%
+=============================  ====================  ======================
 
 Power at TT on the workload, by the sign-off's groups:
 
@@ -101,15 +101,15 @@ so later runs are compared with them. The electrical check's worst slew at
 SS is now 0.2929 ns at ``hold11421/Y`` (at most 0.32). The figures of r35
 stand but for these:
 
-================================ ================== ==================
-Figure                           r35 (c72139d)      r36 (0c75281)
-================================ ================== ==================
-slew at SS, pins over 320 ps     10 (338 ps)        0 (292.9 ps)
-hold FF (ps)                     +4.4               +0.37
-setup SS / TT / FF (ps)          +8.0 / +155.9 / +215.9 +8.0 / +156.2 / +216.1
-placed cells                     78,272             78,281
-power at the workload (mW)       148.97             148.97
-================================ ================== ==================
+============================  ======================  ======================
+Figure                        r35 (c72139d)           r36 (0c75281)
+============================  ======================  ======================
+slew at SS, pins over 320 ps  10 (338 ps)             0 (292.9 ps)
+hold FF (ps)                  +4.4                    +0.37
+setup SS / TT / FF (ps)       +8.0 / +155.9 / +215.9  +8.0 / +156.2 / +216.1
+placed cells                  78,272                  78,281
+power at the workload (mW)    148.97                  148.97
+============================  ======================  ======================
 
 The least hold slack at FF, +0.37 ps, is the read enable of a context
 macro of slice 12 (``g_tap[12].u_slice.g_lane[1].u_ctx.u_mem/ren_in``),
