@@ -85,3 +85,8 @@ max = 2
 [[goal]]
 figure = "bench_axi_beats_per_cycle"
 min = 1.0
+
+# Outline fixed at the derivative's freeze: 62% starting utilization, 1.6:1, die 222.804 x 140.40 um
+[[goal]]
+figure = "die_area_um2"
+max = 31282
