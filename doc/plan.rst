@@ -515,6 +515,36 @@ read data are registered. SLVT cells are kept for this loop first, within
 the specification's 28% of cells. Placement timing will show how many it
 needs.
 
+Hold margins
+------------
+
+Hold is closed with margin on top of the specification's 8 ps of hold
+uncertainty, because the memories are timed with their typical view at
+every corner. The kit gives them a hold time of 50 ps and no corners. The
+kit's own scan flop (SDFHx1, RVT) needs up to 4.7 ps more hold time at FF
+than at TT across its table, so we assume the same shift for the memories'
+inputs and ask the sign-off to find every hold path at least 5 ps inside
+its limit, at SS, TT and FF in both modes. The same figure serves every
+endpoint, so that one rule covers the flops and the memories.
+
+The ECO stage times the layout with the router's timer, and that timer
+reads hold slightly better than the sign-off even on the same parasitics
+(a different path choice and rounding at a few endpoints).
+``make hold-compare`` measures it. It takes the 20 worst hold endpoints of
+each mode and corner from a sign-off run, times them again on the ECO's
+final database and SPEF, and fails when the flow reads any of them more
+than 2.5 ps better. On the derivative's layout of run r36 the largest
+difference at FF was 2.33 ps (``g_tap[3].u_slice.g_lane[0].u_ctx.u_mem/ren_in``)
+and most were under 0.6 ps. The ECO therefore repairs hold to 5 + 2.5 =
+7.5 ps in its own timing, at every corner in both modes.
+
+The ECO's repairs used to end on parasitics of the router's own
+extraction, which held 9.7% more net capacitance than the sign-off's and
+read hold up to 4.3 ps better at the same endpoints. The stage now writes
+the layout out after each round and reads it back as the sign-off extracts
+it (``flow/extract.tcl``), and it runs up to five rounds until no endpoint
+is under the margin.
+
 Power and power grid
 ====================
 

@@ -57,14 +57,21 @@ HOLD_DELAY_CELLS ?= HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R 
 SETUP_MARGIN ?= 0
 
 # ECO on the routed layout
-ECO_HOLD_MARGIN ?= 3
+# The sign-off must find every hold path at least SIGNOFF_HOLD_MARGIN inside
+# its limit. The flow's timer read hold up to HOLD_TIMER_ALLOWANCE better than
+# the sign-off at the worst endpoints (make hold-compare), so the ECO repairs
+# hold to the sum of both. The plan derives the two figures.
+SIGNOFF_HOLD_MARGIN  ?= 5
+HOLD_TIMER_ALLOWANCE ?= 2.5
+ECO_HOLD_MARGIN ?= $(shell $(FLOW_PYTHON) -c 'print($(SIGNOFF_HOLD_MARGIN) + $(HOLD_TIMER_ALLOWANCE))')
+ECO_ROUNDS ?= 5
 ECO_RECOVER_SLACKS ?= 80 40 20
 ECO_RECOVER_MARGIN ?= 5
 ECO_DELAY_CELLS ?= BUFx2_ASAP7_75t_R HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R
 
 export FLOW_DIR PNR_NETLIST FLOW_SDC FLOW_SHIFT_SDC ADC_LEF ADC_LIB_SLOW ADC_LIB_FAST ADC_LIB_TYPICAL PNR_DIR
 export SCAN_CHAINS SCAN_MAX_LENGTH PLACE_DENSITY CTS_MAX_SKEW CTS_BUFFERS CTS_ROOT CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER
-export HOLD_MARGIN HOLD_DELAY_CELLS SETUP_MARGIN ECO_HOLD_MARGIN ECO_DELAY_CELLS ECO_RECOVER_SLACKS ECO_RECOVER_MARGIN
+export HOLD_MARGIN HOLD_DELAY_CELLS SETUP_MARGIN ECO_HOLD_MARGIN ECO_ROUNDS ECO_DELAY_CELLS ECO_RECOVER_SLACKS ECO_RECOVER_MARGIN
 
 PLATFORM_DIR = $(FLOW_HOME)/platforms/asap7
 MACRO_LEFS = $(PLATFORM_DIR)/lef/fakeregfile_32x46.lef $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef \
@@ -82,7 +89,7 @@ $(PNR_HASH)/%.md5: % FORCE
 FORCE:
 
 .PHONY: floorplan place cts route eco gds final floorplan-refuses-other check-floorplan check-layout gate-report layout-gate layout-gate-cases scan-shift pin-map
-.PHONY: layout-picture ir-estimate FORCE
+.PHONY: layout-picture ir-estimate hold-compare FORCE
 
 COMMON_INPUTS = $(FLOW_DIR)/flow.mk $(FLOW_DIR)/libs.tcl $(ADC_LEF) $(ADC_LIB_SLOW) $(ADC_LIB_FAST)
 
@@ -136,7 +143,7 @@ $(PNR_DIR)/4_route.odb: $(call hashes,$(ROUTE_INPUTS))
 	cp $(PNR_DIR)/final.spef $(PNR_DIR)/4_route.spef
 
 ECO_INPUTS = $(COMMON_INPUTS) $(FLOW_SDC) $(FLOW_SHIFT_SDC) $(FLOW_DIR)/modes.tcl $(PNR_DIR)/4_route.odb \
-  $(FLOW_DIR)/eco.tcl $(PNR_HOOKS)
+  $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/extract.tcl $(ADC_LIB_TYPICAL) $(PNR_HOOKS)
 
 # The routing stage writes final.def and final.v too. They are removed first,
 # so that a failed ECO leaves no final view or summary for a later step.
@@ -193,6 +200,25 @@ pin-map: $(PNR_DIR)/edge_pins.csv
 layout-picture: $(LAYOUT_PICTURE)
 ir-estimate: $(IR_DIR)/summary.txt
 final: $(PNR_DIR)/final.gds $(PNR_DIR)/edge_pins.csv
+
+# Hold of the flow's timer against the sign-off's
+# The worst hold endpoints of a sign-off run of this layout, at each corner in
+# both modes, timed again on the final database and SPEF. The flow may read
+# hold no more than HOLD_TIMER_ALLOWANCE better than the sign-off.
+HOLD_COMPARE_RUN     ?= build/signoff/$(CONFIG)
+HOLD_COMPARE_DIR     ?= $(PNR_DIR)/hold_compare
+HOLD_COMPARE_SPEF    ?= $(PNR_DIR)/final.spef
+HOLD_COMPARE_CORNERS ?= SS TT FF
+HOLD_COMPARE = $(FLOW_PYTHON) scripts/hold_compare.py --signoff $(HOLD_COMPARE_RUN) --def $(PNR_DIR)/final.def \
+  --corners $(HOLD_COMPARE_CORNERS)
+
+hold-compare: $(PNR_DIR)/5_eco.odb
+	@mkdir -p $(HOLD_COMPARE_DIR)
+	$(HOLD_COMPARE) --ends $(HOLD_COMPARE_DIR)/ends.txt
+	COMPARE_DB=$(PNR_DIR)/5_eco.odb COMPARE_SPEF=$(HOLD_COMPARE_SPEF) COMPARE_ENDS=$(HOLD_COMPARE_DIR)/ends.txt \
+	  COMPARE_OUT=$(HOLD_COMPARE_DIR)/flow.txt $(PNR) -log $(HOLD_COMPARE_DIR)/timer.log $(FLOW_DIR)/hold_compare.tcl
+	$(HOLD_COMPARE) --flow $(HOLD_COMPARE_DIR)/flow.txt --allowance $(HOLD_TIMER_ALLOWANCE) \
+	  --out $(HOLD_COMPARE_DIR)/report.txt
 
 # The early sign-off reads the placed design, with its chains stitched
 PLACED_DEF := $(PNR_DIR)/2_place.def

@@ -13,9 +13,15 @@ foreach macro {fakeregfile_32x46 fakeregfile_128x64 fakeram7_64x256} {
 read_lef $::env(ADC_LEF)
 
 # Slow corner for setup, fast corner for hold
-define_corners slow fast
-set corner_libs [dict create slow {} fast {}]
-foreach {corner tag} {slow SS fast FF} {
+# The ECO stage also times the typical corner, which the sign-off checks too.
+set corners {slow fast}
+if {[info exists ::env(FLOW_CORNERS)]} {
+  set corners $::env(FLOW_CORNERS)
+}
+define_corners {*}$corners
+set corner_libs [dict create]
+foreach corner $corners {
+  set tag [dict get {slow SS typical TT fast FF} $corner]
   set files {}
   foreach vt {RVT LVT SLVT} {
     lappend files $lib_dir/asap7sc7p5t_AO_${vt}_${tag}_nldm_211120.lib.gz
@@ -24,7 +30,7 @@ foreach {corner tag} {slow SS fast FF} {
     lappend files $lib_dir/asap7sc7p5t_SIMPLE_${vt}_${tag}_nldm_211120.lib.gz
     lappend files $lib_dir/asap7sc7p5t_SEQ_${vt}_${tag}_nldm_220123.lib
   }
-  # The kit's memories have a typical view only, used at both corners.
+  # The kit's memories have a typical view only, used at every corner.
   foreach macro {fakeregfile_32x46 fakeregfile_128x64 fakeram7_64x256} {
     lappend files $lib_dir/$macro.lib
   }

@@ -1,8 +1,10 @@
-# Functional and shift modes, each at both corners
+# Functional and shift modes, each at every corner
 
 read_sdc -mode func $::env(FLOW_SDC)
 read_sdc -mode shift $::env(FLOW_SHIFT_SDC)
-foreach corner {slow fast} {
+set scenes $corners
+foreach corner $corners {
   define_scene shift_$corner -mode shift -liberty [dict get $corner_libs $corner]
+  lappend scenes shift_$corner
 }
 set_propagated_clock [all_clocks]
