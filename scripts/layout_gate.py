@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Layout gate: the ECO stage's summary of the routed layout, held to zero faults and no negative slack."""
+"""Layout gate: the ECO stage's summary of the routed layout, held to zero faults, no endpoint under the hold margin and no negative slack."""
 
 import argparse
 import math
@@ -10,12 +10,17 @@ FIGURES = [
     ("router_markers", "layout-router-markers", "count"),
     ("unrouted_nets", "layout-unrouted-nets", "count"),
     ("wiring_faults", "layout-wiring-faults", "count"),
+    ("hold_below_margin", "layout-hold-below-margin", "count"),
     ("setup_func_slow_ps", "layout-setup-func-slow", "slack"),
     ("hold_func_slow_ps", "layout-hold-func-slow", "slack"),
+    ("setup_func_typical_ps", "layout-setup-func-typical", "slack"),
+    ("hold_func_typical_ps", "layout-hold-func-typical", "slack"),
     ("setup_func_fast_ps", "layout-setup-func-fast", "slack"),
     ("hold_func_fast_ps", "layout-hold-func-fast", "slack"),
     ("setup_shift_slow_ps", "layout-setup-shift-slow", "slack"),
     ("hold_shift_slow_ps", "layout-hold-shift-slow", "slack"),
+    ("setup_shift_typical_ps", "layout-setup-shift-typical", "slack"),
+    ("hold_shift_typical_ps", "layout-hold-shift-typical", "slack"),
     ("setup_shift_fast_ps", "layout-setup-shift-fast", "slack"),
     ("hold_shift_fast_ps", "layout-hold-shift-fast", "slack"),
 ]
