@@ -56,7 +56,7 @@ ROUTED_NETLIST      ?= $(BUILD)/pnr/final.v
 .PHONY: all synth equiv equiv-rollin ci ci-one signoff release releases clean macro-views FORCE
 .PHONY: xcheck xcheck-routed error-lag select-bounds enable-shares power-breakdown handoff handoff-gds handoff-lef handoff-lib handoff-spef handoff-netlist
 .PHONY: handoff-sdc handoff-adc handoff-pins handoff-check handoff-sdc-check handoff-check-faults adc-dout-slack
-.PHONY: handoff-signoff-compare same-as-release
+.PHONY: handoff-signoff-compare same-as-release signoff-inputs signoff-command
 
 all: synth
 
@@ -633,17 +633,33 @@ SIGNOFF_FLAGS ?=
 OWN_CHECKS += equiv-rollin gate-report adc-dout-slack xcheck xcheck-routed error-lag select-bounds
 OWN_CHECKS += handoff-check handoff-check-faults
 
+SIGNOFF_CLEAN = rm -rf $(BUILD)/syn $(BUILD)/pnr $(BUILD)/equiv $(BUILD)/xcheck $(HANDOFF_DIR)
+
+define signoff-input-steps
+step views $(SUBMAKE) macro-views; \
+step synthesis $(SUBMAKE) synth; \
+step layout $(SUBMAKE) $(FLOW_SIGNOFF_TARGET); \
+step equivalence $(SUBMAKE) equiv; \
+step handoff $(SUBMAKE) handoff; \
+for check in $(OWN_CHECKS); do step $$check $(SUBMAKE) $$check; done
+endef
+
+# The flow's hold is held to the sign-off's own run, so it follows the command.
+define signoff-command-steps
+step signoff $(SIGNOFF_RUN) $(SIGNOFF_FLAGS); \
+step hold-compare $(SUBMAKE) hold-compare
+endef
+
 signoff:
-	rm -rf $(BUILD)/syn $(BUILD)/pnr $(BUILD)/equiv $(BUILD)/xcheck $(HANDOFF_DIR)
-	@$(steps-begin); \
-	step views $(SUBMAKE) macro-views; \
-	step synthesis $(SUBMAKE) synth; \
-	step layout $(SUBMAKE) $(FLOW_SIGNOFF_TARGET); \
-	step equivalence $(SUBMAKE) equiv; \
-	step handoff $(SUBMAKE) handoff; \
-	for check in $(OWN_CHECKS); do step $$check $(SUBMAKE) $$check; done; \
-	step signoff $(SIGNOFF_RUN) $(SIGNOFF_FLAGS); \
-	$(steps-end)
+	$(SIGNOFF_CLEAN)
+	@$(steps-begin); $(signoff-input-steps); $(signoff-command-steps); $(steps-end)
+
+signoff-inputs:
+	$(SIGNOFF_CLEAN)
+	@$(steps-begin); $(signoff-input-steps); $(steps-end)
+
+signoff-command:
+	@$(steps-begin); $(signoff-command-steps); $(steps-end)
 
 # Release rebuilds
 # Each release is built from its own commit's tree, extracted into a folder of
@@ -678,13 +694,36 @@ endif
 	$(PYTHON) scripts/rebuild_releases.py --table $(RELEASE_TABLE) --work $(RELEASE_DIR) --cpus $(CPUS) \
 	  --environment "" --built-here --only $(SAME_AS_RELEASE)
 
-# Release build: the earlier releases rebuilt from their commits, then the
-# whole sign-off with the release bars
+# Release build
+# The earlier releases are rebuilt from their commits while both
+# configurations build their layouts, hand-off views and own checks side by
+# side, each on a third of the CPUs. Each configuration's whole sign-off then
+# runs with the release bars on every CPU, one after the other.
+CPU_THIRDS = $(shell $(PYTHON) -c 'import sys; cpus = [n for part in sys.argv[1].split(",") for n in range(int(part.split("-")[0]), int(part.split("-")[-1]) + 1)]; size = -(-len(cpus) // 3); print(" ".join(",".join(map(str, cpus[i:i + size])) for i in range(0, len(cpus), size)))' "$(CPUS)")
+RELEASE_LOG := build/release
+RELEASE_CONFIGS := nahanni_adp nahanni_adp_t16
+
 release:
-	@$(steps-begin); \
-	step releases $(SUBMAKE) releases; \
-	step signoff $(SUBMAKE) signoff SIGNOFF_FLAGS=--release; \
-	$(steps-end)
+	@mkdir -p $(RELEASE_LOG)
+	@set -- $(CPU_THIRDS); [ -n "$$3" ] || { echo "release: three CPUs at least"; exit 1; }; \
+	start=$$(date +%s); \
+	echo "== releases on CPUs $$1, nahanni_adp on CPUs $$2, nahanni_adp_t16 on CPUs $$3"; \
+	$(SUBMAKE) releases CPUS=$$1 > $(RELEASE_LOG)/releases.log 2>&1 & releases=$$!; \
+	$(SUBMAKE) signoff-inputs CONFIG=nahanni_adp CPUS=$$2 > $(RELEASE_LOG)/nahanni_adp.inputs.log 2>&1 & block=$$!; \
+	$(SUBMAKE) signoff-inputs CONFIG=nahanni_adp_t16 CPUS=$$3 > $(RELEASE_LOG)/nahanni_adp_t16.inputs.log 2>&1 & \
+	derivative=$$!; \
+	status=0; for job in $$releases $$block $$derivative; do wait $$job || status=1; done; \
+	echo "release: releases and inputs in $$(( $$(date +%s) - start )) s"; \
+	for config in $(RELEASE_CONFIGS); do \
+	  $(SUBMAKE) signoff-command CONFIG=$$config SIGNOFF_FLAGS=--release > $(RELEASE_LOG)/$$config.signoff.log 2>&1 \
+	    || status=1; \
+	  echo "release: $$config signed off at $$(( $$(date +%s) - start )) s"; \
+	done; \
+	for log in releases $(foreach config,$(RELEASE_CONFIGS),$(config).inputs $(config).signoff); do \
+	  echo "== $$log"; grep -E '^(-- |failed:|[0-9]+ passed|release |releases: |SIGNOFF )' $(RELEASE_LOG)/$$log.log; \
+	done; \
+	echo "release: in $$(( $$(date +%s) - start )) s"; \
+	[ $$status -eq 0 ]
 
 clean:
 	rm -rf $(BUILD)/syn $(BUILD)/equiv $(BUILD)/ci $(BUILD)/xcheck $(HANDOFF_DIR)
