@@ -752,19 +752,23 @@ module nahanni_adp_tb;
   endtask
 
   // background register traffic, for activity
+  localparam int BACKGROUND_ENTRY = 63;
   bit background_run = 0;
   bit background_done = 1;
 
+  // The traffic reads coefficients of its own entry, so it writes that entry
+  // in full first, as firmware must before it reads or selects an entry.
   task automatic background_traffic();
     logic [31:0] rdata;
     background_done = 0;
+    fill_entry(BACKGROUND_ENTRY);
     while (background_run) begin
       case (traffic.range(0, 5))
         0: apb_check(REG_ID);
         1: apb_write(REG_TRIM, traffic.word());
         2: apb_check(REG_TRIM);
         3: begin
-          apb_write(REG_COEF_ADDR, {18'b0, 6'd63, 2'b0, 6'(traffic.range(0, SET_COEFS - 1))});
+          apb_write(REG_COEF_ADDR, {18'b0, 6'(BACKGROUND_ENTRY), 2'b0, 6'(traffic.range(0, SET_COEFS - 1))});
           apb_check(REG_COEF_DATA);
         end
         4: apb_check(REG_STEP);
@@ -843,19 +847,17 @@ module nahanni_adp_tb;
     for (int i = 0; i < SET_COEFS; i++) apb_check(REG_COEF_DATA);
   endtask
 
-  // two words of every entry, one in each memory
-  task automatic mark_entries();
+  // every entry in full, each coefficient anywhere in its range
+  task automatic fill_every_entry();
     for (int entry = 0; entry < ZONES; entry++) begin
-      apb_write(REG_COEF_ADDR, (32'(entry) << 8) | (COEFS_PER_WORD - 1));
-      apb_write(REG_COEF_DATA, 32'(traffic.range(-512, 511)));
-      apb_write(REG_COEF_DATA, 32'(traffic.range(-512, 511)));
+      apb_write(REG_COEF_ADDR, 32'(entry) << 8);
+      for (int i = 0; i < SET_COEFS; i++) apb_write(REG_COEF_DATA, 32'(traffic.range(-512, 511)));
     end
   endtask
 
   // A select sends the whole entry on eq_coef, so a sweep of selects compares
-  // every entry with the model. Words the model has never seen are taken from
-  // the first sweep. Each select cuts the previous zone's window short, so
-  // nothing is updated.
+  // every entry with the model. Each select cuts the previous zone's window
+  // short, so nothing is updated.
   task automatic select_every_zone();
     int target;
     int guard;
@@ -1452,7 +1454,7 @@ module nahanni_adp_tb;
     logic [31:0] rdata;
     int value;
     start_up();
-    mark_entries();
+    fill_every_entry();
     fill_entry(17);
     fill_entry(3);
     select_every_zone();
