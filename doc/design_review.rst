@@ -9,8 +9,10 @@ design's own hazards. Rows R1 to R13 are the faults that review showed,
 each with its failing case. Rows S1 to S3 come from a second reading of
 the plan, in which nothing was run. Rows B1 and B2 came from testbench
 runs against the specification. Rows D1 to D5 come from a reading of the
-16-tap derivative's part of the plan. The plan and the interface
-specification carry every fix below, and no requirement was eased.
+16-tap derivative's part of the plan. Rows E1 to E3 are faults that runs
+found while both configurations were prepared for release 3.0. The plan and
+the interface specification carry every fix below, and no requirement was
+eased.
 
 The last column names the testbench run (``+test=NAME``) or flow stage
 that checks the fix. Whether each run passes is recorded with the runs
@@ -283,3 +285,39 @@ and in the sign-off's pending list, not here.
        ones only in that name.
      - Not covered yet. The derivative's hand-off still uses the block's
        names. The rename and its check belong to the derivative's release.
+   * - E1
+     - The ECO stage's scan-control slew repair ran after its last hold
+       check and, with the delay cells still freed, put one on a read
+       enable net shared by two context macros. The sign-off then found
+       +0.37 ps of hold at FF where the stage's margin was 3 ps (run r36).
+     - high
+     - Hold repair comes last in each ECO round, with the delay cells
+       barred from every other repair, and every round ends with new
+       wiring, new parasitics and timing at SS, TT and FF in both modes.
+       The plan derives the stage's margin, and the stage's summary counts
+       every endpoint still under it.
+     - ``make layout-gate`` (the count of endpoints under the margin) and
+       the sign-off's hold at every corner in the release run
+   * - E2
+     - The router's own extraction held 9.7% more net capacitance than the
+       sign-off's on the same layout, so the ECO stage read hold up to
+       4.3 ps better than the sign-off, and the hand-off's views read hold
+       into the block up to 22.1 ps better.
+     - high
+     - Routed parasitics come from one extraction script that sets the
+       kit's cut resistances as the sign-off does, for the ECO's rounds
+       and the hand-off's SPEF and timing models.
+     - ``make hold-compare`` (the flow's hold against the sign-off's at
+       the 20 worst endpoints of each mode and corner) and
+       ``make handoff-signoff-compare`` at SS and FF
+   * - E3
+     - The bench's ``workload`` read coefficients of entry 63, which it
+       never wrote, and ``reset_clk`` selected entries that it had written
+       only in part. Both broke the firmware rule of the interface
+       specification and passed only because two-state memories start at
+       zero.
+     - medium
+     - The workload writes its entry in full before it reads it, and
+       ``reset_clk`` writes every entry in full before its select sweeps.
+     - ``workload`` and ``reset_clk`` in the four-state simulator, at 16
+       and at 20 taps
