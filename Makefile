@@ -56,7 +56,7 @@ ROUTED_NETLIST      ?= $(BUILD)/pnr/final.v
 .PHONY: all synth equiv equiv-rollin ci ci-one signoff release releases clean macro-views FORCE
 .PHONY: xcheck xcheck-routed error-lag select-bounds enable-shares power-breakdown handoff handoff-gds handoff-lef handoff-lib handoff-spef handoff-netlist
 .PHONY: handoff-sdc handoff-adc handoff-pins handoff-check handoff-sdc-check handoff-check-faults adc-dout-slack
-.PHONY: handoff-signoff-compare same-as-release signoff-inputs signoff-command
+.PHONY: handoff-signoff-compare same-as-release signoff-inputs signoff-command final-all
 
 all: synth
 
@@ -681,16 +681,20 @@ releases:
 	$(PYTHON) scripts/rebuild_releases.py --table $(RELEASE_TABLE) --work $(RELEASE_DIR) --cpus $(CPUS) \
 	  --environment "$(STARTING_ENVIRONMENT)" $(if $(RELEASES),--only $(RELEASES))
 
-# The head against release 2.0
-# The block's configuration at this commit must still build release 2.0's
-# final DEF and netlist, byte for byte.
+# Both configurations' final layouts, for the release table
+final-all:
+	$(SUBMAKE) CONFIG=nahanni_adp final
+	$(SUBMAKE) CONFIG=nahanni_adp_t16 final
+
+# The head against the last release
+# The head must build the final DEF and netlist of the release named here,
+# byte for byte, in every configuration that the release table lists for it.
+# Since the ECO stage's rounds, the head no longer builds release 2.0's
+# layout, so this target fails until the next release is listed.
 SAME_AS_RELEASE := 2.0
 
 same-as-release:
-ifneq ($(CONFIG),nahanni_adp)
-	@echo "same-as-release: release $(SAME_AS_RELEASE) is the nahanni_adp configuration"; exit 1
-endif
-	$(SUBMAKE) final
+	$(SUBMAKE) final-all
 	$(PYTHON) scripts/rebuild_releases.py --table $(RELEASE_TABLE) --work $(RELEASE_DIR) --cpus $(CPUS) \
 	  --environment "" --built-here --only $(SAME_AS_RELEASE)
 
