@@ -701,29 +701,32 @@ same-as-release:
 # Release build
 # The earlier releases are rebuilt from their commits while both
 # configurations build their layouts, hand-off views and own checks side by
-# side, each on a third of the CPUs. Each configuration's whole sign-off then
-# runs with the release bars on every CPU, one after the other.
+# side, each on a third of the CPUs. Each configuration's whole sign-off runs
+# with the release bars as soon as its own inputs are ready, one sign-off at
+# a time: the derivative's first, since its inputs finish first.
 CPU_THIRDS = $(shell $(PYTHON) -c 'import sys; cpus = [n for part in sys.argv[1].split(",") for n in range(int(part.split("-")[0]), int(part.split("-")[-1]) + 1)]; size = -(-len(cpus) // 3); print(" ".join(",".join(map(str, cpus[i:i + size])) for i in range(0, len(cpus), size)))' "$(CPUS)")
 RELEASE_LOG := build/release
-RELEASE_CONFIGS := nahanni_adp nahanni_adp_t16
+RELEASE_LOGS = releases nahanni_adp_t16.inputs nahanni_adp_t16.signoff nahanni_adp.inputs nahanni_adp.signoff
 
 release:
 	@mkdir -p $(RELEASE_LOG)
 	@set -- $(CPU_THIRDS); [ -n "$$3" ] || { echo "release: three CPUs at least"; exit 1; }; \
-	start=$$(date +%s); \
+	start=$$(date +%s); status=0; \
 	echo "== releases on CPUs $$1, nahanni_adp on CPUs $$2, nahanni_adp_t16 on CPUs $$3"; \
 	$(SUBMAKE) releases CPUS=$$1 > $(RELEASE_LOG)/releases.log 2>&1 & releases=$$!; \
 	$(SUBMAKE) signoff-inputs CONFIG=nahanni_adp CPUS=$$2 > $(RELEASE_LOG)/nahanni_adp.inputs.log 2>&1 & block=$$!; \
-	$(SUBMAKE) signoff-inputs CONFIG=nahanni_adp_t16 CPUS=$$3 > $(RELEASE_LOG)/nahanni_adp_t16.inputs.log 2>&1 & \
-	derivative=$$!; \
-	status=0; for job in $$releases $$block $$derivative; do wait $$job || status=1; done; \
-	echo "release: releases and inputs in $$(( $$(date +%s) - start )) s"; \
-	for config in $(RELEASE_CONFIGS); do \
-	  $(SUBMAKE) signoff-command CONFIG=$$config SIGNOFF_FLAGS=--release > $(RELEASE_LOG)/$$config.signoff.log 2>&1 \
-	    || status=1; \
-	  echo "release: $$config signed off at $$(( $$(date +%s) - start )) s"; \
-	done; \
-	for log in releases $(foreach config,$(RELEASE_CONFIGS),$(config).inputs $(config).signoff); do \
+	$(SUBMAKE) signoff-inputs CONFIG=nahanni_adp_t16 CPUS=$$3 > $(RELEASE_LOG)/nahanni_adp_t16.inputs.log 2>&1 || status=1; \
+	echo "release: nahanni_adp_t16 inputs at $$(( $$(date +%s) - start )) s"; \
+	$(SUBMAKE) signoff-command CONFIG=nahanni_adp_t16 SIGNOFF_FLAGS=--release \
+	  > $(RELEASE_LOG)/nahanni_adp_t16.signoff.log 2>&1 || status=1; \
+	echo "release: nahanni_adp_t16 signed off at $$(( $$(date +%s) - start )) s"; \
+	wait $$block || status=1; \
+	echo "release: nahanni_adp inputs at $$(( $$(date +%s) - start )) s"; \
+	$(SUBMAKE) signoff-command CONFIG=nahanni_adp SIGNOFF_FLAGS=--release \
+	  > $(RELEASE_LOG)/nahanni_adp.signoff.log 2>&1 || status=1; \
+	echo "release: nahanni_adp signed off at $$(( $$(date +%s) - start )) s"; \
+	wait $$releases || status=1; \
+	for log in $(RELEASE_LOGS); do \
 	  echo "== $$log"; grep -E '^(-- |failed:|[0-9]+ passed|release |releases: |SIGNOFF )' $(RELEASE_LOG)/$$log.log; \
 	done; \
 	echo "release: in $$(( $$(date +%s) - start )) s"; \
