@@ -71,3 +71,5 @@ r34-t16,eco,5.6,0.0,7.0,0,0,11425.4,"16-tap derivative, the same layout after th
 r35-t16,signoff,8.0,0.0,4.4,0,0,11495.8,"16-tap derivative, make CONFIG=nahanni_adp_t16 signoff at c72139d from an empty build: 17 of 18 steps, the own checks all passing, SIGNOFF FAIL (29 passed; electrical: 10 pins of one scan_en net at 338 ps against 320 ps at SS; record: no row yet); 148.97 mW at the workload, IR 1.83% (see r35_derivative_signoff.rst)"
 ci-both,ci,,,,,,,"make ci at 0c75281 on 15 CPUs: the block (CPUs 0-7) and the derivative (8-14) side by side, 16 of 16 steps each in 1,120 s; the run at 66d4499 had failed 5 derivative steps on the block's exported layout folder (see ci_layout_gate.rst)"
 r36-t16,signoff,8.0,0.0,0.4,0,0,11496.3,"16-tap derivative, make CONFIG=nahanni_adp_t16 signoff SIGNOFF_FLAGS=--record at 0c75281 from an empty build, 3,643 s on 15 CPUs: 18 of 18 steps, SIGNOFF PASS (30 passed; frozen, antenna, levels, record N/A), the scan_en slew repaired in the ECO stage; 148.97 mW; hold at FF +0.37 ps into a context macro's read enable (see r35_derivative_signoff.rst)"
+r37,eco,6.0,0.0,7.8,0,0,13507.3,"ECO stage in rounds on the sign-off's parasitics, margin 7.5 ps, trial with the flow of 4fa1a7c (then three rounds allowed) at four router threads: one round of 10 hold insertions; the sign-off's timing alone read setup SS +6.05 ps and hold SS/TT/FF +18.33/+13.13/+7.79 ps; make hold-compare within 0.07 ps (see r37_hold_margin.rst)"
+r37-t16,eco,7.7,0.0,7.5,0,0,11427.9,"16-tap derivative, the same trial: three rounds (8, 7, then 1 insertion); the sign-off's timing alone read setup SS +7.79 ps and hold SS/TT/FF +21.97/+13.17/+7.04 ps, against r36's +0.37 ps at FF; make hold-compare within 0.54 ps (see r37_hold_margin.rst)"
