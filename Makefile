@@ -205,14 +205,15 @@ select-bounds:
 	fi
 
 # Hand-off views
-# Every view comes from the routed layout. The router writes the abstract,
-# and in one session a corner the SPEF and the timing model, from constraints
-# without set_driving_cell, which it would count into every clock arc.
+# Every view comes from the routed layout. The parasitics are extracted once,
+# as the sign-off extracts them, and serve every corner, since the kit has one
+# RC model. The router writes the abstract, and in one session a corner the
+# timing model on those parasitics, from constraints without
+# set_driving_cell, which it would count into every clock arc.
 LAYOUT_DIR      ?= $(BUILD)/pnr
 HANDOFF_DIR     ?= $(BUILD)/handoff
 HANDOFF_SDC_DIR ?= constraints
 HANDOFF_CORNERS := ss tt ff
-HANDOFF_EXTRACT_OPTIONS ?=
 ADC_VIEWS       := views/rx_adc.lef $(foreach corner,$(HANDOFF_CORNERS),views/rx_adc_$(corner).lib) models/rx_adc.sv doc/adc.rst
 
 HANDOFF_GDS     := $(HANDOFF_DIR)/gds/$(TOP).gds
@@ -227,6 +228,9 @@ HANDOFF_ADC     := $(addprefix $(HANDOFF_DIR)/adc/,$(notdir $(ADC_VIEWS)))
 HANDOFF_PINS    := $(HANDOFF_DIR)/pins/$(TOP)_edge_pins.csv
 HANDOFF_FILES    = $(HANDOFF_GDS) $(HANDOFF_LEF) $(HANDOFF_LIBS) $(HANDOFF_SPEFS) $(HANDOFF_NETLIST) \
                    $(HANDOFF_SDCS) $(HANDOFF_ADC) $(HANDOFF_PINS)
+
+# The one extraction
+HANDOFF_EXTRACTION := $(HANDOFF_DIR)/extraction/$(TOP).spef
 
 # The ECO stage writes the netlist with the final database.
 LAYOUT_DB ?= 5_eco.odb
@@ -290,11 +294,24 @@ $(HANDOFF_LEF): $(LAYOUT_DIR)/final.def flow/handoff.tcl views/rx_adc.lef
 	$(call run-handoff-session,$(HANDOFF_DIR)/logs/abstract.log,HANDOFF_STEP=abstract HANDOFF_DIR=$(HANDOFF_DIR) \
 	  HANDOFF_DEF=$< ADC_LEF=views/rx_adc.lef)
 
-$(HANDOFF_DIR)/lib/$(TOP)_%.lib $(HANDOFF_DIR)/spef/$(TOP)_%.spef: $(LAYOUT_DIR)/final.def flow/handoff.tcl \
+# Parasitics
+# One extraction as the sign-off's own, with the kit's cut resistances; the
+# router's extractor read 9.7% more net capacitance on the same layout.
+$(HANDOFF_EXTRACTION): $(LAYOUT_DIR)/final.def flow/extract.tcl views/rx_adc.lef
+	@mkdir -p $(@D) $(HANDOFF_DIR)/logs
+	EXTRACT_DEF=$< EXTRACT_SPEF=$@ ADC_LEF=views/rx_adc.lef $(EXTRACT_CMD) flow/extract.tcl \
+	  > $(HANDOFF_DIR)/logs/extraction.log 2>&1 || { tail -20 $(HANDOFF_DIR)/logs/extraction.log; rm -f $@; exit 1; }
+	@grep -q '^\*END' $@ || grep -q '^\*D_NET' $@ || { echo "$@: no nets"; exit 1; }
+
+$(HANDOFF_DIR)/spef/$(TOP)_%.spef: $(HANDOFF_EXTRACTION)
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(HANDOFF_DIR)/lib/$(TOP)_%.lib: $(HANDOFF_EXTRACTION) $(LAYOUT_DIR)/final.def flow/handoff.tcl \
     views/rx_adc.lef views/rx_adc_%.lib $(MODEL_SDCS)
 	$(call run-handoff-session,$(HANDOFF_DIR)/logs/$*.log,HANDOFF_STEP=corner HANDOFF_CORNER=$* \
-	  HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_DEF=$< ADC_LEF=views/rx_adc.lef ADC_LIB=views/rx_adc_$*.lib \
-	  HANDOFF_SDC=$(HANDOFF_DIR)/model_sdc/$(TOP)_func.sdc HANDOFF_EXTRACT_OPTIONS="$(HANDOFF_EXTRACT_OPTIONS)")
+	  HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_DEF=$(LAYOUT_DIR)/final.def HANDOFF_SPEF=$(HANDOFF_EXTRACTION) \
+	  ADC_LEF=views/rx_adc.lef ADC_LIB=views/rx_adc_$*.lib HANDOFF_SDC=$(HANDOFF_DIR)/model_sdc/$(TOP)_func.sdc)
 
 handoff-gds: $(HANDOFF_GDS)
 handoff-lef: $(HANDOFF_LEF)

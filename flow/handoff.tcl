@@ -47,14 +47,11 @@ read_liberty $::env(ADC_LIB)
 read_def $::env(HANDOFF_DEF)
 
 # Parasitics
-# The kit's rules hold a single model, so every corner's SPEF carries the
-# same RC and the corners differ in the cells alone. The extra options are
-# empty for a hand-off, and extraction then refuses a layout with shorts.
-file mkdir $out/spef $out/lib $out/reports
-define_process_corner -ext_model_index 0 $corner
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules {*}$::env(HANDOFF_EXTRACT_OPTIONS)
-write_spef $out/spef/nahanni_adp_$corner.spef
-read_spef $out/spef/nahanni_adp_$corner.spef
+# The hand-off's one extraction, the same at every corner. The session
+# extracts nothing itself, because its own extractor reads more capacitance
+# than the sign-off's.
+file mkdir $out/lib $out/reports
+read_spef $::env(HANDOFF_SPEF)
 
 # Functional constraints
 # The copy read here has no set_driving_cell, which the model would otherwise
