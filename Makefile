@@ -56,7 +56,7 @@ ROUTED_NETLIST      ?= $(BUILD)/pnr/final.v
 .PHONY: all synth equiv equiv-rollin ci ci-one signoff release releases clean macro-views FORCE
 .PHONY: xcheck xcheck-routed error-lag select-bounds enable-shares power-breakdown handoff handoff-gds handoff-lef handoff-lib handoff-spef handoff-netlist
 .PHONY: handoff-sdc handoff-adc handoff-pins handoff-check handoff-sdc-check handoff-check-faults adc-dout-slack
-.PHONY: handoff-signoff-compare same-as-release signoff-inputs signoff-command final-all
+.PHONY: handoff-signoff-compare same-as-release signoff-inputs signoff-command final-all handoff-rename-check
 
 all: synth
 
@@ -216,33 +216,41 @@ HANDOFF_SDC_DIR ?= constraints
 HANDOFF_CORNERS := ss tt ff
 ADC_VIEWS       := views/rx_adc.lef $(foreach corner,$(HANDOFF_CORNERS),views/rx_adc_$(corner).lib) models/rx_adc.sv doc/adc.rst
 
-HANDOFF_GDS     := $(HANDOFF_DIR)/gds/$(TOP).gds
-HANDOFF_LEF     := $(HANDOFF_DIR)/lef/$(TOP).lef
-HANDOFF_LIBS    := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/lib/$(TOP)_$(corner).lib)
-HANDOFF_SPEFS   := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/spef/$(TOP)_$(corner).spef)
-HANDOFF_NETLIST := $(HANDOFF_DIR)/netlist/$(TOP).v
+# Hand-off name
+# Every hand-off file, library, cell, macro, top cell, module and SPEF design
+# takes this name, so that both configurations can sit in one library. The
+# layout keeps the RTL's top name, and the hand-off step alone renames.
+HANDOFF_NAME    ?= $(TOP)
+RENAME           = $(PYTHON) scripts/handoff_rename.py --from $(TOP) --to $(HANDOFF_NAME)
+
+HANDOFF_GDS     := $(HANDOFF_DIR)/gds/$(HANDOFF_NAME).gds
+HANDOFF_LEF     := $(HANDOFF_DIR)/lef/$(HANDOFF_NAME).lef
+HANDOFF_LIBS    := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/lib/$(HANDOFF_NAME)_$(corner).lib)
+HANDOFF_SPEFS   := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/spef/$(HANDOFF_NAME)_$(corner).spef)
+HANDOFF_NETLIST := $(HANDOFF_DIR)/netlist/$(HANDOFF_NAME).v
 HANDOFF_MODES   := func shift
-HANDOFF_SDCS    := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/sdc/$(TOP)_$(mode)_$(corner).sdc))
+HANDOFF_SDCS    := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/sdc/$(HANDOFF_NAME)_$(mode)_$(corner).sdc))
 MODEL_SDCS      := $(patsubst constraints/%,$(HANDOFF_DIR)/model_sdc/%,$(SDC_FILES))
 HANDOFF_ADC     := $(addprefix $(HANDOFF_DIR)/adc/,$(notdir $(ADC_VIEWS)))
-HANDOFF_PINS    := $(HANDOFF_DIR)/pins/$(TOP)_edge_pins.csv
+HANDOFF_PINS    := $(HANDOFF_DIR)/pins/$(HANDOFF_NAME)_edge_pins.csv
 HANDOFF_FILES    = $(HANDOFF_GDS) $(HANDOFF_LEF) $(HANDOFF_LIBS) $(HANDOFF_SPEFS) $(HANDOFF_NETLIST) \
                    $(HANDOFF_SDCS) $(HANDOFF_ADC) $(HANDOFF_PINS)
 
-# The one extraction
+# Working files under the layout's name: the one extraction and the abstract
 HANDOFF_EXTRACTION := $(HANDOFF_DIR)/extraction/$(TOP).spef
+HANDOFF_ABSTRACT   := $(HANDOFF_DIR)/extraction/$(TOP).lef
 
 # The ECO stage writes the netlist with the final database.
 LAYOUT_DB ?= 5_eco.odb
 $(LAYOUT_DIR)/final.v: $(LAYOUT_DIR)/$(LAYOUT_DB)
 
-$(HANDOFF_GDS): $(LAYOUT_DIR)/final.gds
+$(HANDOFF_GDS): $(LAYOUT_DIR)/final.gds scripts/handoff_rename.py
 	@mkdir -p $(@D)
-	cp $< $@
+	$(RENAME) gds $< $@
 
-$(HANDOFF_NETLIST): $(LAYOUT_DIR)/final.v
+$(HANDOFF_NETLIST): $(LAYOUT_DIR)/final.v scripts/handoff_rename.py
 	@mkdir -p $(@D)
-	cp $< $@
+	$(RENAME) verilog $< $@
 
 $(HANDOFF_PINS): $(LAYOUT_DIR)/edge_pins.csv
 	@mkdir -p $(@D)
@@ -265,11 +273,12 @@ define run-timer-session
 endef
 
 define handoff-sdc-rule
-$(HANDOFF_DIR)/sdc/$(TOP)_$(1)_%.sdc: $(HANDOFF_DIR)/spef/$(TOP)_%.spef $(LAYOUT_DIR)/final.v views/rx_adc_%.lib \
-    flow/handoff_sdc.tcl $(HANDOFF_SOURCE_SDCS)
+$(HANDOFF_DIR)/sdc/$(HANDOFF_NAME)_$(1)_%.sdc: $(HANDOFF_DIR)/spef/$(HANDOFF_NAME)_%.spef $(HANDOFF_NETLIST) \
+    views/rx_adc_%.lib flow/handoff_sdc.tcl $(HANDOFF_SOURCE_SDCS)
 	$$(call run-timer-session,$(HANDOFF_DIR)/logs/sdc_$(1)_$$*.log,flow/handoff_sdc.tcl,HANDOFF_MODE=$(1) \
-	  HANDOFF_CORNER=$$* HANDOFF_SDC_DIR=$(HANDOFF_SDC_DIR) HANDOFF_NETLIST=$(LAYOUT_DIR)/final.v \
-	  HANDOFF_SPEF=$(HANDOFF_DIR)/spef/$(TOP)_$$*.spef ADC_LIB=views/rx_adc_$$*.lib HANDOFF_SDC_OUT=$$@)
+	  HANDOFF_CORNER=$$* HANDOFF_SDC_DIR=$(HANDOFF_SDC_DIR) HANDOFF_NETLIST=$(HANDOFF_NETLIST) \
+	  HANDOFF_NAME=$(HANDOFF_NAME) HANDOFF_SPEF=$(HANDOFF_DIR)/spef/$(HANDOFF_NAME)_$$*.spef \
+	  ADC_LIB=views/rx_adc_$$*.lib HANDOFF_SDC_OUT=$$@)
 	@test -s $$@
 endef
 $(foreach mode,$(HANDOFF_MODES),$(eval $(call handoff-sdc-rule,$(mode))))
@@ -290,9 +299,13 @@ $(HANDOFF_DIR)/adc/%: doc/%
 	@mkdir -p $(@D)
 	cp $< $@
 
-$(HANDOFF_LEF): $(LAYOUT_DIR)/final.def flow/handoff.tcl views/rx_adc.lef
-	$(call run-handoff-session,$(HANDOFF_DIR)/logs/abstract.log,HANDOFF_STEP=abstract HANDOFF_DIR=$(HANDOFF_DIR) \
-	  HANDOFF_DEF=$< ADC_LEF=views/rx_adc.lef)
+$(HANDOFF_ABSTRACT): $(LAYOUT_DIR)/final.def flow/handoff.tcl views/rx_adc.lef
+	$(call run-handoff-session,$(HANDOFF_DIR)/logs/abstract.log,HANDOFF_STEP=abstract HANDOFF_DEF=$< \
+	  ADC_LEF=views/rx_adc.lef HANDOFF_LEF_OUT=$@)
+
+$(HANDOFF_LEF): $(HANDOFF_ABSTRACT) scripts/handoff_rename.py
+	@mkdir -p $(@D)
+	$(RENAME) lef $< $@
 
 # Parasitics
 # One extraction as the sign-off's own, with the kit's cut resistances; the
@@ -303,15 +316,16 @@ $(HANDOFF_EXTRACTION): $(LAYOUT_DIR)/final.def flow/extract.tcl views/rx_adc.lef
 	  > $(HANDOFF_DIR)/logs/extraction.log 2>&1 || { tail -20 $(HANDOFF_DIR)/logs/extraction.log; rm -f $@; exit 1; }
 	@grep -q '^\*END' $@ || grep -q '^\*D_NET' $@ || { echo "$@: no nets"; exit 1; }
 
-$(HANDOFF_DIR)/spef/$(TOP)_%.spef: $(HANDOFF_EXTRACTION)
+$(HANDOFF_DIR)/spef/$(HANDOFF_NAME)_%.spef: $(HANDOFF_EXTRACTION) scripts/handoff_rename.py
 	@mkdir -p $(@D)
-	cp $< $@
+	$(RENAME) spef $< $@
 
-$(HANDOFF_DIR)/lib/$(TOP)_%.lib: $(HANDOFF_EXTRACTION) $(LAYOUT_DIR)/final.def flow/handoff.tcl \
+$(HANDOFF_DIR)/lib/$(HANDOFF_NAME)_%.lib: $(HANDOFF_EXTRACTION) $(LAYOUT_DIR)/final.def flow/handoff.tcl \
     views/rx_adc.lef views/rx_adc_%.lib $(MODEL_SDCS)
 	$(call run-handoff-session,$(HANDOFF_DIR)/logs/$*.log,HANDOFF_STEP=corner HANDOFF_CORNER=$* \
 	  HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_DEF=$(LAYOUT_DIR)/final.def HANDOFF_SPEF=$(HANDOFF_EXTRACTION) \
-	  ADC_LEF=views/rx_adc.lef ADC_LIB=views/rx_adc_$*.lib HANDOFF_SDC=$(HANDOFF_DIR)/model_sdc/$(TOP)_func.sdc)
+	  ADC_LEF=views/rx_adc.lef ADC_LIB=views/rx_adc_$*.lib HANDOFF_SDC=$(HANDOFF_DIR)/model_sdc/$(TOP)_func.sdc \
+	  HANDOFF_NAME=$(HANDOFF_NAME) HANDOFF_LIB_OUT=$@)
 
 handoff-gds: $(HANDOFF_GDS)
 handoff-lef: $(HANDOFF_LEF)
@@ -330,12 +344,24 @@ handoff: $(HANDOFF_FILES)
 # release 1.2's, so that every later release drops into its place. The list
 # is written by scripts/handoff_pin_list.py from release 1.2's hand-off.
 HANDOFF_PIN_LIST ?= tests/cases/nahanni_adp_pins_release_1.2.txt
-HANDOFF_REPORT = $(PYTHON) scripts/handoff_report.py --pin-list $(HANDOFF_PIN_LIST)
+HANDOFF_REPORT = $(PYTHON) scripts/handoff_report.py --pin-list $(HANDOFF_PIN_LIST) --name $(HANDOFF_NAME)
 HANDOFF_DEF    = $(LAYOUT_DIR)/final.def
 
-handoff-check: $(HANDOFF_LEF) $(HANDOFF_LIBS) $(HANDOFF_SPEFS) $(HANDOFF_PINS) $(HANDOFF_PIN_LIST) handoff-sdc-check
+handoff-check: $(HANDOFF_LEF) $(HANDOFF_LIBS) $(HANDOFF_SPEFS) $(HANDOFF_PINS) $(HANDOFF_PIN_LIST) handoff-sdc-check \
+    handoff-rename-check
 	$(HANDOFF_REPORT) --def $(HANDOFF_DEF) --lef $(HANDOFF_LEF) $(foreach lib,$(HANDOFF_LIBS),--lib $(lib)) \
 	  $(foreach spef,$(HANDOFF_SPEFS),--spef $(spef)) --pins $(HANDOFF_PINS) --out $(HANDOFF_DIR)/report.txt
+
+# The renamed GDS and netlist against the layout's own
+# Both must equal the files that the sign-off checked but for the top's
+# name: the same structures, shapes by layer and placements in the GDS, and
+# the same tokens in the netlist, so the same instances and nets. For the
+# block the names are equal and so must be the files.
+RENAME_CHECK = taskset -c $(HANDOFF_CPUS) $(PYTHON) scripts/handoff_rename_check.py --name $(TOP) $(HANDOFF_NAME)
+
+handoff-rename-check: $(HANDOFF_GDS) $(HANDOFF_NETLIST) $(LAYOUT_DIR)/final.gds $(LAYOUT_DIR)/final.v
+	$(RENAME_CHECK) --gds $(LAYOUT_DIR)/final.gds $(HANDOFF_GDS) --netlist $(LAYOUT_DIR)/final.v $(HANDOFF_NETLIST) \
+	  --out $(HANDOFF_DIR)/rename_report.txt
 
 # The stand-alone constraints against the project's own
 # Each mode and corner gets two fresh timer sessions on the hand-off netlist,
@@ -366,8 +392,8 @@ case-corner    = $(word 2,$(subst _, ,$(1)))
 define sdc-check-session
 	@mkdir -p $(dir $(3))
 	@rm -f $(3).slacks $(3).paths $(3).arrivals $(3).clocking $(3).clocking.check $(3).clocking.ends
-	-CHECK_CORNER=$(call case-corner,$(1)) CHECK_SDC=$(2) CHECK_SLACKS=$(3).slacks \
-	  CHECK_NETLIST=$(HANDOFF_NETLIST) CHECK_SPEF=$(or $(strip $(5)),$(HANDOFF_DIR)/spef/$(TOP)_$(call case-corner,$(1)).spef) \
+	-CHECK_CORNER=$(call case-corner,$(1)) CHECK_SDC=$(2) CHECK_SLACKS=$(3).slacks CHECK_TOP=$(HANDOFF_NAME) \
+	  CHECK_NETLIST=$(HANDOFF_NETLIST) CHECK_SPEF=$(or $(strip $(5)),$(HANDOFF_DIR)/spef/$(HANDOFF_NAME)_$(call case-corner,$(1)).spef) \
 	  CHECK_ADC_LIB=$(HANDOFF_DIR)/adc/rx_adc_$(call case-corner,$(1)).lib $(4) \
 	  $(HANDOFF_TIMER) flow/handoff_sdc_check.tcl > $(3).log 2>&1
 endef
@@ -375,7 +401,7 @@ endef
 SDC_CHECK_INPUTS = $(HANDOFF_NETLIST) $(HANDOFF_SPEFS) $(HANDOFF_ADC) flow/handoff_sdc_check.tcl
 
 $(SDC_CHECK_DIR)/handoff_%.slacks: $(HANDOFF_SDCS) $(SDC_CHECK_INPUTS)
-	$(call sdc-check-session,$*,$(HANDOFF_DIR)/sdc/$(TOP)_$*.sdc,$(SDC_CHECK_DIR)/handoff_$*,\
+	$(call sdc-check-session,$*,$(HANDOFF_DIR)/sdc/$(HANDOFF_NAME)_$*.sdc,$(SDC_CHECK_DIR)/handoff_$*,\
 	  CHECK_PATHS=$(SDC_CHECK_DIR)/handoff_$*.paths $(call clocking-setting,$*,$(SDC_CHECK_DIR)/handoff_$*))
 
 $(SDC_CHECK_DIR)/project_%.slacks: $(HANDOFF_SOURCE_SDCS) $(SDC_CHECK_INPUTS)
@@ -388,7 +414,7 @@ handoff-sdc-check: $(HANDOFF_SDCS) $(SDC_CHECK_INPUTS) $(HANDOFF_SDC_WARNINGS) $
 	@rm -f $(SDC_CHECK_RUNS)
 	@$(SUBMAKE) -j $(JOBS) $(SDC_CHECK_RUNS)
 	$(SDC_CHECK) $(foreach case,$(SDC_CASES),--case $(call case-mode,$(case)) $(call case-corner,$(case)) \
-	  $(HANDOFF_DIR)/sdc/$(TOP)_$(case).sdc $(SDC_CHECK_DIR)/handoff_$(case) $(SDC_CHECK_DIR)/project_$(case)) \
+	  $(HANDOFF_DIR)/sdc/$(HANDOFF_NAME)_$(case).sdc $(SDC_CHECK_DIR)/handoff_$(case) $(SDC_CHECK_DIR)/project_$(case)) \
 	  --out $(HANDOFF_DIR)/sdc_report.txt
 
 # The same check on damaged copies of the views, each of which it must refuse:
@@ -402,13 +428,15 @@ handoff-sdc-check: $(HANDOFF_SDCS) $(SDC_CHECK_INPUTS) $(HANDOFF_SDC_WARNINGS) $
 # rst_n, one without the output delays towards the equalizer, and release
 # 1.1's shift file at SS, which leaves the clock gates' test enables at the 1
 # of scan_en and must be refused for its unclocked scan flops. A netlist with
-# one spare flop on clk must be refused for its clocked spare.
+# one spare flop on clk must be refused for its clocked spare. The rename
+# check must refuse a hand-off GDS with one shape of the top moved by 1 nm and
+# a hand-off netlist with one instance renamed.
 HANDOFF_HELD_GATES_SDC ?= tests/cases/nahanni_adp_shift_ss_release_1.1.sdc
 FAULTS_DIR = $(HANDOFF_DIR)/faults
-LIB_ARGS   = --lib $(HANDOFF_DIR)/lib/$(TOP)_ss.lib --lib $(HANDOFF_DIR)/lib/$(TOP)_tt.lib
-SPEF_ARGS  = --spef $(HANDOFF_DIR)/spef/$(TOP)_ss.spef --spef $(HANDOFF_DIR)/spef/$(TOP)_tt.spef
-GOOD_LIBS  = $(LIB_ARGS) --lib $(HANDOFF_DIR)/lib/$(TOP)_ff.lib
-GOOD_SPEFS = $(SPEF_ARGS) --spef $(HANDOFF_DIR)/spef/$(TOP)_ff.spef
+LIB_ARGS   = --lib $(HANDOFF_DIR)/lib/$(HANDOFF_NAME)_ss.lib --lib $(HANDOFF_DIR)/lib/$(HANDOFF_NAME)_tt.lib
+SPEF_ARGS  = --spef $(HANDOFF_DIR)/spef/$(HANDOFF_NAME)_ss.spef --spef $(HANDOFF_DIR)/spef/$(HANDOFF_NAME)_tt.spef
+GOOD_LIBS  = $(LIB_ARGS) --lib $(HANDOFF_DIR)/lib/$(HANDOFF_NAME)_ff.lib
+GOOD_SPEFS = $(SPEF_ARGS) --spef $(HANDOFF_DIR)/spef/$(HANDOFF_NAME)_ff.spef
 
 # $(3), where given, is what the first fault must name.
 define expect-refused
@@ -422,14 +450,23 @@ endef
 
 handoff-check-faults: $(HANDOFF_LEF) $(HANDOFF_LIBS) $(HANDOFF_SPEFS) $(HANDOFF_PINS) $(HANDOFF_PIN_LIST) $(HANDOFF_SDCS) \
     $(SDC_CHECK_DIR)/handoff_func_ss.slacks $(SDC_CHECK_DIR)/project_func_ss.slacks \
-    $(SDC_CHECK_DIR)/project_shift_ss.slacks
+    $(SDC_CHECK_DIR)/project_shift_ss.slacks $(HANDOFF_GDS) $(HANDOFF_NETLIST)
 	@rm -rf $(FAULTS_DIR) && mkdir -p $(FAULTS_DIR)
+	$(PYTHON) scripts/gds_move_shape.py $(HANDOFF_GDS) $(FAULTS_DIR)/moved_shape.gds --structure $(HANDOFF_NAME) \
+	  --layer 30 --dx 1
+	$(call expect-rename-refused,a shape moved by 1 nm in the GDS,--gds $(LAYOUT_DIR)/final.gds $(FAULTS_DIR)/moved_shape.gds \
+	  --netlist $(LAYOUT_DIR)/final.v $(HANDOFF_NETLIST),boundary layer/datatype 30/0)
+	sed 's/^\( SDFHx1_ASAP7_75t_R \)spare_0_flop (/\1spare_0_flop_renamed (/' $(HANDOFF_NETLIST) > $(FAULTS_DIR)/renamed_instance.v
+	@! cmp -s $(FAULTS_DIR)/renamed_instance.v $(HANDOFF_NETLIST)
+	$(call expect-rename-refused,an instance renamed in the netlist,--gds $(LAYOUT_DIR)/final.gds $(HANDOFF_GDS) \
+	  --netlist $(LAYOUT_DIR)/final.v $(FAULTS_DIR)/renamed_instance.v,spare_0_flop_renamed)
+
 	sed 's/^east,\([^,]*\),eq_x_valid,/north,\1,eq_x_valid,/' $(HANDOFF_PINS) > $(FAULTS_DIR)/pins.csv
-	head -c 1000000 $(HANDOFF_DIR)/spef/$(TOP)_ff.spef > $(FAULTS_DIR)/ff.spef
+	head -c 1000000 $(HANDOFF_DIR)/spef/$(HANDOFF_NAME)_ff.spef > $(FAULTS_DIR)/ff.spef
 	awk '/^  PIN eq_x_valid$$/ { moved = 1 } moved && $$1 == "RECT" { $$3 += 0.1; $$5 += 0.1; moved = 0 } { print }' \
 	  $(HANDOFF_LEF) > $(FAULTS_DIR)/moved.lef
 	$(call expect-refused,equal corners,--def $(HANDOFF_DEF) --lef $(HANDOFF_LEF) $(LIB_ARGS) \
-	  --lib $(HANDOFF_DIR)/lib/$(TOP)_ss.lib $(GOOD_SPEFS) --pins $(HANDOFF_PINS))
+	  --lib $(HANDOFF_DIR)/lib/$(HANDOFF_NAME)_ss.lib $(GOOD_SPEFS) --pins $(HANDOFF_PINS))
 	$(call expect-refused,pin on the wrong edge,--def $(HANDOFF_DEF) --lef $(HANDOFF_LEF) $(GOOD_LIBS) $(GOOD_SPEFS) \
 	  --pins $(FAULTS_DIR)/pins.csv)
 	$(call expect-refused,cut-off SPEF,--def $(HANDOFF_DEF) --lef $(HANDOFF_LEF) $(GOOD_LIBS) $(SPEF_ARGS) \
@@ -444,8 +481,8 @@ handoff-check-faults: $(HANDOFF_LEF) $(HANDOFF_LIBS) $(HANDOFF_SPEFS) $(HANDOFF_
 	$(call expect-refused,pin moved in the layout and its abstract,--def $(FAULTS_DIR)/moved.def \
 	  --lef $(FAULTS_DIR)/moved.lef $(GOOD_LIBS) $(GOOD_SPEFS) --pins $(HANDOFF_PINS),drop-in pin list at pin eq_x_valid)
 	awk '/pin\("eq_x_valid"\)/ { turned = 1 } turned && /direction :/ { sub(/output/, "input"); turned = 0 } { print }' \
-	  $(HANDOFF_DIR)/lib/$(TOP)_ff.lib > $(FAULTS_DIR)/turned_ff.lib
-	@! cmp -s $(FAULTS_DIR)/turned_ff.lib $(HANDOFF_DIR)/lib/$(TOP)_ff.lib
+	  $(HANDOFF_DIR)/lib/$(HANDOFF_NAME)_ff.lib > $(FAULTS_DIR)/turned_ff.lib
+	@! cmp -s $(FAULTS_DIR)/turned_ff.lib $(HANDOFF_DIR)/lib/$(HANDOFF_NAME)_ff.lib
 	$(call expect-refused,output turned into an input,--def $(HANDOFF_DEF) --lef $(HANDOFF_LEF) $(LIB_ARGS) \
 	  --lib $(FAULTS_DIR)/turned_ff.lib $(GOOD_SPEFS) --pins $(HANDOFF_PINS),drop-in pin list at liberty eq_x_valid)
 	awk '/^  PIN VSS$$/ { supply = 1 } supply && $$1 == "LAYER" { layer = $$2 } \
@@ -456,21 +493,21 @@ handoff-check-faults: $(HANDOFF_LEF) $(HANDOFF_LIBS) $(HANDOFF_SPEFS) $(HANDOFF_
 	  $(GOOD_SPEFS) --pins $(HANDOFF_PINS),drop-in pin list at supply VSS)
 
 	sed 's/^\(set_input_delay .* -max \)276 \(\[get_ports {eq_y\* det_\*}\]\)/\1275 \2/' \
-	  $(HANDOFF_DIR)/sdc/$(TOP)_func_ss.sdc > $(FAULTS_DIR)/budget.sdc
-	@! cmp -s $(FAULTS_DIR)/budget.sdc $(HANDOFF_DIR)/sdc/$(TOP)_func_ss.sdc
+	  $(HANDOFF_DIR)/sdc/$(HANDOFF_NAME)_func_ss.sdc > $(FAULTS_DIR)/budget.sdc
+	@! cmp -s $(FAULTS_DIR)/budget.sdc $(HANDOFF_DIR)/sdc/$(HANDOFF_NAME)_func_ss.sdc
 	$(call sdc-check-session,func_ss,$(FAULTS_DIR)/budget.sdc,$(FAULTS_DIR)/budget,$(call clocking-setting,func_ss,$(FAULTS_DIR)/budget))
-	{ echo 'source /opt/signoff/sdc.tcl'; cat $(HANDOFF_DIR)/sdc/$(TOP)_func_ss.sdc; } > $(FAULTS_DIR)/helper.sdc
+	{ echo 'source /opt/signoff/sdc.tcl'; cat $(HANDOFF_DIR)/sdc/$(HANDOFF_NAME)_func_ss.sdc; } > $(FAULTS_DIR)/helper.sdc
 	$(call expect-sdc-refused,changed budget,--case func ss $(FAULTS_DIR)/budget.sdc $(FAULTS_DIR)/budget \
 	  $(SDC_CHECK_DIR)/project_func_ss,setup slack)
 	$(call expect-sdc-refused,sourced helper,--case func ss $(FAULTS_DIR)/helper.sdc $(SDC_CHECK_DIR)/handoff_func_ss \
 	  $(SDC_CHECK_DIR)/project_func_ss)
-	grep -v '^set_max_delay .* -from \[get_ports rst_n\]' $(HANDOFF_DIR)/sdc/$(TOP)_func_ss.sdc > $(FAULTS_DIR)/reset.sdc
-	@! cmp -s $(FAULTS_DIR)/reset.sdc $(HANDOFF_DIR)/sdc/$(TOP)_func_ss.sdc
+	grep -v '^set_max_delay .* -from \[get_ports rst_n\]' $(HANDOFF_DIR)/sdc/$(HANDOFF_NAME)_func_ss.sdc > $(FAULTS_DIR)/reset.sdc
+	@! cmp -s $(FAULTS_DIR)/reset.sdc $(HANDOFF_DIR)/sdc/$(HANDOFF_NAME)_func_ss.sdc
 	$(call sdc-check-session,func_ss,$(FAULTS_DIR)/reset.sdc,$(FAULTS_DIR)/reset,CHECK_CLOCKING=$(FAULTS_DIR)/reset.clocking)
 	$(call expect-sdc-refused,reset without its bound,--case func ss $(FAULTS_DIR)/reset.sdc $(FAULTS_DIR)/reset \
 	  $(SDC_CHECK_DIR)/project_func_ss,without a timed bound from their port)
-	grep -v '^set_output_delay .*\[get_ports {eq_x\* eq_coef\*}\]' $(HANDOFF_DIR)/sdc/$(TOP)_func_ss.sdc > $(FAULTS_DIR)/east.sdc
-	@! cmp -s $(FAULTS_DIR)/east.sdc $(HANDOFF_DIR)/sdc/$(TOP)_func_ss.sdc
+	grep -v '^set_output_delay .*\[get_ports {eq_x\* eq_coef\*}\]' $(HANDOFF_DIR)/sdc/$(HANDOFF_NAME)_func_ss.sdc > $(FAULTS_DIR)/east.sdc
+	@! cmp -s $(FAULTS_DIR)/east.sdc $(HANDOFF_DIR)/sdc/$(HANDOFF_NAME)_func_ss.sdc
 	$(call sdc-check-session,func_ss,$(FAULTS_DIR)/east.sdc,$(FAULTS_DIR)/east,CHECK_CLOCKING=$(FAULTS_DIR)/east.clocking)
 	$(call expect-sdc-refused,equalizer outputs without a budget,--case func ss $(FAULTS_DIR)/east.sdc $(FAULTS_DIR)/east \
 	  $(SDC_CHECK_DIR)/project_func_ss,unconstrained endpoints that the list does not give)
@@ -479,10 +516,20 @@ handoff-check-faults: $(HANDOFF_LEF) $(HANDOFF_LIBS) $(HANDOFF_SPEFS) $(HANDOFF_
 	  $(FAULTS_DIR)/held_gates $(SDC_CHECK_DIR)/project_shift_ss,unconstrained endpoints)
 	sed 's/^\( SDFHx1_ASAP7_75t_R spare_0_flop (\.CLK(\)spare_0_low)/\1clk)/' $(HANDOFF_NETLIST) > $(FAULTS_DIR)/spare_clocked.v
 	@! cmp -s $(FAULTS_DIR)/spare_clocked.v $(HANDOFF_NETLIST)
-	$(call sdc-check-session,shift_ss,$(HANDOFF_DIR)/sdc/$(TOP)_shift_ss.sdc,$(FAULTS_DIR)/spare_clocked,\
+	$(call sdc-check-session,shift_ss,$(HANDOFF_DIR)/sdc/$(HANDOFF_NAME)_shift_ss.sdc,$(FAULTS_DIR)/spare_clocked,\
 	  CHECK_NETLIST=$(FAULTS_DIR)/spare_clocked.v CHECK_CLOCKING=$(FAULTS_DIR)/spare_clocked.clocking)
-	$(call expect-sdc-refused,a spare flop on the clock,--case shift ss $(HANDOFF_DIR)/sdc/$(TOP)_shift_ss.sdc \
+	$(call expect-sdc-refused,a spare flop on the clock,--case shift ss $(HANDOFF_DIR)/sdc/$(HANDOFF_NAME)_shift_ss.sdc \
 	  $(FAULTS_DIR)/spare_clocked $(SDC_CHECK_DIR)/project_shift_ss,spare flops clocked)
+
+# $(3) is what one of the faults must name.
+define expect-rename-refused
+	@if $(RENAME_CHECK) $(2) --out $(FAULTS_DIR)/rename_report.txt > /dev/null; then \
+	  echo "handoff-check-faults: $(1) was accepted"; exit 1; fi; \
+	if ! grep '^FAULT' $(FAULTS_DIR)/rename_report.txt | grep -q '$(3)'; then \
+	  echo "handoff-check-faults: $(1) refused for another reason: $$(grep -m1 '^FAULT' $(FAULTS_DIR)/rename_report.txt)"; \
+	  exit 1; fi; \
+	echo "handoff-check-faults: $(1) refused: $$(grep '^FAULT' $(FAULTS_DIR)/rename_report.txt | grep -m1 '$(3)')"
+endef
 
 # $(3), where given, is what one of the faults must name.
 define expect-sdc-refused
@@ -514,7 +561,7 @@ $(SIGNOFF_COMPARE_RUN)/report.json:
 	  || test -f $@
 
 $(SIGNOFF_COMPARE_DIR)/%.slacks: $(SIGNOFF_COMPARE_RUN)/report.json $(HANDOFF_SDCS) $(SDC_CHECK_INPUTS)
-	$(call sdc-check-session,$*,$(HANDOFF_DIR)/sdc/$(TOP)_$*.sdc,$(SIGNOFF_COMPARE_DIR)/$*,\
+	$(call sdc-check-session,$*,$(HANDOFF_DIR)/sdc/$(HANDOFF_NAME)_$*.sdc,$(SIGNOFF_COMPARE_DIR)/$*,\
 	  CHECK_PATHS=$(SIGNOFF_COMPARE_DIR)/$*.paths CHECK_ARRIVALS=$(SIGNOFF_COMPARE_DIR)/$*.arrivals \
 	  CHECK_SIGNOFF_TABLE=$(SIGNOFF_COMPARE_RUN)/timing/$(call case-mode,$*)/$(call signoff-corner,$*)/sta.tsv,\
 	  $(SIGNOFF_COMPARE_RUN)/parasitics/$(call signoff-corner,$*).spef)
@@ -523,9 +570,9 @@ handoff-signoff-compare: $(SIGNOFF_COMPARE_RUN)/report.json \
     $(foreach case,$(SIGNOFF_COMPARE_CASES),$(SDC_CHECK_DIR)/handoff_$(case).slacks $(SIGNOFF_COMPARE_DIR)/$(case).slacks)
 	$(PYTHON) scripts/handoff_signoff_compare.py --signoff $(SIGNOFF_COMPARE_RUN) --def $(HANDOFF_DEF) \
 	  --expected $(HANDOFF_SDC_WARNINGS) $(foreach case,$(SIGNOFF_COMPARE_CASES),\
-	  --reading hand-off $(call case-mode,$(case)) $(call case-corner,$(case)) $(HANDOFF_DIR)/sdc/$(TOP)_$(case).sdc \
+	  --reading hand-off $(call case-mode,$(case)) $(call case-corner,$(case)) $(HANDOFF_DIR)/sdc/$(HANDOFF_NAME)_$(case).sdc \
 	    $(SDC_CHECK_DIR)/handoff_$(case) \
-	  --reading sign-off $(call case-mode,$(case)) $(call case-corner,$(case)) $(HANDOFF_DIR)/sdc/$(TOP)_$(case).sdc \
+	  --reading sign-off $(call case-mode,$(case)) $(call case-corner,$(case)) $(HANDOFF_DIR)/sdc/$(HANDOFF_NAME)_$(case).sdc \
 	    $(SIGNOFF_COMPARE_DIR)/$(case)) \
 	  --out $(SIGNOFF_COMPARE_DIR)/report.txt
 

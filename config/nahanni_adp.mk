@@ -6,3 +6,6 @@ BUILD       := build
 DIE_SIZE    := 240.84 151.74
 WEST_SHARE  := 0.245
 WEST_COLUMN := stack
+
+# Name of every hand-off view
+HANDOFF_NAME := nahanni_adp

@@ -11,6 +11,10 @@ WEST_COLUMN := side
 # The layout gate's own open items carry the configuration's name
 PENDING_PREFIX := nahanni_adp_t16-
 
+# Name of every hand-off view, so that both configurations can sit in one
+# library; the RTL's top and the layout keep nahanni_adp
+HANDOFF_NAME := nahanni_adp_t16
+
 # The derivative's own drop-in pin list, from its first hand-off views
 HANDOFF_PIN_LIST := tests/cases/nahanni_adp_t16_pins.txt
 LAYOUT_PICTURE   := runs/layout_t16.png

@@ -3,7 +3,6 @@
 set platform $::env(FLOW_HOME)/platforms/asap7
 set lib_dir $platform/lib/NLDM
 set step $::env(HANDOFF_STEP)
-set out $::env(HANDOFF_DIR)
 
 # Technology, cells and macros
 read_lef $platform/lef/asap7_tech_1x_201209.lef
@@ -20,8 +19,8 @@ read_lef $::env(ADC_LEF)
 # routes nothing through it. The supply pins keep all of the grid's shapes.
 if {$step eq "abstract"} {
   read_def $::env(HANDOFF_DEF)
-  file mkdir $out/lef
-  write_abstract_lef -bloat_occupied_layers $out/lef/nahanni_adp.lef
+  file mkdir [file dirname $::env(HANDOFF_LEF_OUT)]
+  write_abstract_lef -bloat_occupied_layers $::env(HANDOFF_LEF_OUT)
   exit
 }
 
@@ -50,7 +49,6 @@ read_def $::env(HANDOFF_DEF)
 # The hand-off's one extraction, the same at every corner. The session
 # extracts nothing itself, because its own extractor reads more capacitance
 # than the sign-off's.
-file mkdir $out/lib $out/reports
 read_spef $::env(HANDOFF_SPEF)
 
 # Functional constraints
@@ -60,6 +58,9 @@ set ::clock_tree_built 1
 read_sdc $::env(HANDOFF_SDC)
 set_propagated_clock [all_clocks]
 
-report_checks -path_delay max -digits 1 > $out/reports/nahanni_adp_$corner.setup.rpt
-report_checks -path_delay min -digits 1 > $out/reports/nahanni_adp_$corner.hold.rpt
-write_timing_model -library_name nahanni_adp_$corner -cell_name nahanni_adp $out/lib/nahanni_adp_$corner.lib
+set name $::env(HANDOFF_NAME)
+set reports $::env(HANDOFF_DIR)/reports
+file mkdir $reports [file dirname $::env(HANDOFF_LIB_OUT)]
+report_checks -path_delay max -digits 1 > $reports/${name}_$corner.setup.rpt
+report_checks -path_delay min -digits 1 > $reports/${name}_$corner.hold.rpt
+write_timing_model -library_name ${name}_$corner -cell_name $name $::env(HANDOFF_LIB_OUT)

@@ -3,7 +3,6 @@
 set corner $::env(HANDOFF_CORNER)
 set mode $::env(HANDOFF_MODE)
 set source_dir $::env(HANDOFF_SDC_DIR)
-set top nahanni_adp
 
 # Cells and macros of this corner alone
 set lib_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
@@ -22,12 +21,12 @@ read_liberty $::env(ADC_LIB)
 
 # The routed netlist with the parasitics that are handed over
 read_verilog $::env(HANDOFF_NETLIST)
-link_design $top
+link_design $::env(HANDOFF_NAME)
 read_spef $::env(HANDOFF_SPEF)
 
 # The project's constraints, with the tree built
 set ::clock_tree_built 1
-set mode_file $source_dir/${top}_$mode.sdc
+set mode_file $source_dir/nahanni_adp_$mode.sdc
 read_sdc $mode_file
 
 # Clock gates held by their test enable

@@ -16,7 +16,7 @@ foreach macro {fakeregfile_32x46 fakeregfile_128x64 fakeram7_64x256} {
 read_liberty $::env(CHECK_ADC_LIB)
 
 read_verilog $::env(CHECK_NETLIST)
-link_design nahanni_adp
+link_design $::env(CHECK_TOP)
 read_spef $::env(CHECK_SPEF)
 
 # The project's constraints hold the clock gates' test enables as the

@@ -175,6 +175,7 @@ def main():
     parser.add_argument("--spef", action="append", required=True, help="one SPEF file a corner")
     parser.add_argument("--pins", required=True, help="edge pin map")
     parser.add_argument("--pin-list", required=True, help="the pins that a drop-in replacement must keep")
+    parser.add_argument("--name", required=True, help="the hand-off name of the macro, cell, library and SPEF design")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
@@ -199,6 +200,24 @@ def main():
         faults.append("%d pins reach beyond the outline, for example %s" % (len(beyond), " ".join(beyond[:3])))
     if not obstructions:
         faults.append("abstract has no obstructions")
+
+    # Hand-off name
+    names = []
+    macros = re.findall(r"^MACRO\s+(\S+)", open(args.lef).read(), re.M)
+    names.append(("abstract %s macro" % args.lef, " ".join(macros), args.name))
+    for path in args.lib:
+        text = open(path).read()
+        library = re.search(r"^\s*library\s*\(\s*\"?([^\")\s]+)", text, re.M)
+        cells = re.findall(r"^\s*cell\s*\(\s*\"?([^\")\s]+)", text, re.M)
+        corner = re.search(r"_([a-z]+)\.lib$", path)
+        expected = "%s_%s" % (args.name, corner.group(1) if corner else "?")
+        names.append(("timing model %s library" % path, library.group(1) if library else "none", expected))
+        names.append(("timing model %s cell" % path, " ".join(cells), args.name))
+    for kind, found, expected in names:
+        if found != expected:
+            faults.append("%s is %s, not %s" % (kind, found or "none", expected))
+    lines.append("hand-off name %s: %d of %d names agree" % (args.name, sum(1 for _, found, expected in names
+                                                                             if found == expected), len(names)))
 
     # Abstract pins against the layout's, name, layer and shape
     def_shapes = def_pin_shapes(args.def_file)
@@ -270,7 +289,7 @@ def main():
             faults.append("SPEF %s cannot be read: %s" % (path, error))
             continue
         lines.append("%s: design %s, %d nets, %s" % (path, design, nets, "complete" if complete else "cut off"))
-        if design != "nahanni_adp" or not complete or nets < 0.99 * def_nets:
+        if design != args.name or not complete or nets < 0.99 * def_nets:
             faults.append("SPEF %s is not a whole extraction of the block" % path)
         net_counts.append(nets)
     if len(set(net_counts)) > 1:
