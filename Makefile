@@ -56,7 +56,7 @@ ROUTED_NETLIST      ?= $(BUILD)/pnr/final.v
 .PHONY: all synth equiv equiv-rollin ci ci-one signoff release releases clean macro-views FORCE
 .PHONY: xcheck xcheck-routed error-lag select-bounds enable-shares power-breakdown handoff handoff-gds handoff-lef handoff-lib handoff-spef handoff-netlist
 .PHONY: handoff-sdc handoff-adc handoff-pins handoff-check handoff-sdc-check handoff-check-faults adc-dout-slack
-.PHONY: handoff-signoff-compare same-as-release signoff-inputs signoff-command final-all handoff-rename-check
+.PHONY: handoff-signoff-compare same-as-release signoff-inputs signoff-command final-all handoff-rename-check handoff-signoff-compare-faults
 
 all: synth
 
@@ -546,18 +546,23 @@ endef
 # output's row, and each row that starts at an input beside the session's own
 # path between the same two points, is set against the stand-alone files:
 # once as handoff-sdc-check read them, on the hand-off's parasitics, and once
-# read again on the sign-off's own, where only the constraints differ. The
-# sign-off's timing runs once into SIGNOFF_COMPARE_RUN, or an earlier run of
-# it is named there. Its layout must be LAYOUT_DIR's.
-SIGNOFF_COMPARE_CONFIG  ?= $(SIGNOFF)
-SIGNOFF_COMPARE_RUN     ?= $(HANDOFF_DIR)/signoff_timing
-SIGNOFF_COMPARE_CORNERS ?= ss
+# read again on the sign-off's own, where only the constraints differ. A row
+# that reads more slack than the sign-off's by more than the tolerance, or
+# that the session lacks, fails. The tolerance covers the reference
+# registers, which differ between the files and the sign-off's helper (up to
+# 0.798 ps apart at release 2.0). The sign-off's slack check runs once into
+# SIGNOFF_COMPARE_RUN, or an earlier run of it is named there. Its layout
+# must be LAYOUT_DIR's.
+SIGNOFF_COMPARE_CONFIG    ?= $(SIGNOFF)
+SIGNOFF_COMPARE_RUN       ?= $(HANDOFF_DIR)/signoff_timing
+SIGNOFF_COMPARE_CORNERS   ?= ss ff
+SIGNOFF_COMPARE_TOLERANCE ?= 1.0
 SIGNOFF_COMPARE_DIR      = $(HANDOFF_DIR)/signoff_compare
 SIGNOFF_COMPARE_CASES    = $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(SIGNOFF_COMPARE_CORNERS),$(mode)_$(corner)))
 signoff-corner           = $(shell echo $(call case-corner,$(1)) | tr a-z A-Z)
 
 $(SIGNOFF_COMPARE_RUN)/report.json:
-	taskset -c $(CPUS) signoff run $(SIGNOFF_COMPARE_CONFIG) --only timing -j $(JOBS) --out $(SIGNOFF_COMPARE_RUN) \
+	taskset -c $(CPUS) signoff run $(SIGNOFF_COMPARE_CONFIG) --only slack -j $(JOBS) --out $(SIGNOFF_COMPARE_RUN) \
 	  || test -f $@
 
 $(SIGNOFF_COMPARE_DIR)/%.slacks: $(SIGNOFF_COMPARE_RUN)/report.json $(HANDOFF_SDCS) $(SDC_CHECK_INPUTS)
@@ -574,7 +579,28 @@ handoff-signoff-compare: $(SIGNOFF_COMPARE_RUN)/report.json \
 	    $(SDC_CHECK_DIR)/handoff_$(case) \
 	  --reading sign-off $(call case-mode,$(case)) $(call case-corner,$(case)) $(HANDOFF_DIR)/sdc/$(HANDOFF_NAME)_$(case).sdc \
 	    $(SIGNOFF_COMPARE_DIR)/$(case)) \
-	  --out $(SIGNOFF_COMPARE_DIR)/report.txt
+	  --tolerance $(SIGNOFF_COMPARE_TOLERANCE) --out $(SIGNOFF_COMPARE_DIR)/report.txt
+
+# The comparison on parasitics with every capacitance at 90%, which it must
+# refuse: the faster paths read more setup slack than the sign-off's.
+SIGNOFF_COMPARE_FAULTS = $(SIGNOFF_COMPARE_DIR)/faults
+
+handoff-signoff-compare-faults: $(SIGNOFF_COMPARE_RUN)/report.json $(HANDOFF_SDCS) $(SDC_CHECK_INPUTS)
+	@rm -rf $(SIGNOFF_COMPARE_FAULTS) && mkdir -p $(SIGNOFF_COMPARE_FAULTS)
+	awk '/^\*(CAP|RES|CONN|END|D_NET)/ { section = $$1 } \
+	  section == "*CAP" && NF >= 3 && $$1 ~ /^[0-9]+$$/ { $$NF = $$NF * 0.9 } { print }' \
+	  $(HANDOFF_DIR)/spef/$(HANDOFF_NAME)_ss.spef > $(SIGNOFF_COMPARE_FAULTS)/scaled.spef
+	@! cmp -s $(SIGNOFF_COMPARE_FAULTS)/scaled.spef $(HANDOFF_DIR)/spef/$(HANDOFF_NAME)_ss.spef
+	$(call sdc-check-session,func_ss,$(HANDOFF_DIR)/sdc/$(HANDOFF_NAME)_func_ss.sdc,$(SIGNOFF_COMPARE_FAULTS)/scaled,\
+	  CHECK_PATHS=$(SIGNOFF_COMPARE_FAULTS)/scaled.paths,$(SIGNOFF_COMPARE_FAULTS)/scaled.spef)
+	@if $(PYTHON) scripts/handoff_signoff_compare.py --signoff $(SIGNOFF_COMPARE_RUN) --def $(HANDOFF_DEF) \
+	    --expected $(HANDOFF_SDC_WARNINGS) --reading hand-off func ss $(HANDOFF_DIR)/sdc/$(HANDOFF_NAME)_func_ss.sdc \
+	    $(SIGNOFF_COMPARE_FAULTS)/scaled --tolerance $(SIGNOFF_COMPARE_TOLERANCE) \
+	    --out $(SIGNOFF_COMPARE_FAULTS)/report.txt > /dev/null; then \
+	  echo "handoff-signoff-compare-faults: capacitances at 90% were accepted"; exit 1; fi; \
+	grep -q '^FAULT .*reads .* more than the sign-off' $(SIGNOFF_COMPARE_FAULTS)/report.txt || \
+	  { echo "handoff-signoff-compare-faults: refused for another reason: $$(grep -m1 '^FAULT' $(SIGNOFF_COMPARE_FAULTS)/report.txt)"; exit 1; }; \
+	echo "handoff-signoff-compare-faults: capacitances at 90% refused: $$(grep -m1 '^FAULT' $(SIGNOFF_COMPARE_FAULTS)/report.txt)"
 
 # ADC data slack
 # The sign-off's table gives the worst path into each capture flop, and that

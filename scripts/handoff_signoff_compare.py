@@ -99,9 +99,11 @@ def file_periods(sdc):
 
 
 def compare(table, slacks, paths):
-    """Port -> check -> (stand-alone, sign-off), and the table's port rows that the session lacks."""
+    """Port -> check -> (stand-alone, sign-off) at the port's worst row, every compared row as
+    (check, port, endpoint, stand-alone, sign-off), and the table's port rows that the session lacks."""
     table_paths, table_outputs, _, _, _, inputs = table
     ports = {}
+    rows = []
     unmatched = []
     for (delay, port), theirs in table_outputs.items():
         if port not in slacks:
@@ -112,6 +114,7 @@ def compare(table, slacks, paths):
             unmatched.append("%s %s (no slack in the session)" % (port, check))
             continue
         ports.setdefault(port, {})[check] = (mine, theirs)
+        rows.append((check, port, port, mine, theirs))
 
     # An input takes the worst of the table's paths that start there, each
     # set beside the session's path between the same two points.
@@ -123,10 +126,11 @@ def compare(table, slacks, paths):
         if mine is None:
             unmatched.append("%s to %s %s" % (start, end, check))
             continue
+        rows.append((check, start, end, mine, theirs))
         best = ports.setdefault(start, {}).get(check)
         if best is None or theirs < best[1]:
             ports[start][check] = (mine, theirs)
-    return ports, unmatched
+    return ports, rows, unmatched
 
 
 def main():
@@ -138,6 +142,8 @@ def main():
                         metavar=("PARASITICS", "MODE", "CORNER", "SDC", "RUN"),
                         help="one session's slacks, paths and log (the stem RUN), on the hand-off's or the "
                              "sign-off's parasitics")
+    parser.add_argument("--tolerance", type=float, required=True,
+                        help="ps by which a row may read more slack than the sign-off's")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
@@ -158,6 +164,7 @@ def main():
     references = []
     largest = None
     tables = {}
+    judged = []
     for parasitics, mode, corner, sdc, run in args.reading:
         label = "%s %s %s" % (parasitics, mode, corner)
         try:
@@ -173,13 +180,30 @@ def main():
             if found:
                 raise CompareError("session %s.log: %s" % (run, found[0]))
             slacks = handoff_sdc_check.read_slacks(run + ".slacks")
-            ports, unmatched = compare(table, slacks, read_paths(run + ".paths"))
+            ports, compared, unmatched = compare(table, slacks, read_paths(run + ".paths"))
         except (OSError, ValueError, CompareError) as error:
             faults.append("%s: %s" % (label, error))
             continue
         if not ports:
             faults.append("%s: no port compared" % label)
             continue
+
+        # Every row that reads more slack than the sign-off's by more than the
+        # tolerance is a fault, and so is a row that the session lacks.
+        optimistic = sorted((mine - theirs, check, port, end, mine, theirs)
+                            for check, port, end, mine, theirs in compared if mine - theirs > args.tolerance)
+        optimistic.reverse()
+        for difference, check, port, end, mine, theirs in optimistic[:5]:
+            faults.append("%s: %s from %s to %s reads %+.3f ps more than the sign-off's (%.3f against %.3f ps)"
+                          % (label, check, port, end, difference, mine, theirs))
+        if len(optimistic) > 5:
+            faults.append("%s: and %d more rows over the tolerance" % (label, len(optimistic) - 5))
+        for row in unmatched[:5]:
+            faults.append("%s: the sign-off's row %s has no path in the session" % (label, row))
+        if len(unmatched) > 5:
+            faults.append("%s: and %d more rows without a path in the session" % (label, len(unmatched) - 5))
+        most = max(compared, key=lambda row: row[3] - row[4])
+        judged.append((label, len(compared), len(optimistic), most[3] - most[4], most[0], most[1], most[2]))
 
         worst = {}
         clocks = {}
@@ -242,13 +266,19 @@ def main():
         for parasitics, mode, corner, clock, own, theirs, late, early in references:
             lines.append("%-10s %-6s %-6s %-8s %s, %s: %+.3f, %+.3f" % (parasitics, mode, corner, clock, own, theirs,
                                                                         late, early))
+    lines.append("")
+    lines.append("Rows judged against the tolerance of %.3f ps: the most optimistic row, stand-alone less sign-off"
+                 % args.tolerance)
+    for label, count, over, difference, check, port, end in judged:
+        lines.append("%-28s %6d rows, %4d over  %+9.3f ps %s from %s to %s" % (label, count, over, difference, check,
+                                                                            port, end))
     if largest:
         difference, label, port, check, mine, theirs = largest
         lines.append("")
         lines.append("LARGEST %+.3f ps at %s %s (%s): %.3f ps stand-alone, %.3f ps in the sign-off's table"
                      % (difference, port, check, label, mine, theirs))
     lines.extend("FAULT " + fault for fault in faults)
-    lines.append("HANDOFF SIGNOFF COMPARE %s" % ("FAIL" if faults or not rows else "DONE"))
+    lines.append("HANDOFF SIGNOFF COMPARE %s" % ("FAIL" if faults or not rows else "PASS"))
     with open(args.out, "w") as out:
         out.write("\n".join(lines) + "\n")
     print("\n".join(lines))
