@@ -52,6 +52,12 @@ carries 57 groups of spare cells (see Spare cells). Release 2.0's hand-off
 comes from ``make handoff`` at its commit (0ab9fed) and lands in
 ``build/handoff/``.
 
+Release 3.0 adds the derivative at 16 taps, a hard macro of its own named
+``nahanni_adp_t16`` in every view (see The derivative at 16 taps). The
+views of both configurations carry the sign-off's own extraction in place
+of the router's, and the timing models are written on it (see Against the
+sign-off).
+
 The figures on this page are release 2.0's wherever release 2.0 changed
 them. They come from the candidate run r33, ``make signoff`` from an empty
 build folder at commit 1ba0dd2, with its routed layout, hand-off views,
@@ -289,7 +295,12 @@ take the same pins. Release 2.0's files name:
      - ``u_apb_bridge.held_wdata[23]$_DFFE_PP_/CLK``
 
 Releases 1.0 to 1.2 named other registers of their own layouts, and their
-files stay with each release's hand-off.
+files stay with each release's hand-off. Since the hand-off took the
+sign-off's extraction, the files of release 2.0's layout name other
+registers again (``g_tap[2].u_slice.base_q[0][0]$_DFF_P_/CLK``,
+``u_axi.u_aw_in.skid_data[4]$_DFFE_PP_/CLK`` and
+``u_apb_bridge.held_wdata[2]$_DFFE_PP_/CLK`` at SS, record r38). The
+registers of each build stand at the top of its files.
 
 The pins are found by OpenSTA on the hand-off netlist and the hand-off SPEF of
 the corner, with the kit's Liberty. Another timer or another extraction can
@@ -438,76 +449,173 @@ on the budgets.
 Against the sign-off
 ~~~~~~~~~~~~~~~~~~~~
 
-``make handoff-signoff-compare`` sets the stand-alone files beside the
-sign-off's own timing of the same layout, at SS in both modes
-(``SIGNOFF_COMPARE_CORNERS`` adds TT and FF). It runs the sign-off's timing
-checks alone with ``SIGNOFF_COMPARE_CONFIG`` into ``SIGNOFF_COMPARE_RUN``, or
-reads an earlier run named there, and refuses a run whose DEF is not
-``LAYOUT_DIR``'s. The sign-off's table gives the worst path into each
-endpoint for each path group. Each output's row is compared with that
-output's slack under the file, and each row that starts at an input with
-the timer's worst path between the same two points, an input taking the
-worst of its rows. The files are read twice, on the hand-off's SPEF as ``make
-handoff-check`` read them, and on the SPEF that the sign-off extracted,
-where only the constraints differ. The target prints the largest difference
+``make handoff-signoff-compare`` sets the hand-off's views beside the
+sign-off's own timing of the same layout, at SS and FF in both modes
+(``SIGNOFF_COMPARE_CORNERS``, which may add TT). It runs the sign-off's
+slack check alone with ``SIGNOFF_COMPARE_CONFIG`` into
+``SIGNOFF_COMPARE_RUN``, or reads an earlier run named there, and refuses a
+run whose DEF is not ``LAYOUT_DIR``'s. The sign-off's table gives the worst
+path into each endpoint for each path group. Each output's worst row is
+compared with that output's slack under the stand-alone file, and each row
+that starts at an input with the timer's worst path between the same two
+points. The files are read twice, on the hand-off's SPEF as ``make
+handoff-check`` read them, and on the SPEF that the sign-off extracted.
+
+The target fails when any compared row, setup or hold, reads more slack on
+the hand-off's views than in the sign-off's table by more than 1.0 ps
+(``SIGNOFF_COMPARE_TOLERANCE``), or when a row of the table that starts at
+an input or ends at an output has no path in the session. A row that reads
+less slack is pessimistic and passes. It also prints the largest difference
 of each reading with its port, the differences by clock, and the arrival at
 the file's reference register less that at the sign-off's.
 
-On release 2.0's layout at SS (run on the candidate r33, whose layout
-release 2.0's release run rebuilt byte for byte), as stand-alone slack less
-the sign-off's:
+What can still differ
++++++++++++++++++++++
+
+The slack of a port path is made of the port budget, the clock arrival at
+the register that the budget counts from, the delays of the cells and wires
+on the path and the clock arrival at the register at its other end. The
+hand-off and the sign-off read the same routed netlist, the kit's Liberty
+and the same derates and uncertainties, so only three things can set them
+apart:
+
+* The parasitics. The hand-off's SPEF is written by the sign-off's
+  extractor with the same rules and cut resistances from the same DEF, and
+  it equals the sign-off's SS parasitics byte for byte below the header
+  (checked with ``cmp`` on both configurations, record r38). Every wire and
+  cell delay is therefore the same, at both corners, since the kit has one
+  RC model.
+* The reference register. The sign-off's helper picks the register whose
+  arrival, midway between early and late, lies nearest the clock's mean,
+  in the sign-off's own session, and the stand-alone files name the one
+  that the same helper picks in OpenSTA's session on the hand-off's files.
+  Where the two differ, every budget of that clock moves by the difference
+  of their arrivals, late for setup and early for hold. The ``axi_clk`` and
+  ``apb_clk`` files name the sign-off's own registers, and the ``clk``
+  files do not (see below).
+* The timer. The sign-off times in OpenROAD's session and the check in
+  OpenSTA's ``sta``, both on the same OpenSTA engine. They differ by at most
+  0.001 ps on the rows whose reference register is the same.
+
+Each difference left is thus the reference register's. The tolerance of
+1.0 ps is set from its measured size: at release 2.0 the files' registers,
+found then on the router's extraction, were up to 0.798 ps from the
+sign-off's in arrival, and on release 2.0's layout with the sign-off's
+extraction they are up to 0.213 ps apart. A larger difference means that
+the views do not time as the sign-off did, for example on other parasitics.
+With every capacitance of the hand-off's SPEF taken to 90%, ``make
+handoff-signoff-compare-faults`` must see the comparison fail, and it does
+on release 2.0's layout. Run r36's own router extraction in place of the
+hand-off's SPEF read hold up to 18.8 ps better than the sign-off at SS and
+13.3 ps at FF, and was refused as well (record r38).
+
+The Liberty models are not timed against the sign-off's table port by
+port. Each is written by the router's timing model writer from the
+hand-off's SPEF, the routed DEF and the functional constraints without
+``set_driving_cell``, one corner a session, so its arcs rest on the same
+parasitics as the rows above. What the model adds is its own abstraction:
+tables in input slew and load, and the path exceptions with ``-through`` or
+``-to``, which the writer leaves out (it warns that the model may then be
+too tight). ``make handoff-check`` holds the models' pins to the pin list
+and requires their arcs to differ between corners, and no comparison of an
+arc with the flat timing was made.
+
+Results
++++++++
+
+As hand-off slack less the sign-off's, the most optimistic row of each
+reading on the hand-off's parasitics (the reading on the sign-off's own
+SPEF gives the same), from commit 24ebb2a on release 2.0's layout (block,
+``final.def`` sha256 ``d8651dd6...``) and run r36's layout (derivative,
+``a6560cc8...``):
 
 .. list-table::
    :header-rows: 1
 
-   * - Parasitics
+   * - Configuration
+     - Corner
      - Mode
-     - Ports compared, setup and hold
-     - Largest setup difference
-     - Largest hold difference
-   * - sign-off's
+     - Rows compared
+     - Rows over 1.0 ps
+     - Most optimistic row
+   * - block
+     - SS
      - func
-     - 711 and 1,041
-     - +0.798 ps (``m_axi_awready``)
-     - +0.752 ps (``m_axi_wdata[101]``)
-   * - sign-off's
+     - 3,719
+     - 0
+     - +0.214 ps, hold from ``det_llr[2]``
+   * - block
+     - SS
      - shift
-     - 665 and 1,092
-     - -0.798 ps (``m_axi_awlen[4]``)
-     - +0.752 ps (``m_axi_wdata[101]``)
-   * - hand-off's
+     - 3,922
+     - 0
+     - +0.214 ps, hold from ``det_llr[2]``
+   * - block
+     - FF
      - func
-     - 711 and 1,041
-     - -19.1 ps (``det_bit[0]``)
-     - +14.7 ps (``eq_coef[9]``)
-   * - hand-off's
+     - 3,729
+     - 0
+     - +0.147 ps, setup at ``eq_coef[8]``
+   * - block
+     - FF
      - shift
-     - 665 and 1,092
-     - -26.6 ps (``scan_out[6]``)
-     - +22.1 ps (``scan_out[6]``)
+     - 3,925
+     - 0
+     - +0.147 ps, setup at ``eq_x[21]``
+   * - derivative
+     - SS
+     - func
+     - 3,458
+     - 182
+     - +1.447 ps, setup at ``eq_x[8]``
+   * - derivative
+     - SS
+     - shift
+     - 3,940
+     - 222
+     - +1.447 ps, setup at ``eq_coef[23]``
+   * - derivative
+     - FF
+     - func
+     - 3,458
+     - 0
+     - +0.255 ps, setup at ``eq_coef[11]``
+   * - derivative
+     - FF
+     - shift
+     - 3,930
+     - 0
+     - +0.256 ps, setup at ``eq_coef[16]``
 
-On the sign-off's SPEF each difference is the arrival difference between
-the two reference registers. For ``axi_clk`` the files name
-``u_axi.u_ar_in.main_data[5]`` and the sign-off takes
-``u_axi.u_aw_in.skid_data[4]``; the file's register is reached 0.798 ps
-earlier on the late edge and 0.752 ps earlier on the early edge. The
-``clk`` registers differ by -0.576 and +0.417 ps and the ``apb_clk`` ones by
-+0.130 and -0.108 ps. Every row of the sign-off's table that starts at an
-input or ends at an output was matched. At release 1.2 the largest
-difference was 1.006 ps, the ``clk`` registers' (record r32 in ``runs/``).
+The block passes. Every difference on it is that of the ``clk`` reference
+registers, +0.060 ps late and +0.213 ps early at SS and +0.146 and
+-0.037 ps at FF.
 
-On the hand-off's SPEF the differences are larger, because the two
-extractions differ. At release 1.2 the hand-off session's extraction gave
-115.2 pF of net capacitance in all and the sign-off's 105.5 pF, so a long
-port path is slower in the hand-off's SPEF and in the timing models written
-with it (the totals were not measured again at release 2.0). At SS setup
-slack reads up to 26.6 ps less than the sign-off's and hold slack up to
-22.1 ps more, both at ``scan_out[6]`` in the shift mode. At release 1.2,
-at FF, hold read up to 11.5 ps more in the functional mode
-(``m_axi_awaddr[20]``) and 15.2 ps more in the shift mode; FF was not
-compared at release 2.0. A top that
-times hold into the block from the hand-off's SPEF or models must therefore
-keep that margin, on top of the flat timing asked for in Timing at the top.
+The derivative fails at SS. Its ``clk`` files name
+``g_tap[2].u_slice.prod_hi[2][7]$_DFF_P_/CLK`` and the sign-off takes
+``g_tap[13].u_slice.prod_q[0][9]$_DFF_P_/CLK``. Their midway arrivals lie
+0.084 ps apart, but the file's register is reached 1.447 ps later on the
+late edge and 1.279 ps earlier on the early edge. The outputs of ``clk``
+therefore read up to 1.447 ps more setup slack and up to 1.279 ps more hold
+slack than in the sign-off, and its inputs read less. The two sessions
+pick apart because the helper leaves the block masters (the SRAMs and the
+ADC) out of a clock's mean only where the session knows them as blocks,
+which OpenROAD does from the LEF. OpenSTA's own session reads no LEF, and
+there the 36 clock pins of the SRAMs and the ADC count among the
+registers. An OpenROAD session that read the kit's LEF with the same
+netlist, SPEF and functional constraints picked the sign-off's register
+(record r38). The stand-alone files are not yet written and checked in such
+a session, so a top that times the derivative from them must keep 1.5 ps on
+the ports of ``clk`` at SS.
+
+History. Up to release 2.0 the hand-off session extracted the layout with
+the router's own extractor, which read more capacitance than the
+sign-off's (115.2 pF against 105.5 pF at release 1.2, 94.5 pF against
+86.15 pF on the derivative's layout of run r36). On release 2.0's views
+hold into the block then read up to 22.1 ps better than the sign-off's at
+SS (``scan_out[6]``, shift mode) and setup up to 26.6 ps worse, and at
+release 1.2 hold at FF up to 15.2 ps better. A top that times hold into a
+release 2.0 block from its hand-off SPEF or models must keep that margin.
 
 Resets
 ======
@@ -921,7 +1029,10 @@ Hand-off files
 ``make handoff`` writes these files under ``build/handoff/`` from the routed
 layout in ``build/pnr/`` (``final.def``, ``final.gds`` and ``final.v``),
 together with ``MANIFEST.sha256``. Each file also has a target of its own
-(for example ``make handoff-lef`` or the file's path).
+(for example ``make handoff-lef`` or the file's path). In the table,
+``NAME`` is the hand-off name, ``nahanni_adp`` for the block and
+``nahanni_adp_t16`` for the derivative (``make CONFIG=nahanni_adp_t16
+handoff``, from ``build/t16/pnr/`` into ``build/t16/handoff/``).
 
 .. list-table::
    :header-rows: 1
@@ -929,37 +1040,53 @@ together with ``MANIFEST.sha256``. Each file also has a target of its own
    * - File
      - Contents
      - How it is made
-   * - ``gds/nahanni_adp.gds``
+   * - ``gds/NAME.gds``
      - the layout with the cells, SRAMs and the ADC's abstract merged
-     - the layout flow's GDS merge, copied
-   * - ``lef/nahanni_adp.lef``
+     - the layout flow's GDS merge, with the top cell renamed
+   * - ``lef/NAME.lef``
      - abstract with signal pins on their edges, supply pins and
        obstructions over the whole die on every used layer
-     - the router's abstract writer on the routed DEF
-   * - ``lib/nahanni_adp_{ss,tt,ff}.lib``
-     - one timing model a corner
+     - the router's abstract writer on the routed DEF, with the macro and
+       its own vias renamed
+   * - ``lib/NAME_{ss,tt,ff}.lib``
+     - one timing model a corner, library ``NAME_ss`` (and so on) with
+       the cell ``NAME``
      - the router's timing model writer, one session a corner with only that
-       corner's cells, on that session's own extraction and the functional
+       corner's cells, on the hand-off's SPEF and the functional
        constraints without ``set_driving_cell``
-   * - ``spef/nahanni_adp_{ss,tt,ff}.spef``
-     - parasitics of every routed net
-     - extracted in the same session with the kit's RC rules
-   * - ``netlist/nahanni_adp.v``
-     - the routed netlist, with the stitched scan chains
-     - the layout flow's netlist, copied
-   * - ``sdc/nahanni_adp_{func,shift}_{ss,tt,ff}.sdc``
+   * - ``spef/NAME_{ss,tt,ff}.spef``
+     - parasitics of every routed net, design ``NAME``
+     - one extraction with OpenROAD's extractor, the kit's RC rules and
+       cut resistances, as the sign-off extracts
+   * - ``netlist/NAME.v``
+     - the routed netlist, with the stitched scan chains, module ``NAME``
+     - the layout flow's netlist, with the module renamed
+   * - ``sdc/NAME_{func,shift}_{ss,tt,ff}.sdc``
      - stand-alone constraints, one file a mode and corner
      - the project's constraints with the reference registers found by the
        timer on the hand-off netlist and SPEF, one session a mode and corner
    * - ``adc/``
      - the ADC's LEF, Liberty, model and its document
      - copied from the committed views
-   * - ``pins/nahanni_adp_edge_pins.csv``
+   * - ``pins/NAME_edge_pins.csv``
      - the edge pin map
      - the layout flow's pin map, copied
 
 The kit's RC rules hold a single model, so the three SPEF files carry the
-same extraction, and the corners differ in the cells only.
+same extraction, and the corners differ in the cells only. The layout and
+the RTL keep the top name ``nahanni_adp`` in both configurations, and only
+the hand-off step renames (``HANDOFF_NAME`` in ``config/``). The block's
+hand-off name is its top name, so its files are copies.
+
+``make handoff-rename-check``, part of ``make handoff-check``, holds the
+hand-off GDS and netlist to the layout's ``final.gds`` and ``final.v``,
+which the sign-off checked. The GDS must hold the same structures, each
+with the same shapes on each layer and the same placements, and differ only
+in the top structure's name. The netlist must give the same tokens but for
+the module's name, so the same instances, pins and nets. On run r36's
+derivative layout it compared 299 structures, 935,735 shapes and 1,169,097
+placements, and 2,764,399 netlist tokens (161,495 instances, fill and tap
+cells included).
 
 ``make handoff-check`` holds the views to the layout they came from: the
 abstract's size, and every signal pin's name, layer and shape, against the
@@ -995,9 +1122,246 @@ counts the unconstrained endpoints and unclocked registers (see Stand-alone
 constraints). ``make handoff-check-faults`` shows it refusing damaged copies:
 equal corners, a pin on the wrong edge, a cut-off SPEF, a moved abstract pin,
 a pin moved by 0.1 um in both the DEF and the abstract, an output that the FF
-model turns into an input, a ground strap on M9 moved by 0.1 um, an
+model turns into an input, a ground strap on M9 moved by 0.1 um, a
+hand-off GDS with one M2 shape of the top moved by 1 nm, a hand-off netlist
+with one instance renamed, an
 equalizer input budget of 275 ps in place of 276 ps, a hand-off file that
 sources the helper, a functional file without the bound on ``rst_n``, one
 without the output budget of ``eq_x`` and ``eq_coef``, release 1.1's
 shift file at SS, and a netlist with one spare flop clocked from ``clk``.
 Each of the three pin moves is refused by the pin list alone.
+
+The derivative at 16 taps
+=========================
+
+The derivative is the same RTL, testbench and flow at 16 taps per reader
+(``TAPS`` = 16), with 32 context macros and 35 SRAMs in all, built beside the
+block from one commit (``make CONFIG=nahanni_adp_t16``). It is a hard macro
+of its own, ``nahanni_adp_t16``, so that a library can hold both. Its ports,
+clocks, modes, port budgets, supplies and ADC views are the block's, and so
+is everything above that is not named here. What differs is the outline,
+the pin positions, the bump sites, the clock trees, the timing models and
+the power.
+
+Its figures come from run r36, the derivative's whole sign-off at commit
+0c75281 (``SIGNOFF PASS nahanni_adp_t16``, record r35 and r36 in
+``runs/``), and from its views written here from that run's layout (record
+r38). The release run will replace them.
+
+Hand-off names
+--------------
+
+Every view of the derivative carries its hand-off name, while the RTL, the
+layout and the sign-off keep the top module ``nahanni_adp``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Block
+     - Derivative
+   * - make configuration, build folder
+     - ``nahanni_adp``, ``build/``
+     - ``nahanni_adp_t16``, ``build/t16/``
+   * - GDS file and top cell
+     - ``gds/nahanni_adp.gds``, ``nahanni_adp``
+     - ``gds/nahanni_adp_t16.gds``, ``nahanni_adp_t16``
+   * - LEF file and macro
+     - ``lef/nahanni_adp.lef``, ``nahanni_adp``
+     - ``lef/nahanni_adp_t16.lef``, ``nahanni_adp_t16``
+   * - Liberty files, libraries and cell
+     - ``lib/nahanni_adp_ss.lib``, library ``nahanni_adp_ss``, cell
+       ``nahanni_adp``
+     - ``lib/nahanni_adp_t16_ss.lib``, library ``nahanni_adp_t16_ss``, cell
+       ``nahanni_adp_t16``
+   * - netlist file and module
+     - ``netlist/nahanni_adp.v``, ``nahanni_adp``
+     - ``netlist/nahanni_adp_t16.v``, ``nahanni_adp_t16``
+   * - SPEF files and design
+     - ``spef/nahanni_adp_ss.spef``, ``nahanni_adp``
+     - ``spef/nahanni_adp_t16_ss.spef``, ``nahanni_adp_t16``
+   * - stand-alone constraints
+     - ``sdc/nahanni_adp_func_ss.sdc``
+     - ``sdc/nahanni_adp_t16_func_ss.sdc``
+   * - edge pin map
+     - ``pins/nahanni_adp_edge_pins.csv``
+     - ``pins/nahanni_adp_t16_edge_pins.csv``
+   * - drop-in pin list
+     - ``tests/cases/nahanni_adp_pins_release_1.2.txt``
+     - ``tests/cases/nahanni_adp_t16_pins.txt``
+
+The TT and FF files follow the SS ones. The abstract's own vias carry the
+name too (``nahanni_adp_t16_via1_2_...``), so that the two abstracts define
+no via twice. The GDS keeps the layout's cell names below the top (the
+kit's cells and memories, the ADC's abstract and the vias of the routed
+DEF, ``VIA_...``), and a library that merges both GDS files must take
+cells of equal names as equal.
+
+Outline and pins
+----------------
+
+The die is 222.804 x 140.40 um (31,282 um\ :sup:`2`), and the core lies
+1.08 um inside it (220.644 x 138.24 um). Layers, pin shapes and the blocked
+layers of the abstract are the block's. The pins keep their edges, layers
+and order, and their positions follow the smaller outline. The ADC sits at
+the south end of the west edge, with both coefficient memories side by side
+north of it, so the analog inputs lie near the south-west corner. In run
+r36's layout:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Layer
+     - Pins
+     - Interfaces, with their span along the edge
+   * - north
+     - M5
+     - 557
+     - buffer manager (``m_axi_``, x = 79.3 to 119.3 um), APB (``apb_``,
+       59.4 to 75.9 um), ``axi_rst_n`` and ``axi_clk`` (76.1 and 76.3 um),
+       scan (49.8 to 59.2 um) and ``test_mode`` (59.0 um)
+   * - south
+     - M5
+     - 418
+     - host interface (``s_axi_``, x = 79.3 to 119.3 um)
+   * - east
+     - M4
+     - 126
+     - equalizer (``eq_``, y = 37.5 to 103.5 um) and SOVA detector
+       (``det_``, 71.8 to 79.2 um, among the ``eq_`` pins)
+   * - west
+     - M4
+     - 6
+     - ``clk`` (y = 70.2 um), ``rst_n`` (50.8 um) and the ADC's analog
+       inputs (23.9 to 28.1 um)
+
+Each south AXI pin lies at the x of its north twin, as in the block. The
+derivative's pins are held to a list of its own, written by
+``scripts/handoff_pin_list.py`` from its views: 1,380 records of the
+abstract and 1,107 of each timing model. The list was first written from
+the derivative's first layout. It was written again from run r36's views
+under the hand-off name, and then differed from the first list only in the
+macro's name and in the names of the abstract's vias.
+
+Clocks and timing
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (run r36)
+     - Block (release 2.0)
+     - Derivative
+   * - ``clk`` insertion at SS
+     - 378 ps
+     - 363 ps
+   * - clock skew
+     - 29 ps
+     - 27.2 ps
+   * - clock slew at TT
+     - 27.7 ps
+     - 26.8 ps
+   * - least setup slack at SS
+     - +8.6 ps
+     - +8.0 ps
+   * - least hold slack at FF
+     - +6.4 ps
+     - +0.37 ps
+
+The top must balance ``clk`` against the derivative's own insertion. The
+least hold slack at FF, +0.37 ps, is the read enable of a context memory of
+slice 12 (``g_tap[12].u_slice.g_lane[1].u_ctx.u_mem/ren_in``), a path inside
+the block. Hold into the derivative at FF must be timed flat, as for the
+block (see Timing at the top).
+
+Supplies and power
+------------------
+
+The supplies, the grid and the bump scheme are the block's. The bump sites
+are placed by the same floorplan step on the smaller outline, and the
+sign-off's power sources for the derivative stand in
+``signoff/nahanni_adp_t16.sources.toml``. The ``VDD`` and ``VSS`` pads lie
+in columns about 50 um apart (x = 11, 61, 111, 161 and 211 um) and rows
+25 um apart (y = 20 to 120 um), the nets alternating along each, and the
+sources over the ADC sit above its pin straps at the south end of the west
+edge, with the same assumption about the SoC's redistribution layer as for
+the block. Run r36 gives:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Net
+     - Worst drop
+     - Share of the 2% used
+     - Left for the top
+   * - ``VDD``
+     - 1.83% (12.8 mV)
+     - 92%
+     - 0.17% (1.2 mV)
+   * - ``VSS``
+     - 1.64% (11.5 mV)
+     - 82%
+     - 0.36% (2.5 mV)
+   * - ``VDDA``
+     - 0.40% (2.8 mV)
+     - 20%
+     - 1.60% (11.2 mV)
+
+The worst ``VDD`` drop lies at a context memory of slice 2 in the north row
+and the worst ``VSS`` drop at slice 5. The SoC's budget has less room over
+the derivative than over the block, on ``VDD`` above all.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Power at TT on the workload
+     - Block (release 2.0)
+     - Derivative (run r36)
+   * - clock tree and clock gates
+     - 11.00 mW
+     - 10.03 mW
+   * - registers
+     - 27.72 mW
+     - 23.20 mW
+   * - combinational logic
+     - 24.63 mW
+     - 21.64 mW
+   * - macros, the ADC's 40 mW included
+     - 104.57 mW
+     - 94.09 mW
+   * - all
+     - 167.92 mW
+     - 148.97 mW
+
+What differs from the block
+---------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Block
+     - Derivative
+   * - taps per reader, context macros, SRAMs
+     - 20, 40, 43
+     - 16, 32, 35
+   * - coefficients a set, ``eq_coef`` beats a set
+     - 45, 9
+     - 37, 8
+   * - die
+     - 240.84 x 151.74 um
+     - 222.804 x 140.40 um
+   * - ADC on the west edge
+     - at mid-height
+     - at the south end
+   * - cells at synthesis, placed
+     - 75,539, 91,851
+     - 65,041, 78,281
+   * - hand-off name
+     - ``nahanni_adp``
+     - ``nahanni_adp_t16``
+
+The coefficient set's size and the update's beat count follow ``TAPS`` as
+the interface specification gives them (Nahanni-ADP interface), so the
+equalizer must be built for the taps of the macro it meets.
