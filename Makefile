@@ -262,9 +262,10 @@ $(HANDOFF_PINS): $(LAYOUT_DIR)/edge_pins.csv
 # The hand-off names that register instead, in one file a mode and corner,
 # because the nearest register differs between corners. The timer finds it on
 # the hand-off netlist and parasitics, so that a top reading them gets the
-# same slacks.
+# same slacks. It runs in OpenROAD with the kit's LEF, as the sign-off's
+# timing does, so that the helper takes the same register as the sign-off.
 HANDOFF_SOURCE_SDCS = $(wildcard $(HANDOFF_SDC_DIR)/*.sdc)
-HANDOFF_TIMER ?= taskset -c $(HANDOFF_CPUS) sta -no_splash -exit
+HANDOFF_TIMER ?= taskset -c $(HANDOFF_CPUS) openroad -no_splash -exit -threads 1
 
 # $(1): log file, $(2): script, $(3): the session's settings
 define run-timer-session
@@ -274,11 +275,11 @@ endef
 
 define handoff-sdc-rule
 $(HANDOFF_DIR)/sdc/$(HANDOFF_NAME)_$(1)_%.sdc: $(HANDOFF_DIR)/spef/$(HANDOFF_NAME)_%.spef $(HANDOFF_NETLIST) \
-    views/rx_adc_%.lib flow/handoff_sdc.tcl $(HANDOFF_SOURCE_SDCS)
+    views/rx_adc.lef views/rx_adc_%.lib flow/handoff_sdc.tcl $(HANDOFF_SOURCE_SDCS)
 	$$(call run-timer-session,$(HANDOFF_DIR)/logs/sdc_$(1)_$$*.log,flow/handoff_sdc.tcl,HANDOFF_MODE=$(1) \
 	  HANDOFF_CORNER=$$* HANDOFF_SDC_DIR=$(HANDOFF_SDC_DIR) HANDOFF_NETLIST=$(HANDOFF_NETLIST) \
 	  HANDOFF_NAME=$(HANDOFF_NAME) HANDOFF_SPEF=$(HANDOFF_DIR)/spef/$(HANDOFF_NAME)_$$*.spef \
-	  ADC_LIB=views/rx_adc_$$*.lib HANDOFF_SDC_OUT=$$@)
+	  ADC_LEF=views/rx_adc.lef ADC_LIB=views/rx_adc_$$*.lib HANDOFF_SDC_OUT=$$@)
 	@test -s $$@
 endef
 $(foreach mode,$(HANDOFF_MODES),$(eval $(call handoff-sdc-rule,$(mode))))
@@ -394,7 +395,7 @@ define sdc-check-session
 	@rm -f $(3).slacks $(3).paths $(3).arrivals $(3).clocking $(3).clocking.check $(3).clocking.ends
 	-CHECK_CORNER=$(call case-corner,$(1)) CHECK_SDC=$(2) CHECK_SLACKS=$(3).slacks CHECK_TOP=$(HANDOFF_NAME) \
 	  CHECK_NETLIST=$(HANDOFF_NETLIST) CHECK_SPEF=$(or $(strip $(5)),$(HANDOFF_DIR)/spef/$(HANDOFF_NAME)_$(call case-corner,$(1)).spef) \
-	  CHECK_ADC_LIB=$(HANDOFF_DIR)/adc/rx_adc_$(call case-corner,$(1)).lib $(4) \
+	  CHECK_ADC_LIB=$(HANDOFF_DIR)/adc/rx_adc_$(call case-corner,$(1)).lib CHECK_ADC_LEF=$(HANDOFF_DIR)/adc/rx_adc.lef $(4) \
 	  $(HANDOFF_TIMER) flow/handoff_sdc_check.tcl > $(3).log 2>&1
 endef
 

@@ -1,5 +1,20 @@
 # Port slacks of one mode at one corner, from the hand-off files alone
 
+# Technology and cell views
+# The session runs where the sign-off times, in OpenROAD with the LEF, because
+# the arrival helper leaves the memories and the ADC out of a clock's mean
+# only where it sees them as blocks. Without the LEF the helper took another
+# reference register for clk than the sign-off's, 1.4 ps away in arrival.
+set platform $::env(FLOW_HOME)/platforms/asap7
+read_lef $platform/lef/asap7_tech_1x_201209.lef
+foreach vt {R L SL} {
+  read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+}
+foreach macro {fakeregfile_32x46 fakeregfile_128x64 fakeram7_64x256} {
+  read_lef $platform/lef/$macro.lef
+}
+read_lef $::env(CHECK_ADC_LEF)
+
 set corner $::env(CHECK_CORNER)
 set tag [string toupper $corner]
 set lib_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM

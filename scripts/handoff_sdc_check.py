@@ -45,12 +45,18 @@ def session_faults(log, mode, expected, done_marker):
     seen = {}
     text = open(log).read()
     for line in text.splitlines():
+        # OpenROAD's messages carry the tool's prefix, OpenSTA's own a bare number.
+        tagged = re.match(r"\[(WARNING|ERROR|CRITICAL) (\w+-\d+)\]", line)
         match = re.match(r"(Warning|Error)\s*(\d+)?", line)
-        if not match:
+        if tagged:
+            kind = "Warning" if tagged.group(1) == "WARNING" else "Error"
+            code = tagged.group(2)
+        elif match:
+            kind, code = match.groups()
+        else:
             if re.match(r"(error|Error)\b", line):
                 faults.append("error: " + line)
             continue
-        kind, code = match.groups()
         if kind == "Error":
             faults.append("error: " + line)
             continue
