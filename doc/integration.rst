@@ -295,19 +295,19 @@ take the same pins. Release 2.0's files name:
      - ``u_apb_bridge.held_wdata[23]$_DFFE_PP_/CLK``
 
 Releases 1.0 to 1.2 named other registers of their own layouts, and their
-files stay with each release's hand-off. Since the hand-off took the
-sign-off's extraction, the files of release 2.0's layout name other
-registers again (``g_tap[2].u_slice.base_q[0][0]$_DFF_P_/CLK``,
-``u_axi.u_aw_in.skid_data[4]$_DFFE_PP_/CLK`` and
-``u_apb_bridge.held_wdata[2]$_DFFE_PP_/CLK`` at SS, record r38). The
-registers of each build stand at the top of its files.
+files stay with each release's hand-off. The registers of each build stand
+at the top of its files.
 
-The pins are found by OpenSTA on the hand-off netlist and the hand-off SPEF of
-the corner, with the kit's Liberty. Another timer or another extraction can
-place a different register nearest the mean. The sign-off's runs on releases
-1.0 and 1.1, which extract the layout afresh, named
-``g_tap[9].u_slice.prod_hi[1][12]$_DFF_P_/CLK`` for ``clk`` at SS, for
-example.
+The pins are found by the sign-off's own helper in an OpenROAD session that
+reads the kit's LEF, the hand-off netlist and the SPEF of the corner, as the
+sign-off's timing does. Another timer or another extraction can place a
+different register nearest the mean. Up to release 2.0 the pins were found
+in OpenSTA's own session on the router's extraction. There the helper
+counts the memories' and the ADC's clock pins into a clock's mean, which it
+leaves out where the LEF shows them as blocks, so the files named other
+registers than the sign-off (see Against the sign-off). With the sign-off's
+extraction and OpenROAD both name the same register for every clock at SS
+and FF, on release 2.0's layout and on the derivative's (record r38).
 
 Clock gates in the shift mode
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -486,28 +486,29 @@ apart:
   cell delay is therefore the same, at both corners, since the kit has one
   RC model.
 * The reference register. The sign-off's helper picks the register whose
-  arrival, midway between early and late, lies nearest the clock's mean,
-  in the sign-off's own session, and the stand-alone files name the one
-  that the same helper picks in OpenSTA's session on the hand-off's files.
-  Where the two differ, every budget of that clock moves by the difference
-  of their arrivals, late for setup and early for hold. The ``axi_clk`` and
-  ``apb_clk`` files name the sign-off's own registers, and the ``clk``
-  files do not (see below).
-* The timer. The sign-off times in OpenROAD's session and the check in
-  OpenSTA's ``sta``, both on the same OpenSTA engine. They differ by at most
-  0.001 ps on the rows whose reference register is the same.
+  arrival, midway between early and late, lies nearest the clock's mean.
+  The stand-alone files name the one that the same helper picks in an
+  OpenROAD session with the kit's LEF on the hand-off's files. Where the
+  two differ, every budget of that clock moves by the difference of their
+  arrivals, late for setup and early for hold.
+* The timer. The sign-off and the check both time in OpenROAD, with the
+  check's own script.
 
-Each difference left is thus the reference register's. The tolerance of
-1.0 ps is set from its measured size: at release 2.0 the files' registers,
-found then on the router's extraction, were up to 0.798 ps from the
-sign-off's in arrival, and on release 2.0's layout with the sign-off's
-extraction they are up to 0.213 ps apart. A larger difference means that
-the views do not time as the sign-off did, for example on other parasitics.
+The tolerance of 1.0 ps is set from the reference register's measured
+size. At release 2.0 the files' registers, found then in OpenSTA's own
+session on the router's extraction, were up to 0.798 ps from the
+sign-off's in arrival. With the sign-off's extraction but still in
+OpenSTA's session, they were up to 0.213 ps apart on release 2.0's layout
+and 1.447 ps on the derivative's, which the comparison refused (see
+below). A larger difference means that the views do not time as the
+sign-off did, for example on other parasitics.
+
 With every capacitance of the hand-off's SPEF taken to 90%, ``make
 handoff-signoff-compare-faults`` must see the comparison fail, and it does
-on release 2.0's layout. Run r36's own router extraction in place of the
-hand-off's SPEF read hold up to 18.8 ps better than the sign-off at SS and
-13.3 ps at FF, and was refused as well (record r38).
+on both configurations (setup up to 27.2 ps better than the sign-off's on
+the derivative). Run r36's own router extraction in place of the hand-off's
+SPEF read hold up to 18.8 ps better than the sign-off at SS and 13.3 ps at
+FF, and was refused as well (record r38).
 
 The Liberty models are not timed against the sign-off's table port by
 port. Each is written by the router's timing model writer from the
@@ -525,9 +526,9 @@ Results
 
 As hand-off slack less the sign-off's, the most optimistic row of each
 reading on the hand-off's parasitics (the reading on the sign-off's own
-SPEF gives the same), from commit 24ebb2a on release 2.0's layout (block,
-``final.def`` sha256 ``d8651dd6...``) and run r36's layout (derivative,
-``a6560cc8...``):
+SPEF gives the same), from commit 62116f9 on release 2.0's layout
+(block, ``final.def`` sha256 ``d8651dd6...``) and run r36's layout
+(derivative, ``a6560cc8...``):
 
 .. list-table::
    :header-rows: 1
@@ -543,70 +544,68 @@ SPEF gives the same), from commit 24ebb2a on release 2.0's layout (block,
      - func
      - 3,719
      - 0
-     - +0.214 ps, hold from ``det_llr[2]``
+     - +0.001 ps, setup at ``apb_prdata[8]``
    * - block
      - SS
      - shift
      - 3,922
      - 0
-     - +0.214 ps, hold from ``det_llr[2]``
+     - +0.001 ps, setup at ``eq_x[23]``
    * - block
      - FF
      - func
      - 3,729
      - 0
-     - +0.147 ps, setup at ``eq_coef[8]``
+     - +0.001 ps, setup from ``apb_paddr[2]``
    * - block
      - FF
      - shift
      - 3,925
      - 0
-     - +0.147 ps, setup at ``eq_x[21]``
+     - +0.001 ps, setup at ``m_axi_araddr[19]``
    * - derivative
      - SS
      - func
      - 3,458
-     - 182
-     - +1.447 ps, setup at ``eq_x[8]``
+     - 0
+     - +0.001 ps, setup from ``apb_pwdata[6]``
    * - derivative
      - SS
      - shift
      - 3,940
-     - 222
-     - +1.447 ps, setup at ``eq_coef[23]``
+     - 0
+     - +0.001 ps, setup at ``s_axi_rdata[108]``
    * - derivative
      - FF
      - func
      - 3,458
      - 0
-     - +0.255 ps, setup at ``eq_coef[11]``
+     - +0.001 ps, setup from ``apb_paddr[9]``
    * - derivative
      - FF
      - shift
      - 3,930
      - 0
-     - +0.256 ps, setup at ``eq_coef[16]``
+     - +0.001 ps, setup at ``eq_x[21]``
 
-The block passes. Every difference on it is that of the ``clk`` reference
-registers, +0.060 ps late and +0.213 ps early at SS and +0.146 and
--0.037 ps at FF.
+Both pass. The files name the sign-off's reference register for every
+clock, and every row agrees within 0.001 ps, the table's rounding.
 
-The derivative fails at SS. Its ``clk`` files name
-``g_tap[2].u_slice.prod_hi[2][7]$_DFF_P_/CLK`` and the sign-off takes
-``g_tap[13].u_slice.prod_q[0][9]$_DFF_P_/CLK``. Their midway arrivals lie
-0.084 ps apart, but the file's register is reached 1.447 ps later on the
-late edge and 1.279 ps earlier on the early edge. The outputs of ``clk``
-therefore read up to 1.447 ps more setup slack and up to 1.279 ps more hold
-slack than in the sign-off, and its inputs read less. The two sessions
-pick apart because the helper leaves the block masters (the SRAMs and the
+At commit 24ebb2a the files were still written and checked in OpenSTA's
+own session, with the sign-off's extraction. The block passed then, with
+its ``clk`` registers +0.060 ps apart late and +0.213 ps early at SS. The
+derivative failed at SS, with 182 functional and 222 shift rows over the
+tolerance, the worst +1.447 ps of setup at ``eq_x[8]``. Its ``clk`` files
+named ``g_tap[2].u_slice.prod_hi[2][7]$_DFF_P_/CLK`` where the sign-off
+takes ``g_tap[13].u_slice.prod_q[0][9]$_DFF_P_/CLK``. The two lie 0.084 ps
+apart midway, but the first is reached 1.447 ps later on the late edge and
+1.279 ps earlier on the early edge, so the outputs of ``clk`` read that
+much more slack. The helper leaves the block masters (the SRAMs and the
 ADC) out of a clock's mean only where the session knows them as blocks,
-which OpenROAD does from the LEF. OpenSTA's own session reads no LEF, and
-there the 36 clock pins of the SRAMs and the ADC count among the
-registers. An OpenROAD session that read the kit's LEF with the same
-netlist, SPEF and functional constraints picked the sign-off's register
-(record r38). The stand-alone files are not yet written and checked in such
-a session, so a top that times the derivative from them must keep 1.5 ps on
-the ports of ``clk`` at SS.
+which OpenROAD does from the LEF. In OpenSTA's own session the 36 clock
+pins of the SRAMs and the ADC counted among the registers, so the mean and
+the nearest register moved. The sessions have run in OpenROAD with the
+kit's LEF since.
 
 History. Up to release 2.0 the hand-off session extracted the layout with
 the router's own extractor, which read more capacitance than the
@@ -1109,9 +1108,9 @@ Release 1.1's views give the same list (record r32 in ``runs/``). Release
 three timing models all 1,107 records of the models.
 
 It also times the stand-alone constraints. For each mode and corner a fresh
-timer session reads the hand-off netlist, the SPEF and the ADC's Liberty from
-the hand-off with the kit's cell and memory Liberty, and then one hand-off
-file alone. A second session reads the project's constraints, with the
+OpenROAD session reads the kit's LEF, the hand-off netlist, the SPEF and the
+ADC's views from the hand-off with the kit's cell and memory Liberty, and
+then one hand-off file alone. A second session reads the project's constraints, with the
 helper, on the same files. The worst setup and hold slack at every port must
 agree within 0.1 ps. On release 2.0 they differ by 0.0000 ps at each of the
 1,076 ports of the functional files and the 1,100 ports of the shift files,
