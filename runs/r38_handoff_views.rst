@@ -21,8 +21,8 @@ block          release 2.0's, rebuilt equal to it   ``d8651dd6720e5f34...``
 derivative     run r36's (``SIGNOFF PASS``)         ``a6560cc8a6754aed...``
 =============  ===================================  ==========================
 
-The code is that of commits 87d8816 to 24ebb2a. Every run was on CPUs 8 to
-11 beside other work, so the times are long.
+The code is that of commits 87d8816 to 62116f9. Every run was on CPUs 8
+to 11 beside other work, so the times are long.
 
 Parasitics
 ----------
@@ -92,6 +92,9 @@ block, +8.02 ps and +0.37 ps on the derivative, as in their sign-off runs.
 A first run of the whole timing group on the block ended on a SIGTERM after
 1,783 s without its report, so the target now runs the slack check only.
 
+The first comparison, at 24ebb2a, still wrote and checked the stand-alone
+files in OpenSTA's own session:
+
 =================  ======  =====  ====  =========  ===================================
 Configuration      Corner  Mode   Rows  Over 1 ps  Most optimistic row
 =================  ======  =====  ====  =========  ===================================
@@ -105,36 +108,62 @@ derivative         FF      func   3458  0          +0.255 ps setup at ``eq_coef[
 derivative         FF      shift  3930  0          +0.256 ps setup at ``eq_coef[16]``
 =================  ======  =====  ====  =========  ===================================
 
-The block passes. The derivative fails at SS, and that miss stands. Its
-``clk`` files name ``g_tap[2].u_slice.prod_hi[2][7]`` where the sign-off
-takes ``g_tap[13].u_slice.prod_q[0][9]``, +1.447 ps later on the late edge
-and 1.279 ps earlier on the early edge, with midway arrivals 0.084 ps apart.
+The derivative failed at SS. Its ``clk`` files named
+``g_tap[2].u_slice.prod_hi[2][7]`` where the sign-off takes
+``g_tap[13].u_slice.prod_q[0][9]``, +1.447 ps later on the late edge and
+1.279 ps earlier on the early edge, with midway arrivals 0.084 ps apart.
 The arrival helper leaves the block masters out of a clock's mean where the
 session knows them from the LEF, as OpenROAD does. In OpenSTA's own session
 ``all_registers -clock_pins`` gives 36 macro clock pins (32 context
 memories, the delay line, two coefficient memories and the ADC), so the
-mean and the nearest register differ. ``axi_clk`` and ``apb_clk`` name the
-sign-off's registers in both configurations. One OpenROAD session that read
-the kit's LEF, the derivative's hand-off netlist and SS SPEF and the
-project's functional constraints, and then asked the helper, printed::
+mean and the nearest register differ. One OpenROAD session that read the
+kit's LEF, the derivative's hand-off netlist and SS SPEF and the project's
+functional constraints, and then asked the helper, printed::
 
   REFERENCE clk: g_tap[13].u_slice.prod_q[0][9]$_DFF_P_/CLK
   REFERENCE axi_clk: u_axi.u_r_in.main_data[122]$_DFFE_PP_/CLK
 
-which are the sign-off's registers.
+which are the sign-off's registers. The stand-alone files are now written
+and checked in OpenROAD after the kit's LEF. The check's warnings now carry
+OpenROAD's codes, and each session gave the same counts as before (22
+``ORD-2011`` for the fill, decap and tap cells in place of 22 of
+OpenSTA's 198, 30 ``STA-1212``, and 142 ``STA-1521`` in the derivative's
+shift files and 157 in the block's). With that, at 62116f9:
+
+=================  ======  =====  ====  =========  =========================================
+Configuration      Corner  Mode   Rows  Over 1 ps  Most optimistic row
+=================  ======  =====  ====  =========  =========================================
+block              SS      func   3719  0          +0.001 ps setup at ``apb_prdata[8]``
+block              SS      shift  3922  0          +0.001 ps setup at ``eq_x[23]``
+block              FF      func   3729  0          +0.001 ps setup from ``apb_paddr[2]``
+block              FF      shift  3925  0          +0.001 ps setup at ``m_axi_araddr[19]``
+derivative         SS      func   3458  0          +0.001 ps setup from ``apb_pwdata[6]``
+derivative         SS      shift  3940  0          +0.001 ps setup at ``s_axi_rdata[108]``
+derivative         FF      func   3458  0          +0.001 ps setup from ``apb_paddr[9]``
+derivative         FF      shift  3930  0          +0.001 ps setup at ``eq_x[21]``
+=================  ======  =====  ====  =========  =========================================
+
+Every file names the sign-off's register for every clock, and
+``make handoff-check`` and ``make handoff-check-faults`` passed again on
+both configurations in OpenROAD's sessions (0.0000 ps between the files
+and the project's constraints at every port).
 
 Each check was seen to fail on a bad input:
 
-* ``make handoff-signoff-compare-faults`` on the block, every capacitance
-  of the SS SPEF at 90%::
+* ``make handoff-signoff-compare-faults``, every capacitance of the SS SPEF
+  at 90%, on the block (at 24ebb2a and again at 62116f9, the same line) and
+  on the derivative at 62116f9::
 
     capacitances at 90% refused: FAULT hand-off func ss: setup from scan_in[18] to
       g_tap[4].u_slice.grad[0][27]$_DFFE_PP_/SI reads +26.604 ps more than the sign-off's
+    capacitances at 90% refused: FAULT hand-off func ss: setup from scan_in[5] to
+      g_tap[10].u_slice.ctx_d[0][2]$_DFF_P_/SI reads +27.218 ps more than the sign-off's
 
 * on the derivative, by hand, r36's router SPEF (renamed) in place of the
-  hand-off's, func at SS and FF: 1,058 and 612 rows over the tolerance, the
-  worst ``FAULT hand-off func ss: hold from eq_coef[38] to eq_coef[38] reads
-  +18.835 ps more than the sign-off's`` and +13.254 ps at FF.
+  hand-off's, func at SS and FF with the files of 24ebb2a: 1,058 and 612
+  rows over the tolerance, the worst ``FAULT hand-off func ss: hold from
+  eq_coef[38] to eq_coef[38] reads +18.835 ps more than the sign-off's``
+  and +13.254 ps at FF.
 
 Not run or not checked
 ----------------------
@@ -142,11 +171,4 @@ Not run or not checked
 * The timing models were not timed against the sign-off's rows. They rest
   on the same SPEF, and the hand-off check holds their pins and their
   corners apart, nothing more.
-* ``handoff-signoff-compare-faults`` was not run on the derivative, whose
-  comparison already fails without a fault.
-* The stand-alone files are still written and checked in OpenSTA's own
-  session. Moving both to OpenROAD with the kit's LEF would take the
-  sign-off's register, as the session above shows, but the check's warning
-  list and its log parser follow OpenSTA's messages and would have to follow
-  OpenROAD's, so it was left for a change of its own.
 * No CI step changed: ``make ci-one`` runs no hand-off target.
