@@ -735,10 +735,15 @@ step handoff $(SUBMAKE) handoff; \
 for check in $(OWN_CHECKS); do step $$check $(SUBMAKE) $$check; done
 endef
 
-# The flow's hold is held to the sign-off's own run, so it follows the command.
+# The flow's hold and the hand-off's port paths are held to the sign-off's
+# own run, so they follow the command.
+SIGNOFF_OUT = build/signoff/$(CONFIG)
+
 define signoff-command-steps
 step signoff $(SIGNOFF_RUN) $(SIGNOFF_FLAGS); \
-step hold-compare $(SUBMAKE) hold-compare
+step hold-compare $(SUBMAKE) hold-compare HOLD_COMPARE_RUN=$(SIGNOFF_OUT); \
+step handoff-signoff-compare $(SUBMAKE) handoff-signoff-compare SIGNOFF_COMPARE_RUN=$(SIGNOFF_OUT); \
+step handoff-signoff-compare-faults $(SUBMAKE) handoff-signoff-compare-faults SIGNOFF_COMPARE_RUN=$(SIGNOFF_OUT)
 endef
 
 signoff:
