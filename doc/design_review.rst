@@ -283,8 +283,10 @@ and in the sign-off's pending list, not here.
        cell, macro, top cell, module, SPEF design and check session, with
        a check that the renamed GDS and netlist differ from the checked
        ones only in that name.
-     - Not covered yet. The derivative's hand-off still uses the block's
-       names. The rename and its check belong to the derivative's release.
+     - ``make CONFIG=nahanni_adp_t16 handoff-check``, which runs ``make
+       handoff-rename-check`` on the renamed GDS and netlist, and the two
+       faults of ``make handoff-check-faults`` that move one GDS shape and
+       rename one instance
    * - E1
      - The ECO stage's scan-control slew repair ran after its last hold
        check and, with the delay cells still freed, put one on a read
