@@ -418,3 +418,28 @@ flow took it from there, so its floorplan step read the block's netlist and
 refused it ("40 fakeregfile_32x46 in the netlist, where 16 taps need 32").
 The layout folders now follow the configuration's build folder whatever the
 environment holds (0c75281).
+
+CI at 92967a0, with the ECO stage in rounds
+-------------------------------------------
+
+``.ci/run`` ran on a clean clone of 92967a0 with an empty build folder and
+an empty environment beside the tool paths, under ``taskset -c 0-7,12-14``
+(11 CPUs, so the block took CPUs 0-5 and the derivative 6, 7 and 12-14),
+while a hand-off trial ran on CPUs 8-11. Both configurations passed 16 of 16
+steps in 1,153 s (19.2 min). The layout gate now judges 15 figures each
+(the typical corner and the count of endpoints under the hold margin among
+them), and its case list holds 15 cases.
+
+==========================  =========  =========
+Step                        20 taps    16 taps
+==========================  =========  =========
+design                      78 s       74 s
+coverage                    83 s       80 s
+mutants                     304 s      248 s
+layout                      415 s      442 s
+early                       204 s      184 s
+the other eleven steps      67 s       53 s
+==========================  =========  =========
+
+The hand-off changes that followed (the single extraction, the hand-off
+name and the comparison with the sign-off) add no step to ``ci-one``.
