@@ -438,7 +438,7 @@ coverage                    83 s       80 s
 mutants                     304 s      248 s
 layout                      415 s      442 s
 early                       204 s      184 s
-the other eleven steps      67 s       53 s
+the other eleven steps      67 s       54 s
 ==========================  =========  =========
 
 The hand-off changes that followed (the single extraction, the hand-off
