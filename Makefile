@@ -785,9 +785,8 @@ final-all:
 # The head against the last release
 # The head must build the final DEF and netlist of the release named here,
 # byte for byte, in every configuration that the release table lists for it.
-# Since the ECO stage's rounds, the head no longer builds release 2.0's
-# layout, so this target fails until the next release is listed.
-SAME_AS_RELEASE := 2.0
+# Release 2.0's layout is no longer the head's since the ECO stage's rounds.
+SAME_AS_RELEASE := 3.0
 
 same-as-release:
 	$(SUBMAKE) final-all
