@@ -524,6 +524,55 @@ arc with the flat timing was made.
 Results
 +++++++
 
+In the release run of release 3.0, ``make handoff-signoff-compare`` read
+each configuration's views against that configuration's own whole sign-off
+run, at SS and FF in both modes. Every row was matched, none was over the
+tolerance, and the capacitance fault was refused on both (the most
+optimistic row of each reading, hand-off slack less the sign-off's):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Configuration
+     - Corner and mode
+     - Rows
+     - Most optimistic row
+   * - block
+     - SS, func
+     - 3,719
+     - +0.001 ps, setup from ``apb_prdata[15]`` to ``apb_prdata[15]``
+   * - block
+     - FF, func
+     - 3,729
+     - +0.001 ps, setup from ``apb_paddr[2]`` to ``u_apb_bridge.held_addr[2]/D``
+   * - block
+     - SS, shift
+     - 3,922
+     - +0.001 ps, setup from ``s_axi_bresp[1]`` to ``s_axi_bresp[1]``
+   * - block
+     - FF, shift
+     - 3,925
+     - +0.001 ps, setup from ``m_axi_awaddr[26]`` to ``m_axi_awaddr[26]``
+   * - derivative
+     - SS, func
+     - 3,458
+     - +0.001 ps, setup from ``apb_pwdata[24]`` to ``u_apb_bridge.held_wdata[24]/D``
+   * - derivative
+     - FF, func
+     - 3,458
+     - +0.001 ps, setup from ``apb_pwdata[24]`` to ``u_apb_bridge.held_wdata[24]/D``
+   * - derivative
+     - SS, shift
+     - 3,940
+     - +0.001 ps, setup from ``s_axi_rdata[127]`` to ``s_axi_rdata[127]``
+   * - derivative
+     - FF, shift
+     - 3,930
+     - +0.001 ps, setup from ``m_axi_wdata[5]`` to ``m_axi_wdata[5]``
+
+On both, the reading on the sign-off's own SPEF gave the same rows. The
+figures below are from the earlier readings of record r38.
+
 As hand-off slack less the sign-off's, the most optimistic row of each
 reading on the hand-off's parasitics (the reading on the sign-off's own
 SPEF gives the same), from commit 62116f9 on release 2.0's layout
@@ -1142,10 +1191,10 @@ is everything above that is not named here. What differs is the outline,
 the pin positions, the bump sites, the clock trees, the timing models and
 the power.
 
-Its figures come from run r36, the derivative's whole sign-off at commit
-0c75281 (``SIGNOFF PASS nahanni_adp_t16``, record r35 and r36 in
-``runs/``), and from its views written here from that run's layout (record
-r38). The release run will replace them.
+Its figures come from the release run of release 3.0 (``SIGNOFF PASS
+nahanni_adp_t16`` with the release bars, record Release 3.0 in ``runs/``),
+and the pin list from its first views (record r38). Run r36 gave the same
+outline, pins and bump sites.
 
 Hand-off names
 --------------
@@ -1249,30 +1298,32 @@ Clocks and timing
 .. list-table::
    :header-rows: 1
 
-   * - Figure (run r36)
-     - Block (release 2.0)
+   * - Figure (release 3.0)
+     - Block
      - Derivative
    * - ``clk`` insertion at SS
      - 378 ps
      - 363 ps
    * - clock skew
-     - 29 ps
-     - 27.2 ps
+     - 28.7 ps
+     - 27.0 ps
    * - clock slew at TT
-     - 27.7 ps
+     - 27.8 ps
      - 26.8 ps
    * - least setup slack at SS
-     - +8.6 ps
-     - +8.0 ps
+     - +6.05 ps
+     - +7.79 ps
    * - least hold slack at FF
-     - +6.4 ps
-     - +0.37 ps
+     - +7.79 ps
+     - +7.04 ps
 
 The top must balance ``clk`` against the derivative's own insertion. The
-least hold slack at FF, +0.37 ps, is the read enable of a context memory of
-slice 12 (``g_tap[12].u_slice.g_lane[1].u_ctx.u_mem/ren_in``), a path inside
-the block. Hold into the derivative at FF must be timed flat, as for the
-block (see Timing at the top).
+least hold slack at FF, +7.04 ps, is at an APB input register
+(``u_apb_bridge.held_addr[10]``), on a port path. At run r36 it was +0.37 ps
+at a context memory's read enable, before the ECO stage repaired hold in
+rounds on the sign-off's parasitics (Nahanni-ADP plan, Hold margins). Hold
+into the derivative at FF must be timed flat, as for the block (see Timing
+at the top).
 
 Supplies and power
 ------------------
@@ -1285,7 +1336,7 @@ in columns about 50 um apart (x = 11, 61, 111, 161 and 211 um) and rows
 25 um apart (y = 20 to 120 um), the nets alternating along each, and the
 sources over the ADC sit above its pin straps at the south end of the west
 edge, with the same assumption about the SoC's redistribution layer as for
-the block. Run r36 gives:
+the block. The release run gives:
 
 .. list-table::
    :header-rows: 1
@@ -1314,24 +1365,24 @@ the derivative than over the block, on ``VDD`` above all.
 .. list-table::
    :header-rows: 1
 
-   * - Power at TT on the workload
-     - Block (release 2.0)
-     - Derivative (run r36)
+   * - Power at TT on the workload (release 3.0)
+     - Block
+     - Derivative
    * - clock tree and clock gates
      - 11.00 mW
      - 10.03 mW
    * - registers
-     - 27.72 mW
-     - 23.20 mW
+     - 27.70 mW
+     - 23.19 mW
    * - combinational logic
-     - 24.63 mW
-     - 21.64 mW
+     - 24.60 mW
+     - 21.61 mW
    * - macros, the ADC's 40 mW included
      - 104.57 mW
      - 94.09 mW
    * - all
-     - 167.92 mW
-     - 148.97 mW
+     - 167.87 mW
+     - 148.93 mW
 
 What differs from the block
 ---------------------------

@@ -1,5 +1,5 @@
 Run r37: hold at FF, its cause, and the ECO in rounds
-===================================================
+=====================================================
 
 At r36 the derivative passed the sign-off with +0.37 ps of hold at FF into
 ``g_tap[12].u_slice.g_lane[1].u_ctx.u_mem/ren_in``, and two more memory
@@ -66,14 +66,34 @@ Both configurations were rebuilt from the floorplan with the new stage
 (four router threads, CPUs 0-7) and timed by the sign-off's timing checks
 alone (``--only timing``). A first trial used a stage margin of 5.5 ps.
 
-===============================  ==================  ==================  ==================  ==================
-Figure                           20 taps, 5.5 ps     20 taps, 7.5 ps     16 taps, 5.5 ps     16 taps, 7.5 ps
-===============================  ==================  ==================  ==================  ==================
-stage rounds with insertions     1 (0 endpoints)     1 (10 endpoints)    2 (8, then 5)       3 (8, 7, then 1)
-sign-off setup SS (ps)           not read            +6.05               not read            +7.79
-sign-off hold SS / TT / FF (ps)  +18.42/+12.57/+6.32 +18.33/+13.13/+7.79 +21.97/+13.17/+5.76 +21.97/+13.17/+7.04
-``make hold-compare``, largest   not run             0.07 ps (FF)        not run             0.54 ps (FF)
-===============================  ==================  ==================  ==================  ==================
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 20 taps, 5.5 ps
+     - 20 taps, 7.5 ps
+     - 16 taps, 5.5 ps
+     - 16 taps, 7.5 ps
+   * - stage rounds with insertions
+     - 1 (0 endpoints)
+     - 1 (10 endpoints)
+     - 2 (8, then 5)
+     - 3 (8, 7, then 1)
+   * - sign-off setup SS
+     - not read
+     - +6.05 ps
+     - not read
+     - +7.79 ps
+   * - sign-off hold SS / TT / FF
+     - +18.42 / +12.57 / +6.32 ps
+     - +18.33 / +13.13 / +7.79 ps
+     - +21.97 / +13.17 / +5.76 ps
+     - +21.97 / +13.17 / +7.04 ps
+   * - ``make hold-compare``, largest
+     - not run
+     - 0.07 ps (FF)
+     - not run
+     - 0.54 ps (FF)
 
 In the derivative each round found new endpoints under the margin. A delay
 cell in front of one lane's enable takes that load off the shared driver,
