@@ -89,8 +89,10 @@ Against the sign-off
 The sign-off's slack check ran alone into each hand-off folder (423 s for
 the block, 444 s for the derivative): setup +8.55 ps and hold +6.35 ps on the
 block, +8.02 ps and +0.37 ps on the derivative, as in their sign-off runs.
-A first run of the whole timing group on the block ended on a SIGTERM after
-1,783 s without its report, so the target now runs the slack check only.
+A first run of the whole timing group on the block was stopped after
+1,783 s, by a kill aimed at other sign-off runs on the machine, before it
+wrote its report. The slack check alone gives the tables that the
+comparison reads, so the target now runs only that.
 
 The first comparison, at 24ebb2a, still wrote and checked the stand-alone
 files in OpenSTA's own session:
