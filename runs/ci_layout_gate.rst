@@ -443,3 +443,11 @@ the other eleven steps      67 s       54 s
 
 The hand-off changes that followed (the single extraction, the hand-off
 name and the comparison with the sign-off) add no step to ``ci-one``.
+
+CI at 00ccf73, after release 3.0
+--------------------------------
+
+``.ci/run`` ran on a clean clone of 00ccf73 (release 3.0's commit with its
+records) with an empty build folder on 15 idle CPUs, the block on CPUs 0-7
+and the derivative on 8-14. Both configurations passed 16 of 16 steps in
+1,221 s (20.4 min).
