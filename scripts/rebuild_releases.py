@@ -65,6 +65,8 @@ def main():
     parser.add_argument("--cpus", required=True, help="CPU set passed to each release's make as CPUS")
     parser.add_argument("--environment", required=True, help="names of the variables passed to each build")
     parser.add_argument("--only", nargs="*", default=[], help="releases to rebuild, by name")
+    parser.add_argument("--files-under", default="",
+                        help="compare only the table's files in this folder, such as one configuration's layout")
     parser.add_argument("--built-here", action="store_true",
                         help="compare the files that this tree's build made, and build nothing")
     args = parser.parse_args()
@@ -104,8 +106,14 @@ def main():
                 print("".join(handle.readlines()[-20:]), end="")
             faults.append(f"release {name}: make {release['target']} failed after {seconds} s, see {log}")
 
+        files = release["files"]
+        if args.files_under:
+            folder = args.files_under.rstrip("/") + "/"
+            files = [(file, expected) for file, expected in files if file.startswith(folder)]
+            if not files:
+                faults.append(f"release {name}: the table lists no file in {folder}")
         equal = 0
-        for file, expected in release["files"]:
+        for file, expected in files:
             path = os.path.join(tree, file)
             if not os.path.isfile(path):
                 print(f"missing  {name}  {file}")
@@ -119,7 +127,7 @@ def main():
                 print(f"{found}  {name}  {file}  DIFFERS, release run {expected}")
                 faults.append(f"release {name}: {file} differs from the release run")
         summary.append(f"release {name}: {'built' if built else 'build failed'} in {seconds} s, "
-                       f"{equal} of {len(release['files'])} files equal")
+                       f"{equal} of {len(files)} files equal")
 
     print()
     for line in summary + faults:
