@@ -46,6 +46,7 @@ include tools/tools.mk
 include tools/handoff.mk
 -include tools/pnr.mk
 -include flow/flow.mk
+include eco/eco.mk
 
 # Layout stages that the flow's include may name
 FLOW_CI_TARGET      ?= eco
@@ -699,6 +700,11 @@ ci-one:
 	esac; \
 	step layout-gate-cases $(SUBMAKE) layout-gate-cases; \
 	step equivalence $(SUBMAKE) equiv; \
+	case " $$failures " in \
+	  *" layout "*) echo "== gds, eco: not run, since the layout did not finish"; \
+	    failed=$$((failed+2)); failures="$$failures gds eco";; \
+	  *) step gds $(SUBMAKE) gds; $(eco-ci-steps);; \
+	esac; \
 	if [ -f $(PLACED_DEF) ]; then early=$(PLACED_DEF); else early=$(SYN_DIR)/$(TOP).v; fi; \
 	step early $(SIGNOFF_RUN) --early $$early --out $(BUILD)/ci/so-early; \
 	if $(SUBMAKE) -n check-floorplan > /dev/null 2>&1; then \
@@ -795,13 +801,15 @@ same-as-release:
 
 # Release build
 # The earlier releases are rebuilt from their commits while both
-# configurations build their layouts, hand-off views and own checks side by
-# side, each on a third of the CPUs. Each configuration's whole sign-off runs
+# configurations build release 3.0's layout, check it against release 3.0's
+# hashes, and build the ECO with its hand-off views and own checks, side by
+# side, each on a third of the CPUs. Each configuration's ECO sign-off runs
 # with the release bars as soon as its own inputs are ready, one sign-off at
-# a time: the derivative's first, since its inputs finish first.
+# a time: the derivative's first, since its inputs finish first. The merge
+# check of both hand-off GDS files runs once both are written.
 CPU_THIRDS = $(shell $(PYTHON) -c 'import sys; cpus = [n for part in sys.argv[1].split(",") for n in range(int(part.split("-")[0]), int(part.split("-")[-1]) + 1)]; size = -(-len(cpus) // 3); print(" ".join(",".join(map(str, cpus[i:i + size])) for i in range(0, len(cpus), size)))' "$(CPUS)")
 RELEASE_LOG := build/release
-RELEASE_LOGS = releases nahanni_adp_t16.inputs nahanni_adp_t16.signoff nahanni_adp.inputs nahanni_adp.signoff
+RELEASE_LOGS = releases nahanni_adp_t16.inputs nahanni_adp_t16.signoff nahanni_adp.inputs merge nahanni_adp.signoff
 
 release:
 	@mkdir -p $(RELEASE_LOG)
@@ -809,20 +817,21 @@ release:
 	start=$$(date +%s); status=0; \
 	echo "== releases on CPUs $$1, nahanni_adp on CPUs $$2, nahanni_adp_t16 on CPUs $$3"; \
 	$(SUBMAKE) releases CPUS=$$1 > $(RELEASE_LOG)/releases.log 2>&1 & releases=$$!; \
-	$(SUBMAKE) signoff-inputs CONFIG=nahanni_adp CPUS=$$2 > $(RELEASE_LOG)/nahanni_adp.inputs.log 2>&1 & block=$$!; \
-	$(SUBMAKE) signoff-inputs CONFIG=nahanni_adp_t16 CPUS=$$3 > $(RELEASE_LOG)/nahanni_adp_t16.inputs.log 2>&1 || status=1; \
+	$(SUBMAKE) eco-signoff-inputs CONFIG=nahanni_adp CPUS=$$2 > $(RELEASE_LOG)/nahanni_adp.inputs.log 2>&1 & block=$$!; \
+	$(SUBMAKE) eco-signoff-inputs CONFIG=nahanni_adp_t16 CPUS=$$3 > $(RELEASE_LOG)/nahanni_adp_t16.inputs.log 2>&1 || status=1; \
 	echo "release: nahanni_adp_t16 inputs at $$(( $$(date +%s) - start )) s"; \
-	$(SUBMAKE) signoff-command CONFIG=nahanni_adp_t16 SIGNOFF_FLAGS=--release \
+	$(SUBMAKE) eco-signoff-command CONFIG=nahanni_adp_t16 SIGNOFF_FLAGS=--release \
 	  > $(RELEASE_LOG)/nahanni_adp_t16.signoff.log 2>&1 || status=1; \
 	echo "release: nahanni_adp_t16 signed off at $$(( $$(date +%s) - start )) s"; \
 	wait $$block || status=1; \
 	echo "release: nahanni_adp inputs at $$(( $$(date +%s) - start )) s"; \
-	$(SUBMAKE) signoff-command CONFIG=nahanni_adp SIGNOFF_FLAGS=--release \
+	$(SUBMAKE) eco-handoff-merge-check > $(RELEASE_LOG)/merge.log 2>&1 || status=1; \
+	$(SUBMAKE) eco-signoff-command CONFIG=nahanni_adp SIGNOFF_FLAGS=--release \
 	  > $(RELEASE_LOG)/nahanni_adp.signoff.log 2>&1 || status=1; \
 	echo "release: nahanni_adp signed off at $$(( $$(date +%s) - start )) s"; \
 	wait $$releases || status=1; \
 	for log in $(RELEASE_LOGS); do \
-	  echo "== $$log"; grep -E '^(-- |failed:|[0-9]+ passed|release |releases: |SIGNOFF )' $(RELEASE_LOG)/$$log.log; \
+	  echo "== $$log"; grep -E '^(-- |failed:|[0-9]+ passed|release |releases: |SIGNOFF |merge)' $(RELEASE_LOG)/$$log.log; \
 	done; \
 	echo "release: in $$(( $$(date +%s) - start )) s"; \
 	[ $$status -eq 0 ]

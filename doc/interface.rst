@@ -617,8 +617,9 @@ bits read 0.
    * - 0x000
      - ``ID``
      - RO
-     - block identifier
-     - 0x4E41_0001
+     - [31:16] block code 0x4E41, [15:8] TAPS, [7:0] layout revision
+       (see `ID register`_)
+     - 0x4E41_1402 at 20 taps, 0x4E41_1002 at 16 taps
    * - 0x004
      - ``ZONE``
      - RW
@@ -717,6 +718,31 @@ and falls in the cycle in which its update's last beat is on ``eq_coef``.
 ``CHANGE_BUSY`` is high while a select is held or in progress, and falls
 in cycle B\ :sub:`last` + ``COEF_SETTLE`` of the last select (see
 `Head/zone select`_).
+
+ID register
+-----------
+
+``ID`` tells firmware which part it drives. Bits [15:8] hold TAPS, so a
+coefficient set has N = 2 * TAPS + 5 coefficients (45 at 20 taps, 37 at
+16), and bits [7:0] hold the layout revision, which a metal-only change
+raises. Releases up to 3.0 read one value at both sizes, so firmware must
+take a revision of 0x01 as a part without the tap count in ``ID``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Release
+     - ``nahanni_adp`` (20 taps)
+     - ``nahanni_adp_t16`` (16 taps)
+   * - 1.0 to 2.0
+     - 0x4E41_0001
+     - not released
+   * - 3.0
+     - 0x4E41_0001
+     - 0x4E41_0001
+   * - 3.1
+     - 0x4E41_1402
+     - 0x4E41_1002
 
 Coefficient access
 ------------------
