@@ -57,6 +57,7 @@ ROUTED_NETLIST      ?= $(BUILD)/pnr/final.v
 .PHONY: xcheck xcheck-routed error-lag select-bounds enable-shares power-breakdown handoff handoff-gds handoff-lef handoff-lib handoff-spef handoff-netlist
 .PHONY: handoff-sdc handoff-adc handoff-pins handoff-check handoff-sdc-check handoff-check-faults adc-dout-slack
 .PHONY: handoff-signoff-compare same-as-release signoff-inputs signoff-command final-all handoff-rename-check handoff-signoff-compare-faults
+.PHONY: handoff-model-compare handoff-model-compare-faults
 
 all: synth
 
@@ -602,6 +603,87 @@ handoff-signoff-compare-faults: $(SIGNOFF_COMPARE_RUN)/report.json $(HANDOFF_SDC
 	grep -q '^FAULT .*reads .* more than the sign-off' $(SIGNOFF_COMPARE_FAULTS)/report.txt || \
 	  { echo "handoff-signoff-compare-faults: refused for another reason: $$(grep -m1 '^FAULT' $(SIGNOFF_COMPARE_FAULTS)/report.txt)"; exit 1; }; \
 	echo "handoff-signoff-compare-faults: capacitances at 90% refused: $$(grep -m1 '^FAULT' $(SIGNOFF_COMPARE_FAULTS)/report.txt)"
+
+# Timing models against the sign-off's
+# Each corner's model is timed at a top that holds the block alone, every pin
+# on a port of its name, under the stand-alone functional file of that corner.
+# The models serve the functional mode only, since they are written from its
+# constraints. Every budget of the file counts from a register inside the
+# block, so the top moves it by that register's late or early arrival, which a
+# flat session on the hand-off's views gives. Each port's setup and hold slack
+# is set beside the sign-off's worst row from that input or to that output,
+# and may read more by at most the tolerance, the interpolation bound of its
+# tables at the top's slews and load, the wire delay of its own and its
+# clock's port nets, and the reference registers' difference from the
+# sign-off's. The inputs bounded by a set_max_delay that ignores clock latency
+# must read more by their capture clock's insertion within the model's own.
+# The target reads the hand-off folder as it stands and writes only into
+# MODEL_COMPARE_DIR, so that it can read another build's views.
+MODEL_COMPARE_DIR       ?= $(HANDOFF_DIR)/model_compare
+MODEL_COMPARE_CORNERS   ?= $(SIGNOFF_COMPARE_CORNERS)
+MODEL_COMPARE_TOLERANCE ?= 0.1
+MODEL_TOP               := $(HANDOFF_NAME)_top
+MODEL_TIMER             ?= taskset -c $(HANDOFF_CPUS) sta -no_splash -exit
+MODEL_COMPARE_SESSIONS   = $(foreach corner,$(MODEL_COMPARE_CORNERS),$(MODEL_COMPARE_DIR)/func_$(corner).slacks)
+model-lib                = $(HANDOFF_DIR)/lib/$(HANDOFF_NAME)_$(1).lib
+model-sdc                = $(HANDOFF_DIR)/sdc/$(HANDOFF_NAME)_func_$(1).sdc
+
+.PRECIOUS: $(MODEL_COMPARE_DIR)/top_%.v $(MODEL_COMPARE_DIR)/flat_func_%.arrivals
+
+# $(1): corner, $(2): model, $(3): run stem
+define model-session
+	@mkdir -p $(dir $(3))
+	@test -f $(call model-sdc,$(1)) || { echo "$(call model-sdc,$(1)) is missing: make handoff first"; exit 1; }
+	@rm -f $(3).slacks
+	-MODEL_CORNER=$(1) MODEL_LIB=$(2) MODEL_TOP_NETLIST=$(MODEL_COMPARE_DIR)/top_$(1).v MODEL_TOP=$(MODEL_TOP) \
+	  MODEL_ARRIVALS=$(MODEL_COMPARE_DIR)/flat_func_$(1).arrivals MODEL_SDC=$(call model-sdc,$(1)) \
+	  MODEL_TOP_SDC=$(3).sdc MODEL_SLACKS=$(3).slacks $(MODEL_TIMER) flow/handoff_model_timing.tcl > $(3).log 2>&1
+endef
+
+$(MODEL_COMPARE_DIR)/top_%.v: scripts/model_top_netlist.py
+	@mkdir -p $(@D)
+	@test -f $(call model-lib,$*) || { echo "$(call model-lib,$*) is missing: make handoff first"; exit 1; }
+	$(PYTHON) scripts/model_top_netlist.py --lib $(call model-lib,$*) --top $(MODEL_TOP) --out $@
+
+$(MODEL_COMPARE_DIR)/flat_func_%.arrivals: $(SIGNOFF_COMPARE_RUN)/report.json flow/handoff_sdc_check.tcl
+	$(call sdc-check-session,func_$*,$(call model-sdc,$*),$(MODEL_COMPARE_DIR)/flat_func_$*,CHECK_ARRIVALS=$@ \
+	  CHECK_SIGNOFF_TABLE=$(SIGNOFF_COMPARE_RUN)/timing/func/$(call signoff-corner,func_$*)/sta.tsv)
+	@test -s $@ || { tail -20 $(MODEL_COMPARE_DIR)/flat_func_$*.log; exit 1; }
+
+$(MODEL_COMPARE_DIR)/func_%.slacks: $(MODEL_COMPARE_DIR)/top_%.v $(MODEL_COMPARE_DIR)/flat_func_%.arrivals \
+    flow/handoff_model_timing.tcl
+	$(call model-session,$*,$(call model-lib,$*),$(MODEL_COMPARE_DIR)/func_$*)
+
+# $(1): corner, $(2): model, $(3): run stem
+model-reading = --reading func $(1) $(call model-sdc,$(1)) $(2) $(HANDOFF_DIR)/spef/$(HANDOFF_NAME)_$(1).spef \
+  $(MODEL_COMPARE_DIR)/flat_func_$(1).arrivals $(3)
+MODEL_COMPARE = $(PYTHON) scripts/handoff_model_compare.py --signoff $(SIGNOFF_COMPARE_RUN) --def $(HANDOFF_DEF) \
+  --tolerance $(MODEL_COMPARE_TOLERANCE)
+
+handoff-model-compare: $(SIGNOFF_COMPARE_RUN)/report.json $(MODEL_COMPARE_SESSIONS)
+	$(MODEL_COMPARE) $(foreach corner,$(MODEL_COMPARE_CORNERS),$(call model-reading,$(corner),$(call model-lib,$(corner)),\
+	  $(MODEL_COMPARE_DIR)/func_$(corner))) --out $(MODEL_COMPARE_DIR)/report.txt
+
+# The comparison on the fast model with every delay of its arcs at 90%, which
+# it must refuse: the clock to output arcs read more setup slack.
+MODEL_COMPARE_FAULTS = $(MODEL_COMPARE_DIR)/faults
+
+handoff-model-compare-faults: $(SIGNOFF_COMPARE_RUN)/report.json $(MODEL_COMPARE_DIR)/top_ff.v \
+    $(MODEL_COMPARE_DIR)/flat_func_ff.arrivals flow/handoff_model_timing.tcl
+	@rm -rf $(MODEL_COMPARE_FAULTS) && mkdir -p $(MODEL_COMPARE_FAULTS)
+	awk '/^ *cell_(rise|fall) *\(/ { scaled = 1 } scaled && /values *\(/ { inside = 1 } \
+	  inside { rest = $$0; out = ""; while (match(rest, /-?[0-9]+(\.[0-9]+)?(e-?[0-9]+)?/)) { \
+	    out = out substr(rest, 1, RSTART - 1) sprintf("%.6g", substr(rest, RSTART, RLENGTH) * 0.9); \
+	    rest = substr(rest, RSTART + RLENGTH) } $$0 = out rest } \
+	  inside && /\)/ && !/\\$$/ { inside = 0; scaled = 0 } { print }' $(call model-lib,ff) > $(MODEL_COMPARE_FAULTS)/scaled_ff.lib
+	@! cmp -s $(MODEL_COMPARE_FAULTS)/scaled_ff.lib $(call model-lib,ff)
+	$(call model-session,ff,$(MODEL_COMPARE_FAULTS)/scaled_ff.lib,$(MODEL_COMPARE_FAULTS)/scaled)
+	@if $(MODEL_COMPARE) $(call model-reading,ff,$(MODEL_COMPARE_FAULTS)/scaled_ff.lib,$(MODEL_COMPARE_FAULTS)/scaled) \
+	    --out $(MODEL_COMPARE_FAULTS)/report.txt > /dev/null; then \
+	  echo "handoff-model-compare-faults: delays at 90% were accepted"; exit 1; fi; \
+	grep -q '^FAULT .*reads .* more than the sign-off' $(MODEL_COMPARE_FAULTS)/report.txt || \
+	  { echo "handoff-model-compare-faults: refused for another reason: $$(grep -m1 '^FAULT' $(MODEL_COMPARE_FAULTS)/report.txt)"; exit 1; }; \
+	echo "handoff-model-compare-faults: delays at 90% refused: $$(grep -m1 '^FAULT' $(MODEL_COMPARE_FAULTS)/report.txt)"
 
 # ADC data slack
 # The sign-off's table gives the worst path into each capture flop, and that
