@@ -344,6 +344,20 @@ def session_faults(log, clocks):
     return faults
 
 
+def has_arc(pin, check):
+    """Whether the model gives the pin an arc that the check reads: a setup or hold check on an input, a clock
+    to output arc on an output."""
+    direction, timings, _ = pin
+    for _, timing_type, _ in timings:
+        if not timing_type:
+            continue
+        if direction == "output" and timing_type.endswith("_edge"):
+            return True
+        if direction == "input" and timing_type.startswith(check):
+            return True
+    return False
+
+
 def signoff_rows(table):
     """(port, check) -> the worst slack of the sign-off's rows that start at the input or end at the output."""
     paths, outputs, _, _, _, inputs = table
@@ -426,7 +440,7 @@ def main():
         unmatched = []
         for (port, check), theirs in sorted(rows.items()):
             mine = slacks.get(port, (None, None))[0 if check == "setup" else 1]
-            if mine is None:
+            if port not in pins or mine is None or not has_arc(pins[port], check):
                 unmatched.append("%s %s" % (port, check))
                 continue
             difference = mine - theirs
@@ -476,7 +490,7 @@ def main():
         uncompared = sorted("%s %s" % (port, check) for port, (setup, hold) in slacks.items()
                             if port not in clock_pins
                             for check, slack in (("setup", setup), ("hold", hold))
-                            if slack is not None and (port, check) not in rows)
+                            if slack is not None and has_arc(pins[port], check) and (port, check) not in rows)
 
         most = max(compared)
         least = min(compared)
