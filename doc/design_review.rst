@@ -10,9 +10,10 @@ each with its failing case. Rows S1 to S3 come from a second reading of
 the plan, in which nothing was run. Rows B1 and B2 came from testbench
 runs against the specification. Rows D1 to D5 come from a reading of the
 16-tap derivative's part of the plan. Rows E1 to E3 are faults that runs
-found while both configurations were prepared for release 3.0. The plan and
-the interface specification carry every fix below, and no requirement was
-eased.
+found while both configurations were prepared for release 3.0, and row H1
+is a fault of the hand-off that a run found after it. The plan, the
+interface specification and, for H1, the integration notes carry every fix
+below, and no requirement was eased.
 
 The last column names the testbench run (``+test=NAME``) or flow stage
 that checks the fix. Whether each run passes is recorded with the runs
@@ -323,3 +324,18 @@ and in the sign-off's pending list, not here.
        ``reset_clk`` writes every entry in full before its select sweeps.
      - ``workload`` and ``reset_clk`` in the four-state simulator, at 16
        and at 20 taps
+   * - H1
+     - A top times the block from its Liberty model with the stand-alone
+       functional file. The file's budgets count from registers inside the
+       block, which the top does not hold. Without the file's derate the
+       model's clock to output arcs read up to 35.0 ps more setup slack
+       than the sign-off at SS, and the bounds on the resets and scan
+       inputs read their capture clock's insertion (up to 359 ps) as slack.
+     - medium
+     - The integration notes give each reference register's late and early
+       arrival and how a top applies the file to the model: budgets moved by
+       those arrivals, derates kept, the bounded inputs timed as clocked
+       inputs or flat. Every model arc is held to the sign-off's row.
+     - ``make handoff-model-compare`` at SS and FF on both configurations,
+       and ``make handoff-model-compare-faults`` (the FF model with its
+       delays at 90%)

@@ -510,16 +510,16 @@ the derivative). Run r36's own router extraction in place of the hand-off's
 SPEF read hold up to 18.8 ps better than the sign-off at SS and 13.3 ps at
 FF, and was refused as well (record r38).
 
-The Liberty models are not timed against the sign-off's table port by
-port. Each is written by the router's timing model writer from the
+The Liberty models are written by the router's timing model writer from the
 hand-off's SPEF, the routed DEF and the functional constraints without
-``set_driving_cell``, one corner a session, so its arcs rest on the same
+``set_driving_cell``, one corner a session, so their arcs rest on the same
 parasitics as the rows above. What the model adds is its own abstraction:
 tables in input slew and load, and the path exceptions with ``-through`` or
 ``-to``, which the writer leaves out (it warns that the model may then be
 too tight). ``make handoff-check`` holds the models' pins to the pin list
-and requires their arcs to differ between corners, and no comparison of an
-arc with the flat timing was made.
+and requires their arcs to differ between corners, and ``make
+handoff-model-compare`` times the models against the sign-off's rows at a
+top (see Timing the models at the top).
 
 Results
 +++++++
@@ -928,6 +928,119 @@ and the top would then read hold from the block as better than it is.
 Each corner also has a session of its own, because with several corners
 loaded every model took the slow corner's clock-to-output, which hides hold
 at the top.
+
+Timing the models at the top
+----------------------------
+
+The models carry the functional mode only. A top applies the stand-alone
+functional file of the model's corner to the block's pins, with three
+changes. Every budget names a register inside the block as its
+``-reference_pin``, which the top does not hold, so the budget is moved by
+that register's clock arrival instead, the late one for ``-max`` and the
+early one for ``-min``, on inputs and outputs alike (as the timer does for
+a reference pin). The derates stay, because the model's clock to output
+arcs are written without them, while its setup and hold arcs already hold
+them. The memories' own derate and the four crossing bounds to APB cells
+name objects inside the block and are left out. For release 3.0 the
+arrivals are (late and early, in ps):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Block, SS
+     - Block, FF
+     - Derivative, SS
+     - Derivative, FF
+   * - ``clk``
+     - 405.52, 349.91
+     - 222.22, 193.89
+     - 389.69, 336.31
+     - 217.65, 188.22
+   * - ``axi_clk``
+     - 247.33, 211.73
+     - 139.58, 120.06
+     - 261.03, 223.63
+     - 142.06, 122.36
+   * - ``apb_clk``
+     - 167.53, 142.38
+     - 88.54, 75.90
+     - 240.59, 207.70
+     - 129.74, 112.63
+
+The registers are those named at the top of each file. For example, the
+block's ``eq_x`` outputs at SS take an output delay of 276 - 405.52 ps for
+setup and 0 - 349.91 ps for hold against ``clk`` at the block's pin. Without
+the derates the block's outputs read up to 35.0 ps more setup slack than
+the sign-off at SS.
+
+The inputs that the file bounds with ``set_max_delay -ignore_clock_latency``
+(``scan_in``, ``rst_n``, ``axi_rst_n`` and ``apb_rst_n``) cannot be timed
+that way on the model. The writer turns each bound into a setup arc against
+the capture register's clock, which holds that register's insertion, so at
+the top the bound reads the insertion as slack (68 to 359 ps on release
+3.0). A top must time these pins as clocked inputs or flat.
+
+Applied so, each model arc reads the sign-off's slack within an allowance
+made of four terms:
+
+* the interpolation of its tables, bounded by h\ :sup:`2`/8 times the
+  second difference on the intervals that hold the top's slews and load
+  (0.1 to 0.2 ps for a typical input, 0.7 to 1.4 ps for a typical output at
+  5 fF, at most 5.7 ps),
+* the Elmore delay of the port's own net and of its clock's port net, since
+  the top's driver sees the pin's capacitance as one load while the model's
+  arc already holds the wire behind the pin,
+* the difference between the file's reference registers and the
+  sign-off's, 0 on release 3.0,
+* 0.1 ps for the rest, of which 0.065 ps was used on release 3.0.
+
+The detector and equalizer inputs (``det_`` and ``eq_y``) lie at the end of
+long port nets, so their hold reads more than the sign-off's by up to
+5.1 ps on the block (``det_bit[0]`` at SS, 13.8 ps of Elmore delay) and
+1.4 ps on the derivative (``det_llr[1]`` at FF). Every other arc reads at
+most 0.43 ps more, and many inputs read less, down to -34.1 ps at AXI
+inputs whose worst endpoint the table does not list. A top that times hold
+into the east inputs from the model must keep that margin or time them
+flat.
+
+``make handoff-model-compare`` runs the top session for SS and FF
+(``MODEL_COMPARE_CORNERS``), after a flat session that gives the arrivals,
+and holds every arc to the sign-off's worst row from that input or to that
+output, in ``SIGNOFF_COMPARE_RUN``. A row without an arc of the model fails,
+and an arc without a row (the AXI payload inputs' setup, whose registers'
+worst path starts at the channel's valid input) is counted. The bounded
+inputs must read more than the sign-off by their capture clock's insertion,
+within the model's own clock tree tables. ``make handoff-model-compare-faults``
+must see it refuse the FF model with every delay at 90%. On release 3.0 both
+configurations pass at SS and FF (record r42 in ``runs/``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Configuration
+     - Corner
+     - Arcs (setup, hold)
+     - Most optimistic arc, model less sign-off
+   * - block
+     - SS
+     - 684, 1,041
+     - +5.114 ps, hold at ``det_bit[0]``
+   * - block
+     - FF
+     - 694, 1,041
+     - +4.940 ps, hold at ``det_bit[0]``
+   * - derivative
+     - SS
+     - 633, 1,041
+     - +1.266 ps, hold at ``det_llr[2]``
+   * - derivative
+     - FF
+     - 633, 1,041
+     - +1.378 ps, hold at ``det_llr[1]``
+
+The models of run r36's layout on the router's own extraction were refused,
+with hold up to 18.1 ps better than the sign-off at SS (``eq_coef[38]``).
 
 Supplies
 ========
