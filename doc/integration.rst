@@ -997,9 +997,9 @@ made of four terms:
 
 The detector and equalizer inputs (``det_`` and ``eq_y``) lie at the end of
 long port nets, so their hold reads more than the sign-off's by up to
-5.1 ps on the block (``det_bit[0]`` at SS, 13.8 ps of Elmore delay) and
-1.4 ps on the derivative (``det_llr[1]`` at FF). Every other arc reads at
-most 0.43 ps more, and many inputs read less, down to -34.1 ps at AXI
+5.4 ps on the block (``det_bit[0]`` at TT, 13.8 ps of Elmore delay) and
+1.5 ps on the derivative (``det_llr[5]`` at TT). Every other arc reads at
+most 0.44 ps more, and many inputs read less, down to -34.1 ps at AXI
 inputs whose worst endpoint the table does not list. A top that times hold
 into the east inputs from the model must keep that margin or time them
 flat.
@@ -1039,7 +1039,10 @@ configurations pass at SS and FF (record r42 in ``runs/``):
      - 633, 1,041
      - +1.378 ps, hold at ``det_llr[1]``
 
-The models of run r36's layout on the router's own extraction were refused,
+With ``MODEL_COMPARE_CORNERS="ss tt ff"`` both pass at TT as well, the most
+optimistic arcs being +5.418 ps (block, ``det_bit[0]``) and +1.479 ps
+(derivative, ``det_llr[5]``), both hold. The models of run r36's layout on
+the router's own extraction were refused,
 with hold up to 18.1 ps better than the sign-off at SS (``eq_coef[38]``).
 
 Supplies

@@ -8,7 +8,8 @@ were checked. This run times each model at a top that holds the block alone
 and sets every port's slack beside the sign-off's own row. The models serve
 the functional mode only, because they are written from its constraints, so
 the shift mode is not timed here (the integration notes already ask for it
-to be timed flat). SS and FF were timed for both configurations.
+to be timed flat). SS and FF were timed for both configurations, and TT
+once as well.
 
 Method
 ------
@@ -119,9 +120,14 @@ derivative     SS      633 + 1,041    +1.266 ps hold ``det_llr[2]``  0.097 ps se
 derivative     FF      633 + 1,041    +1.378 ps hold ``det_llr[1]``  0.053 ps setup ``eq_y[6]``     +102.8 to +188.8 ps
 =============  ======  =============  =============================  =============================  ===================
 
+With ``MODEL_COMPARE_CORNERS="ss tt ff"`` TT passed as well, at most
++5.418 ps (hold at ``det_bit[0]``, allowed 14.472 ps, least margin 0.026 ps)
+on the block and +1.479 ps (hold at ``det_llr[5]``) on the derivative.
+
 Only inputs on long port nets (``det_bit``, ``det_valid``, ``det_llr`` and
-``eq_y``) read more than 0.43 ps above the sign-off, each within its wire
-delay, and every output lies within -1.1 and +0.4 ps of it. The readings
+``eq_y``) read more than 0.44 ps above the sign-off at any of the three
+corners, each within its wire delay, and every output lies within -1.1 and
++0.5 ps of it. The readings
 furthest below the sign-off are AXI input setup arcs (-34.1 ps at SS on the
 block), where the table lists the input only at the endpoints that it
 dominates and the model takes its worst endpoint.
@@ -182,8 +188,8 @@ with 682 arcs over their allowance at SS and 457 at FF.
 Not run or not checked
 ----------------------
 
-* The shift mode, which the models do not serve, and TT, which the target
-  can time with ``MODEL_COMPARE_CORNERS``.
+* The shift mode, which the models do not serve. TT is not in the
+  target's default corners.
 * The arcs without a row (347 to 408 a reading) are timed but not judged.
   The clock pins' pulse width and period arcs are not compared.
 * The bounded inputs are held only to the model's insertion range, which

@@ -76,4 +76,4 @@ r37-t16,eco,7.7,0.0,7.5,0,0,11427.9,"16-tap derivative, the same trial: three ro
 r39,sim,,,,,,,"the bench writes every coefficient set before it reads or selects it (de3ef90): in the four-state simulator workload passes (17 and 22 unknown reads before, at 20 and 16 taps) and reset_clk sends no unknown beat (1,116 and 992 before); preamble_2t still fails on the \r escape; the sign-off's bench 17 of 17, coverage 100/100%, mutants 26/30 and 18/20 at 20 taps and 27/30 and 18/20 at 16, faults 2 of 2, both as before; gatesim 24 of 24 at both sizes, 870 s against 718 s at 20 taps since reset_clk now simulates 277 us against 85 us; workload power 167.917 and 148.971 mW against 167.915 and 148.970 mW before on the same layouts (see r39_workload_firmware_rule.rst)"
 rel3.0,signoff,6.1,0.0,7.8,0,0,13594.5,"release 3.0's release run, make release on a fresh clone of 2822fd1, 9,019 s on 15 CPUs: releases 1.0 to 2.0 rebuilt byte for byte, the block's 17 inputs passed and SIGNOFF PASS nahanni_adp with --release (31 passed); sign-off setup SS +6.05 ps, hold SS/TT/FF +18.33/+13.13/+7.79 ps, 167.87 mW; hold-compare within 0.47 ps, hand-off rows within +0.001 ps (see release_3.0.rst)"
 rel3.0-t16,signoff,7.8,0.0,7.0,0,0,11498.4,"16-tap derivative in the same release run: 17 inputs passed and SIGNOFF PASS nahanni_adp_t16 with --release (31 passed); sign-off setup SS +7.79 ps, hold SS/TT/FF +21.97/+13.17/+7.04 ps, 148.93 mW, die 31,282 um2 within its goal; hold-compare within 0.54 ps, hand-off rows within +0.001 ps (see release_3.0.rst)"
-r42,handoff,,,,,,,"the timing models at a top against the sign-off's rows, functional mode at SS and FF (make handoff-model-compare): release 3.0's models pass on both configurations, most optimistic +5.114 ps hold at det_bit[0] on the block and +1.378 ps at det_llr[1] on the derivative, each within 0.1 ps plus its interpolation, wire and reference bounds; the FF model with its delays at 90% refused on both; r36's models on the router's extraction refused (+18.057 ps hold at eq_coef[38] at SS); r38's 29 ps growth of apb_pready at FF was the hand-off check reading the middle table entry at another load, the arc having shrunk by 4.7 to 5.0 ps at equal points (see r42_model_timing.rst)"
+r42,handoff,,,,,,,"the timing models at a top against the sign-off's rows, functional mode at SS and FF and once at TT (make handoff-model-compare): release 3.0's models pass on both configurations, most optimistic +5.114, +5.418 and +4.940 ps hold at det_bit[0] at SS, TT and FF on the block and at most +1.479 ps (det_llr[5] at TT) on the derivative, each within 0.1 ps plus its interpolation, wire and reference bounds; the FF model with its delays at 90% refused on both; r36's models on the router's extraction refused (+18.057 ps hold at eq_coef[38] at SS); r38's 29 ps growth of apb_pready at FF was the hand-off check reading the middle table entry at another load, the arc having shrunk by 4.7 to 5.0 ps at equal points (see r42_model_timing.rst)"
