@@ -34,8 +34,9 @@ Any other line that names a pin or a cell stops the session. The arrivals
 come from a flat OpenROAD session on the hand-off's netlist and SPEF with
 the same file (``flow/handoff_sdc_check.tcl`` with its arrival output), so
 ``make handoff-model-compare`` runs one flat session and one top session a
-corner. The flat session also gives the sign-off's registers, and on every
-layout below they were the file's own.
+corner. The flat session also gives the arrivals at the sign-off's
+registers, which were the file's own on every view below but r36's first
+ones on the router's extraction.
 
 Two first readings were wrong and show why the changes are needed. With the
 output budgets moved by the early arrival for ``-max``, outputs read up to
@@ -127,10 +128,9 @@ on the block and +1.479 ps (hold at ``det_llr[5]``) on the derivative.
 Only inputs on long port nets (``det_bit``, ``det_valid``, ``det_llr`` and
 ``eq_y``) read more than 0.44 ps above the sign-off at any of the three
 corners, each within its wire delay, and every output lies within -1.1 and
-+0.5 ps of it. The readings
-furthest below the sign-off are AXI input setup arcs (-34.1 ps at SS on the
-block), where the table lists the input only at the endpoints that it
-dominates and the model takes its worst endpoint.
++0.5 ps of it. The readings furthest below the sign-off are AXI input setup
+arcs (-34.1 ps at SS on the block), where the table lists the input only at
+the endpoints that it dominates and the model takes its worst endpoint.
 
 ``make handoff-model-compare-faults`` scales every delay of the FF model's
 arcs to 90% and must see the comparison refuse it. It did on both::
