@@ -99,9 +99,10 @@ the tolerance.
 Results on release 3.0
 ----------------------
 
-On release 3.0's release build (``/var/cache/rel30_build``), with
-``make handoff-model-compare`` and ``HANDOFF_DIR``, ``LAYOUT_DIR`` and
-``SIGNOFF_COMPARE_RUN`` on that build, outputs in this build:
+On the build of release 3.0's release run, with ``make
+handoff-model-compare`` and ``HANDOFF_DIR``, ``LAYOUT_DIR`` and
+``SIGNOFF_COMPARE_RUN`` set to that build's folders and
+``MODEL_COMPARE_DIR`` to a folder of another build:
 
 .. code-block:: text
 
@@ -142,10 +143,10 @@ The ``apb_pready`` arc of run r36
 ---------------------------------
 
 Run r36's layout (``final.def`` ``a6560cc8...``) is still at hand in two
-builds: ``/var/cache/t16run2_build`` holds its first views, on the router's
-extraction and under the name ``nahanni_adp``, with the sign-off run of
-that layout, and ``/var/cache/h_handoff_build/t16`` holds record r38's views
-on the sign-off's extraction with the slack run of r38. The hand-off check
+builds. One holds its first views, on the router's extraction and under the
+name ``nahanni_adp``, with the sign-off run of that layout, and the other
+holds record r38's views on the sign-off's extraction with the slack run of
+r38. The hand-off check
 reads an arc as the middle entry of the first table of the pin's first
 timing group. That group is the writer's early arc (the one with an
 ``sdf_cond``), and the writer picks each table's index points arc by arc.
