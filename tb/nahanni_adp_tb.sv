@@ -971,12 +971,18 @@ module nahanni_adp_tb;
   int case_seen = 0;
   int case_seen_coef[CASE_SETS_MAX][SET_COEFS];
 
+  // Blanks are compared by their codes, because the four-state simulator
+  // reads the escape for a carriage return as the letter r.
+  function automatic bit blank(byte code);
+    return code == 8'd32 || code == 8'd9 || code == 8'd10 || code == 8'd13;
+  endfunction
+
   function automatic void split_words(string line, ref string words[$]);
     int start;
     words.delete();
     start = -1;
     for (int i = 0; i <= line.len(); i++) begin
-      if (i == line.len() || line[i] == " " || line[i] == "\t" || line[i] == "\n" || line[i] == "\r") begin
+      if (i == line.len() || blank(line[i])) begin
         if (start >= 0) words.push_back(line.substr(start, i - 1));
         start = -1;
       end else if (start < 0) begin
