@@ -599,6 +599,7 @@ package adp_tb_pkg;
     function void select_zone(int zone);
       coef_set load;
       longint due;
+      int unwritten;
       // a drain in progress runs to its end
       if (state == ADAPT_ACTIVE && window_pos >= WINDOW)
         lost_until = restart_pair + longint'(window_index) * PERIOD_PAIRS + PERIOD_PAIRS - 1;
@@ -614,11 +615,17 @@ package adp_tb_pkg;
       if (expected.size() > 0 && expected[$].due_cycle + BEATS + 8 > due)
         due = expected[$].due_cycle + BEATS + 8;
       load.due_cycle = due;
+      unwritten = 0;
       for (int i = 0; i < SET_COEFS; i++) begin
         load.coef[i] = mem[zone][i];
         load.known[i] = known[zone][i];
+        if (!known[zone][i]) unwritten++;
       end
       expected.push_back(load);
+
+      // firmware writes every coefficient of an entry before it selects it
+      if (unwritten > 0)
+        report($sformatf("select of entry %0d with %0d of its %0d coefficients never written", zone, unwritten, SET_COEFS));
     endfunction
 
     // a whole set seen on eq_coef
@@ -860,7 +867,10 @@ package adp_tb_pkg;
             return;
           end
           value = 32'(mem[coef_entry][coef_index]);
-          if (!known[coef_entry][coef_index]) mask = 0;
+          if (!known[coef_entry][coef_index]) begin
+            mask = 0;
+            report($sformatf("read of entry %0d coefficient %0d, which was never written", coef_entry, coef_index));
+          end
           coef_index++;
         end
         default: value = register_image(word);
