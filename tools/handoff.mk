@@ -28,3 +28,6 @@ ERROR_LAG_SIM ?= taskset -c $(XCHECK_CPUS) poppy sim -nospecify --threads 2 --ti
 # two-state start as the sign-off command runs the bench
 ENABLE_SHARES_SIM ?= taskset -c $(XCHECK_CPUS) poppy sim -nospecify --threads 2 --timescale 1ns/1ps \
   --two-state=random:1 --top nahanni_adp_tb --top enable_probe
+
+# The bench's runs on the RTL in four states, timing checks off
+FOURSTATE_SIM ?= taskset -c $(XCHECK_CPUS) poppy sim -nospecify --threads 2 --timescale 1ns/1ps
