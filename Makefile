@@ -54,7 +54,7 @@ PLACED_DEF          ?= $(BUILD)/pnr/2_place.def
 ROUTED_NETLIST      ?= $(BUILD)/pnr/final.v
 
 .PHONY: all synth equiv equiv-rollin ci ci-one signoff release releases clean macro-views FORCE
-.PHONY: xcheck xcheck-routed error-lag select-bounds enable-shares power-breakdown handoff handoff-gds handoff-lef handoff-lib handoff-spef handoff-netlist
+.PHONY: xcheck xcheck-routed fourstate error-lag select-bounds enable-shares power-breakdown handoff handoff-gds handoff-lef handoff-lib handoff-spef handoff-netlist
 .PHONY: handoff-sdc handoff-adc handoff-pins handoff-check handoff-sdc-check handoff-check-faults adc-dout-slack
 .PHONY: handoff-signoff-compare same-as-release signoff-inputs signoff-command final-all handoff-rename-check handoff-signoff-compare-faults
 
@@ -203,6 +203,39 @@ select-bounds:
 	if [ $$status -ne 0 ] || ! grep -q '^SELECT BOUNDS PASS' $$log; then \
 	  echo "select-bounds: failed, see $$log"; exit 1; \
 	fi
+
+# Bench in four states
+# Every run of the design file's bench, on the RTL in the simulator's four
+# states, where a memory word that was never written reads as unknown. The
+# sign-off runs the same bench in two states, where such a word holds some
+# known value. Each run must end with BENCH PASS, no BENCH FAIL and a clean
+# exit within the time-out.
+FOURSTATE_DIR       := $(BUILD)/fourstate
+FOURSTATE_TIMEOUT_S ?= 600
+design-field         = $(shell $(PYTHON) -c 'import json; design = json.load(open("$(DESIGN_FILE)")); print($(1))')
+BENCH_TOP           := $(call design-field,design["bench"]["top"])
+BENCH_FILES         := $(call design-field," ".join(design["bench"]["files"]))
+BENCH_PERIOD_NS     := $(call design-field,design["clocks"][0]["period_ns"])
+
+fourstate:
+	@mkdir -p $(FOURSTATE_DIR)
+	@$(PYTHON) -c 'import json; print("\n".join(" ".join(run.split()) for run in json.load(open("$(DESIGN_FILE)"))["bench"]["plusargs"]))' \
+	  > $(FOURSTATE_DIR)/runs.txt
+	@[ -s $(FOURSTATE_DIR)/runs.txt ] || { echo "fourstate: $(DESIGN_FILE) lists no bench runs"; exit 1; }
+	@runs=0; failed=0; \
+	while read -r plusargs; do \
+	  name=$$(echo "$$plusargs" | tr -d '+' | tr ' ' ','); log=$(FOURSTATE_DIR)/$$name.log; start=$$(date +%s); \
+	  timeout $(FOURSTATE_TIMEOUT_S) $(FOURSTATE_SIM) $(SIM_DEFINES) $(addprefix -v ,$(ERROR_LAG_CELLS)) $(ERROR_LAG_MODELS) \
+	    $(RTL_FILES) $(BENCH_FILES) --top $(BENCH_TOP) $$plusargs +period_ns=$(BENCH_PERIOD_NS) < /dev/null > $$log 2>&1; \
+	  status=$$?; runs=$$((runs+1)); \
+	  if [ $$status -eq 0 ] && grep -q '^BENCH PASS' $$log && ! grep -q '^BENCH FAIL' $$log; then \
+	    echo "$$name: passed in $$(( $$(date +%s) - start )) s"; \
+	  else \
+	    failed=$$((failed+1)); echo "$$name: failed with exit $$status, see $$log"; grep -m 3 -E '^(MISMATCH|BENCH)' $$log; \
+	  fi; \
+	done < $(FOURSTATE_DIR)/runs.txt; \
+	echo "fourstate: $$((runs-failed)) of $$runs runs passed"; \
+	[ $$failed -eq 0 ]
 
 # Hand-off views
 # Every view comes from the routed layout. The parasitics are extracted once,
@@ -684,6 +717,7 @@ ci-one:
 	  *) step coverage $(SIGNOFF_RUN) --only coverage --out $(BUILD)/ci/so-coverage; \
 	    step mutants $(SIGNOFF_RUN) --only mutants --out $(BUILD)/ci/so-mutants;; \
 	esac; \
+	step fourstate $(SUBMAKE) fourstate; \
 	step synthesis $(SUBMAKE) synth; \
 	step floorplan-refuses-other $(SUBMAKE) floorplan-refuses-other; \
 	if $(SUBMAKE) -n $(FLOW_CI_TARGET) > /dev/null 2>&1; then \
@@ -721,7 +755,7 @@ ci-one:
 # project's own checks
 # A release runs it with SIGNOFF_FLAGS=--release.
 SIGNOFF_FLAGS ?=
-OWN_CHECKS += equiv-rollin gate-report adc-dout-slack xcheck xcheck-routed error-lag select-bounds
+OWN_CHECKS += equiv-rollin gate-report adc-dout-slack xcheck xcheck-routed fourstate error-lag select-bounds
 OWN_CHECKS += handoff-check handoff-check-faults
 
 SIGNOFF_CLEAN = rm -rf $(BUILD)/syn $(BUILD)/pnr $(BUILD)/equiv $(BUILD)/xcheck $(HANDOFF_DIR)
