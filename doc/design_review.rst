@@ -8,10 +8,12 @@ across boundaries and corners, the clock and power plans, and the
 design's own hazards. Rows R1 to R13 are the faults that review showed,
 each with its failing case. Rows S1 to S3 come from a second reading of
 the plan, in which nothing was run. Rows B1 and B2 came from testbench
-runs against the specification. Rows D1 to D5 come from a reading of the
-16-tap derivative's part of the plan. Rows E1 to E3 are faults that runs
-found while both configurations were prepared for release 3.0. The plan and
-the interface specification carry every fix below, and no requirement was
+runs against the specification, and rows B3 and B4 from runs of the
+testbench in the four-state simulator. Rows D1 to D5 come from a reading
+of the 16-tap derivative's part of the plan. Rows E1 to E3 are faults that
+runs found while both configurations were prepared for release 3.0. The
+plan and the interface specification carry every fix below but those of
+rows B3, B4 and E3, which are the testbench's own, and no requirement was
 eased.
 
 The last column names the testbench run (``+test=NAME``) or flow stage
@@ -226,6 +228,32 @@ and in the sign-off's pending list, not here.
        the safe answer, since the reset has undone any register write.
      - ``reset_clk``: ``TRIM`` reads with pulses of 40 and 6 cycles that
        start just after the acknowledge was taken
+   * - B3
+     - The testbench's model marks a coefficient that the run never wrote
+       as unknown, accepts whatever the block sends or returns for it, and
+       keeps the value seen on the first select as the entry's contents. A
+       run that selects an entry written only in part, or reads a
+       coefficient never written, therefore passes the sign-off's
+       two-state bench, where the memory word holds some known value. A
+       copy of the bench whose entries lack their last coefficient passed
+       17 of 17 there.
+     - medium
+     - The model fails a select of an entry with a coefficient never
+       written and a read of such a coefficient, so the run fails in every
+       simulator.
+     - Every run of the testbench, in the sign-off's bench and in ``make
+       fourstate`` (all twelve runs in four states at 16 and 20 taps, in CI)
+   * - B4
+     - The testbench split its case files' lines at the escape ``"\r"``,
+       which the four-state simulator reads as the letter r. There
+       ``preamble_2t`` cut every ``period``, ``pattern``, ``residue``,
+       ``set`` and ``status`` line at each r and failed with 153
+       mismatches at both sizes, while it passed in the sign-off's bench.
+     - low
+     - The testbench finds blanks by their character codes (32, 9, 10
+       and 13), which both simulators read alike.
+     - ``preamble_2t`` in ``make fourstate`` at 16 and 20 taps, against its
+       own case files
    * - D1
      - The testbench opens ``preamble_2t``, ``mixed_contexts`` and
        ``marginal_step`` by fixed names, and each file holds 20-tap sets of
