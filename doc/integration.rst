@@ -58,6 +58,36 @@ views of both configurations carry the sign-off's own extraction in place
 of the router's, and the timing models are written on it (see Against the
 sign-off).
 
+Release 3.1 changes the value of the ``ID`` register in both
+configurations and nothing else at the ports. ``ID`` now holds the tap
+count in bits [15:8] and the layout revision in bits [7:0], so that
+firmware that drives both parts can tell them apart and size a coefficient
+set (Nahanni-ADP interface, ID register):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Release
+     - ``nahanni_adp``
+     - ``nahanni_adp_t16``
+   * - 1.0 to 2.0
+     - 0x4E41_0001
+     - not released
+   * - 3.0
+     - 0x4E41_0001
+     - 0x4E41_0001
+   * - 3.1
+     - 0x4E41_1402
+     - 0x4E41_1002
+
+The change was made as a metal-only ECO on each configuration's release
+3.0 layout. Spare cells that release 2.0 placed build the new read value,
+and only the signal wiring changed. Every instance keeps its master and
+place, fill and tap cells included, and the power grid, pins and outline
+are release 3.0's (see Spare cells). Release 3.1's hand-off comes from
+``make eco-handoff`` and lands in ``build/eco/handoff/`` for the block and
+``build/t16/eco/handoff/`` for the derivative.
+
 The figures on this page are release 2.0's wherever release 2.0 changed
 them. They come from the candidate run r33, ``make signoff`` from an empty
 build folder at commit 1ba0dd2, with its routed layout, hand-off views,

@@ -29,6 +29,8 @@ ECO_ID_NEW      := $(shell printf '0x4E41%02X%s' $(TAPS) $(ECO_ID_REVISION))
 .PHONY: eco-src eco-synth eco-plan eco-layout eco-gds eco-equiv eco-layout-gate eco-check-layout eco-scan-shift
 .PHONY: eco-xcheck eco-error-lag eco-select-bounds eco-bench eco-mutants eco-handoff eco-handoff-check
 .PHONY: eco-adc-dout-slack eco-signoff-inputs eco-signoff-command eco-hold-compare eco-handoff-signoff-compare
+.PHONY: eco-fourstate
+.PHONY: eco-handoff-model-compare eco-equiv-refuses-old eco-start-check eco-gate-report eco-signoff eco-handoff-merge-check
 
 # The patched copy
 # Each build starts from the head's files and applies every patch, and a
@@ -128,6 +130,11 @@ eco-error-lag: eco-src
 eco-select-bounds: eco-src
 	$(SUBMAKE) select-bounds RTL_FILES="$(ECO_RTL)" SELECT_BOUNDS_DIR=$(ECO_DIR)/select_bounds
 
+ECO_DESIGN_FILE := eco/$(notdir $(DESIGN_FILE))
+
+eco-fourstate: eco-src
+	$(SUBMAKE) fourstate DESIGN_FILE=$(ECO_DESIGN_FILE) FOURSTATE_DIR=$(ECO_DIR)/fourstate
+
 eco-gate-report: $(ECO_PNR_DIR)/eco.odb
 	$(FLOW_PYTHON) scripts/gate_report.py --netlist $(ECO_PNR_DIR)/final.v --def $(ECO_PNR_DIR)/final.def \
 	  --out $(ECO_PNR_DIR)/reports/gates.tsv
@@ -170,6 +177,10 @@ eco-handoff-signoff-compare: eco-src
 	$(SUBMAKE) handoff-signoff-compare handoff-signoff-compare-faults $(ECO_HANDOFF_VARS) \
 	  SIGNOFF_COMPARE_CONFIG=$(ECO_SIGNOFF) SIGNOFF_COMPARE_RUN=$(ECO_SIGNOFF_OUT)
 
+eco-handoff-model-compare: eco-src
+	$(SUBMAKE) handoff-model-compare handoff-model-compare-faults $(ECO_HANDOFF_VARS) \
+	  SIGNOFF_COMPARE_CONFIG=$(ECO_SIGNOFF) SIGNOFF_COMPARE_RUN=$(ECO_SIGNOFF_OUT)
+
 # The head must build release 3.0's final DEF and netlist of this
 # configuration, byte for byte, before the ECO starts from them.
 eco-start-check: $(PNR_DIR)/final.def $(PNR_DIR)/final.v
@@ -177,8 +188,8 @@ eco-start-check: $(PNR_DIR)/final.def $(PNR_DIR)/final.v
 	  --environment "" --built-here --only $(SAME_AS_RELEASE) --files-under $(PNR_DIR)
 
 # The ECO's build from release 3.0's layout, with every own check
-ECO_OWN_CHECKS = eco-equiv eco-layout-gate eco-check-layout eco-scan-shift eco-xcheck eco-error-lag \
-  eco-select-bounds eco-gate-report eco-adc-dout-slack eco-handoff-check metal-only-check metal-only-check-faults
+ECO_OWN_CHECKS = eco-equiv eco-equiv-refuses-old eco-layout-gate eco-check-layout eco-scan-shift eco-xcheck eco-error-lag \
+  eco-select-bounds eco-fourstate eco-gate-report eco-adc-dout-slack eco-handoff-check metal-only-check metal-only-check-faults
 
 define eco-signoff-input-steps
 step views $(SUBMAKE) macro-views; \
@@ -195,7 +206,8 @@ endef
 define eco-signoff-command-steps
 step eco-signoff $(ECO_SIGNOFF_RUN) $(SIGNOFF_FLAGS); \
 step eco-hold-compare $(SUBMAKE) eco-hold-compare; \
-step eco-handoff-signoff-compare $(SUBMAKE) eco-handoff-signoff-compare
+step eco-handoff-signoff-compare $(SUBMAKE) eco-handoff-signoff-compare; \
+step eco-handoff-model-compare $(SUBMAKE) eco-handoff-model-compare
 endef
 
 eco-signoff-inputs:
@@ -217,6 +229,7 @@ step eco-synthesis $(SUBMAKE) eco-synth; \
 step eco-layout $(SUBMAKE) eco-gds; \
 step eco-layout-gate $(SUBMAKE) eco-layout-gate; \
 step eco-equivalence $(SUBMAKE) eco-equiv; \
+step eco-fourstate $(SUBMAKE) eco-fourstate; \
 step metal-only $(SUBMAKE) metal-only-check
 endef
 
