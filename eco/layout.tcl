@@ -539,6 +539,11 @@ plan_line "spares used [dict size $assigned] of $free_before free, $free_after l
 plan_line [format "update unit region %.3f %.3f %.3f %.3f um: %d free spares before, %d after" \
   {*}[lmap value $update_box {um $value}] $update_before $update_after]
 close $plan_file
+
+# Every net whose connections change, for the metal-only check
+set nets_file [open $reports/eco_nets.txt w]
+puts $nets_file [join [lsort -unique [concat $changed_nets $new_nets $removed_nets]] "\n"]
+close $nets_file
 if {[info exists ::env(ECO_PLAN_ONLY)] && $::env(ECO_PLAN_ONLY)} {
   exit 0
 }
