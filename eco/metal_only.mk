@@ -19,7 +19,8 @@ METAL_CPUS      ?= $(CPUS)
 METAL_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
   $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
   $(foreach macro,$(KIT_MACROS),$(PLATFORM_DIR)/lef/$(macro).lef) $(ADC_LEF)
-METAL_CHECK = $(if $(METAL_CPUS),taskset -c $(METAL_CPUS)) $(PYTHON) scripts/metal_only_check.py \
+METAL_TASKSET = $(if $(METAL_CPUS),taskset -c $(METAL_CPUS))
+METAL_CHECK = $(METAL_TASKSET) $(PYTHON) scripts/metal_only_check.py \
   --tech $(PLATFORM_DIR)/KLayout/asap7.lyt $(patsubst %,--lef %,$(METAL_LEFS)) \
   --start-def $(METAL_START_DIR)/final.def --start-gds $(METAL_START_DIR)/final.gds
 
@@ -40,9 +41,9 @@ metal-only-check:
 # new net, and both must pass with their nets listed (rewire's as stated).
 define metal-fault-case
 	@mkdir -p $(METAL_FAULT_DIR)/$(1)
-	$(PYTHON) scripts/metal_only_faults.py --fault $(1) --def $(METAL_START_DIR)/final.def \
+	$(METAL_TASKSET) $(PYTHON) scripts/metal_only_faults.py --fault $(1) --def $(METAL_START_DIR)/final.def \
 	  --out $(METAL_FAULT_DIR)/$(1)/final.def --name-out $(METAL_FAULT_DIR)/$(1)/changed.txt
-	QT_QPA_PLATFORM=offscreen $(if $(METAL_CPUS),taskset -c $(METAL_CPUS)) $(KLAYOUT) -zz -r flow/gds.py \
+	QT_QPA_PLATFORM=offscreen $(METAL_TASKSET) $(KLAYOUT) -zz -r flow/gds.py \
 	  -rd def_file=$(METAL_FAULT_DIR)/$(1)/final.def -rd out=$(METAL_FAULT_DIR)/$(1)/final.gds \
 	  -rd adc_lef=$(ADC_LEF) -rd platform=$(PLATFORM_DIR) > $(METAL_FAULT_DIR)/$(1)/gds.log 2>&1
 	$(METAL_CHECK) --def $(METAL_FAULT_DIR)/$(1)/final.def --gds $(METAL_FAULT_DIR)/$(1)/final.gds $(3) \
