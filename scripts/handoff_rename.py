@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Copy of a layout view with the block's top renamed to its hand-off name."""
+"""Copy of a layout view with the block's top, and the cells and vias generated for it, under its hand-off name."""
 
 import argparse
 import re
@@ -8,6 +8,7 @@ import sys
 
 GDS_STRNAME = 0x0606
 GDS_SNAME = 0x1206
+GDS_ENDLIB = 0x0400
 
 
 class RenameError(Exception):
@@ -21,14 +22,10 @@ def gds_string(name):
     return data
 
 
-def rename_gds(data, old, new):
-    """The stream with the structure named old renamed; every other record is kept byte for byte."""
-    old_bytes = old.encode("ascii")
-    new_bytes = new.encode("ascii")
-    chunks = []
-    start = 0
+def stream_names(data):
+    """Structure names of a stream, read from its STRNAME records alone."""
+    names = []
     position = 0
-    renamed = 0
     size = len(data)
     while position < size:
         if position + 4 > size:
@@ -36,23 +33,80 @@ def rename_gds(data, old, new):
         length, kind = struct.unpack_from(">HH", data, position)
         if length < 4 or position + length > size:
             raise RenameError("record of %d bytes at byte %d runs past the end" % (length, position))
+        if kind == GDS_STRNAME:
+            names.append(bytes(data[position + 4:position + length]).rstrip(b"\0").decode("ascii"))
+        position += length
+        if kind == GDS_ENDLIB:
+            break
+    return names
+
+
+def kit_cell_names(gds_paths, lef_paths):
+    """Cell masters that the layout's GDS merge reads: the kit's cell layouts and the macros of its LEF files."""
+    names = set()
+    for path in gds_paths:
+        with open(path, "rb") as handle:
+            try:
+                names.update(stream_names(memoryview(handle.read())))
+            except RenameError as error:
+                raise RenameError("%s: %s" % (path, error))
+    for path in lef_paths:
+        with open(path) as handle:
+            names.update(re.findall(r"^\s*MACRO\s+(\S+)", handle.read(), re.M))
+    return names
+
+
+def gds_name_map(names, old, new, kit):
+    """The top takes the hand-off name, kit cells keep theirs, and every cell that the merge generated is prefixed."""
+    mapping = {}
+    for name in names:
+        if name == old:
+            mapping[name] = new
+        elif name in kit:
+            mapping[name] = name
+        else:
+            mapping[name] = "%s_%s" % (new, name)
+    return mapping
+
+
+def rename_gds(data, old, new, kit):
+    """The stream with its structures renamed by gds_name_map; every other record is kept byte for byte."""
+    names = stream_names(data)
+    if names.count(old) != 1:
+        raise RenameError("%d structures named %s, one expected" % (names.count(old), old))
+    if len(set(names)) != len(names):
+        raise RenameError("a structure is defined twice")
+    mapping = gds_name_map(names, old, new, kit)
+    targets = list(mapping.values())
+    if len(set(targets)) != len(targets):
+        clashing = sorted(name for name in set(targets) if targets.count(name) > 1)
+        raise RenameError("two structures would be named %s" % clashing[0])
+    defined = {name.encode("ascii") for name in names}
+    encoded = {name.encode("ascii"): target for name, target in mapping.items() if target != name}
+
+    chunks = []
+    start = 0
+    position = 0
+    size = len(data)
+    while position < size:
+        length, kind = struct.unpack_from(">HH", data, position)
         if kind in (GDS_STRNAME, GDS_SNAME):
             name = bytes(data[position + 4:position + length]).rstrip(b"\0")
-            if kind == GDS_SNAME and name in (old_bytes, new_bytes):
-                raise RenameError("structure %s is placed in another structure" % name.decode())
-            if kind == GDS_STRNAME and name == new_bytes and old != new:
-                raise RenameError("the stream already holds a structure %s" % new)
-            if kind == GDS_STRNAME and name == old_bytes:
-                renamed += 1
-                body = gds_string(new)
+            if kind == GDS_SNAME and name == old.encode("ascii"):
+                raise RenameError("structure %s is placed in another structure" % old)
+            if kind == GDS_SNAME and name not in defined and name.decode("ascii") not in kit:
+                raise RenameError("structure %s is placed but not defined" % name.decode("ascii"))
+            if name in encoded:
+                body = gds_string(encoded[name])
                 chunks.append(data[start:position])
-                chunks.append(struct.pack(">HH", 4 + len(body), GDS_STRNAME) + body)
+                chunks.append(struct.pack(">HH", 4 + len(body), kind) + body)
                 start = position + length
         position += length
+        if kind == GDS_ENDLIB:
+            break
     chunks.append(data[start:])
-    if renamed != 1:
-        raise RenameError("%d structures named %s, one expected" % (renamed, old))
-    return b"".join(chunks)
+    generated = sum(1 for name in names if name != old and name not in kit)
+    return b"".join(chunks), generated, len(names) - generated - 1
 
 
 def rename_lines(text, patterns, old, new):
@@ -68,21 +122,34 @@ def rename_lines(text, patterns, old, new):
     return text
 
 
+def lef_via_map(text, old, new):
+    """Every via that the abstract defines is the router's own and takes the hand-off name as its prefix.
+
+    The router already prefixes them with the layout's top name, which is dropped first, so that the
+    block's abstract keeps its names.
+    """
+    mapping = {}
+    for via in re.findall(r"^VIA\s+(\S+)", text, re.M):
+        base = via[len(old) + 1:] if via.startswith(old + "_") else via
+        mapping[via] = "%s_%s" % (new, base)
+    return mapping
+
+
 def rename_lef_vias(text, old, new):
-    """The abstract's own via definitions carry the top's name as a prefix, and take the new one."""
-    vias = set(re.findall(r"^VIA\s+%s(_\S+)" % re.escape(old), text, re.M))
-    if old == new or not vias:
+    mapping = {via: target for via, target in lef_via_map(text, old, new).items() if via != target}
+    if not mapping:
         return text
-
-    def replace(match):
-        return new + match.group(1) if match.group(1) in vias else match.group(0)
-
-    return re.sub(r"(?<![\w$])%s(_[\w$]+)(?![\w$])" % re.escape(old), replace, text)
+    taken = set(re.findall(r"[\w$]+", text))
+    for target in mapping.values():
+        if target in taken:
+            raise RenameError("the abstract already names %s" % target)
+    names = "|".join(re.escape(via) for via in sorted(mapping, key=len, reverse=True))
+    return re.sub(r"(?<![\w$])(%s)(?![\w$])" % names, lambda match: mapping[match.group(1)], text)
 
 
 TEXT_PATTERNS = {
     "verilog": [r"^(\s*module\s+)%s(\s*[(;#])"],
-    "lef": [r"^(MACRO\s+)%s(\s*)$", r"^(END\s+)%s(\s*)$"],
+    "lef": [r"^(MACRO\s+)%s(\s*)$", r"^(\s*FOREIGN\s+)%s(\s)", r"^(END\s+)%s(\s*)$"],
     "spef": [r"^(\*DESIGN\s+\")%s(\")"],
 }
 
@@ -94,15 +161,21 @@ def main():
     parser.add_argument("target")
     parser.add_argument("--from", dest="old", required=True, help="the layout's top name")
     parser.add_argument("--to", dest="new", required=True, help="the hand-off name")
+    parser.add_argument("--kit-gds", action="append", default=[], help="a GDS of the kit's cells, kept by name")
+    parser.add_argument("--kit-lef", action="append", default=[], help="a LEF whose macros are kept by name")
     args = parser.parse_args()
 
     try:
         if args.kind == "gds":
+            if not args.kit_gds and not args.kit_lef:
+                raise RenameError("no kit cells given (--kit-gds, --kit-lef)")
+            kit = kit_cell_names(args.kit_gds, args.kit_lef)
             with open(args.source, "rb") as handle:
                 data = memoryview(handle.read())
-            result = rename_gds(data, args.old, args.new)
+            result, generated, kept = rename_gds(data, args.old, args.new, kit)
             with open(args.target, "wb") as handle:
                 handle.write(result)
+            print("handoff_rename: %d generated cells renamed, %d kit cells kept" % (generated, kept))
         else:
             with open(args.source, newline="") as handle:
                 text = handle.read()

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Hand-off GDS and netlist against the signed-off ones: only the top's name may differ."""
+"""Hand-off GDS, abstract and netlist against the layout's own: only the names that the hand-off sets may differ."""
 
 import argparse
 import collections
@@ -8,7 +8,7 @@ import struct
 import sys
 
 # Record types of the stream format
-BGNSTR, STRNAME, ENDSTR = 0x0502, 0x0606, 0x0700
+BGNSTR, STRNAME, ENDSTR, ENDLIB = 0x0502, 0x0606, 0x0700, 0x0400
 BOUNDARY, PATH, SREF, AREF, TEXT, NODE, BOX = 0x0800, 0x0900, 0x0A00, 0x0B00, 0x0C00, 0x1500, 0x2D00
 LAYER, DATATYPE, TEXTTYPE, NODETYPE, BOXTYPE = 0x0D02, 0x0E02, 0x1602, 0x2A02, 0x2E02
 SNAME, XY, ENDEL = 0x1206, 0x1003, 0x1100
@@ -21,8 +21,17 @@ class CheckError(Exception):
     pass
 
 
-def gds_structures(path):
-    """Library records and, for each structure, its header and a count of its elements by layer or placed cell."""
+def gds_string(name):
+    data = name.encode("ascii")
+    return data + b"\0" if len(data) % 2 else data
+
+
+def gds_structures(path, rename=None):
+    """Library records and, for each structure, its header and a count of its elements by layer or placed cell.
+
+    With rename, every placed cell's name is read as rename gives it, so that a renamed stream's records
+    can be compared with these byte for byte.
+    """
     with open(path, "rb") as handle:
         data = memoryview(handle.read())
     library = []
@@ -41,6 +50,12 @@ def gds_structures(path):
         record = bytes(data[position:position + length])
         body = record[4:]
         position += length
+        if kind == SNAME and rename is not None:
+            body = gds_string(rename(body.rstrip(b"\0").decode("ascii")))
+            record = struct.pack(">HH", 4 + len(body), SNAME) + body
+        if kind == ENDLIB:
+            library.append(record)
+            break
         if kind == BGNSTR:
             header = body
         elif kind == STRNAME:
@@ -87,10 +102,25 @@ def element_points(blob):
     return []
 
 
-def compare_gds(signed, handed, old, new):
+def kit_cells(gds_paths, lef_paths):
+    names = set()
+    for path in gds_paths:
+        names.update(gds_structures(path)[1])
+    for path in lef_paths:
+        names.update(re.findall(r"^\s*MACRO\s+(\S+)", open(path).read(), re.M))
+    return names
+
+
+def compare_gds(signed, handed, old, new, kit):
     faults = []
     lines = []
-    library_a, cells_a = gds_structures(signed)
+
+    def hand_off_name(name):
+        if name == old:
+            return new
+        return name if name in kit else "%s_%s" % (new, name)
+
+    library_a, cells_a = gds_structures(signed, hand_off_name)
     library_b, cells_b = gds_structures(handed)
     if library_a != library_b:
         faults.append("GDS library records differ (header, library name, units)")
@@ -98,7 +128,8 @@ def compare_gds(signed, handed, old, new):
         faults.append("GDS %s has no structure %s" % (signed, old))
     if new not in cells_b:
         faults.append("GDS %s has no structure %s" % (handed, new))
-    mapped = {name: (new if name == old else name) for name in cells_a}
+    mapped = {name: hand_off_name(name) for name in cells_a}
+    renamed = sum(1 for name in cells_a if name != old and name not in kit)
     missing = sorted(name for name in cells_a if mapped[name] not in cells_b)
     extra = sorted(set(cells_b) - set(mapped.values()))
     if missing:
@@ -133,8 +164,10 @@ def compare_gds(signed, handed, old, new):
             faults.append("GDS structure %s, %s %s %s: %d only in the signed-off file, %d only in the hand-off's "
                           "(first at %s in the %s)" % (name, kind, what, where, only_a, only_b, example[1],
                                                       "signed-off file" if example[0] == 0 else "hand-off's"))
-    lines.append("GDS %s against %s: %d structures, %d shapes and %d placements compared, top %s as %s"
-                 % (handed, signed, len(cells_a), shapes, instances, old, new))
+    lines.append("GDS %s against %s: %d structures (%d generated cells renamed, %d kit cells kept), %d shapes and %d "
+                 "placements compared, top %s as %s" % (handed, signed, len(cells_a), renamed,
+                                                        len(cells_a) - renamed - (old in cells_a), shapes, instances,
+                                                        old, new))
     return lines, faults
 
 
@@ -205,21 +238,66 @@ def compare_netlists(signed, handed, old, new):
     return lines, faults
 
 
+def compare_lefs(signed, handed, old, new):
+    """The abstract against the hand-off's, with the macro and every via that the abstract defines renamed."""
+    faults = []
+    text_a = open(signed).read()
+    text_b = open(handed).read()
+    names = {old: new}
+    for via in re.findall(r"^VIA\s+(\S+)", text_a, re.M):
+        names[via] = "%s_%s" % (new, via[len(old) + 1:] if via.startswith(old + "_") else via)
+    tokens_a = [(token, number) for number, line in enumerate(text_a.split("\n"), 1) for token in line.split()]
+    tokens_b = [(token, number) for number, line in enumerate(text_b.split("\n"), 1) for token in line.split()]
+    differences = []
+    placed = 0
+    for (token_a, line_a), (token_b, line_b) in zip(tokens_a, tokens_b):
+        if names.get(token_a, token_a) != token_b:
+            differences.append("line %d '%s' against line %d '%s', '%s' expected"
+                               % (line_a, token_a, line_b, token_b, names.get(token_a, token_a)))
+        elif token_a in names and token_a != old:
+            placed += 1
+    if len(tokens_a) != len(tokens_b):
+        differences.append("%d tokens in the abstract, %d in the hand-off's" % (len(tokens_a), len(tokens_b)))
+    if differences:
+        faults.append("LEF %s differs from %s in %d places beyond the hand-off's names: %s"
+                      % (handed, signed, len(differences), "; ".join(differences[:3])))
+    vias = len(names) - 1
+    if old != new and any(token == old for token, _ in tokens_b):
+        faults.append("LEF %s still names %s" % (handed, old))
+    lines = ["LEF %s against %s: %d tokens, %d vias defined and %d placed, macro %s as %s"
+             % (handed, signed, len(tokens_a), vias, placed - 2 * vias, old, new)]
+    return lines, faults
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--name", nargs=2, required=True, metavar=("LAYOUT", "HANDOFF"),
                         help="the layout's top name and the hand-off name")
     parser.add_argument("--gds", nargs=2, required=True, metavar=("SIGNED", "HANDED"))
     parser.add_argument("--netlist", nargs=2, required=True, metavar=("SIGNED", "HANDED"))
+    parser.add_argument("--lef", nargs=2, metavar=("ABSTRACT", "HANDED"))
+    parser.add_argument("--kit-gds", action="append", default=[], help="a GDS of the kit's cells, kept by name")
+    parser.add_argument("--kit-lef", action="append", default=[], help="a LEF whose macros are kept by name")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
     old, new = args.name
 
     lines = []
     faults = []
-    for compare, (signed, handed) in ((compare_gds, args.gds), (compare_netlists, args.netlist)):
+    try:
+        kit = kit_cells(args.kit_gds, args.kit_lef)
+    except (OSError, UnicodeDecodeError, struct.error, CheckError) as error:
+        kit = set()
+        faults.append("kit cells: %s" % error)
+    if not kit:
+        faults.append("no kit cells given (--kit-gds, --kit-lef)")
+    compares = [(lambda a, b: compare_gds(a, b, old, new, kit), args.gds),
+                (lambda a, b: compare_netlists(a, b, old, new), args.netlist)]
+    if args.lef:
+        compares.append((lambda a, b: compare_lefs(a, b, old, new), args.lef))
+    for compare, (signed, handed) in compares:
         try:
-            found_lines, found_faults = compare(signed, handed, old, new)
+            found_lines, found_faults = compare(signed, handed)
         except (OSError, UnicodeDecodeError, struct.error, CheckError) as error:
             faults.append("%s: %s" % (handed, error))
             continue
