@@ -10,7 +10,8 @@ each with its failing case. Rows S1 to S3 come from a second reading of
 the plan, in which nothing was run. Rows B1 and B2 came from testbench
 runs against the specification. Rows D1 to D5 come from a reading of the
 16-tap derivative's part of the plan. Rows E1 to E3 are faults that runs
-found while both configurations were prepared for release 3.0. The plan and
+found while both configurations were prepared for release 3.0, and row E4
+was found in release 3.0's hand-off views. The plan and
 the interface specification carry every fix below, and no requirement was
 eased.
 
@@ -323,3 +324,20 @@ and in the sign-off's pending list, not here.
        ``reset_clk`` writes every entry in full before its select sweeps.
      - ``workload`` and ``reset_clk`` in the four-state simulator, at 16
        and at 20 taps
+   * - E4
+     - Both configurations' hand-off GDS keep the names that the layout's
+       GDS merge gave the vias of the routed DEF (``VIA_VIA45_1_4_114_114``
+       and its variant ``VIA_VIA45_1_4_114_114_v1``, with another M4
+       plate). The router takes such names from a via's layers and cut
+       array, so a chip that merges our GDS with another block from the
+       same router can hold two different cells under one name. The
+       derivative's abstract also named ``nahanni_adp`` as its
+       ``FOREIGN`` cell.
+     - medium
+     - Every GDS cell that is neither the top nor a kit cell (a structure
+       of the kit's standard-cell GDS or a macro of a LEF that the merge
+       reads) takes the hand-off name as a prefix. The abstract's own vias
+       and its ``FOREIGN`` cell carry the hand-off name.
+     - ``make handoff-rename-check`` with its fault of renamed standard
+       cells, ``make handoff-merge-check`` on both configurations' GDS,
+       and ``make handoff-merge-check-faults``

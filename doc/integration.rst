@@ -1089,13 +1089,15 @@ handoff``, from ``build/t16/pnr/`` into ``build/t16/handoff/``).
      - Contents
      - How it is made
    * - ``gds/NAME.gds``
-     - the layout with the cells, SRAMs and the ADC's abstract merged
-     - the layout flow's GDS merge, with the top cell renamed
+     - the layout with the kit's standard cells merged in, and the SRAMs
+       and the ADC placed by name (see Cell names in the GDS and LEF)
+     - the layout flow's GDS merge, with the top and the generated cells
+       renamed
    * - ``lef/NAME.lef``
      - abstract with signal pins on their edges, supply pins and
        obstructions over the whole die on every used layer
-     - the router's abstract writer on the routed DEF, with the macro and
-       its own vias renamed
+     - the router's abstract writer on the routed DEF, with the macro, its
+       ``FOREIGN`` cell and its own vias renamed
    * - ``lib/NAME_{ss,tt,ff}.lib``
      - one timing model a corner, library ``NAME_ss`` (and so on) with
        the cell ``NAME``
@@ -1124,17 +1126,42 @@ The kit's RC rules hold a single model, so the three SPEF files carry the
 same extraction, and the corners differ in the cells only. The layout and
 the RTL keep the top name ``nahanni_adp`` in both configurations, and only
 the hand-off step renames (``HANDOFF_NAME`` in ``config/``). The block's
-hand-off name is its top name, so its files are copies.
+hand-off name is its top name, so its netlist, SPEF and abstract are
+copies, and its GDS differs from ``final.gds`` in the generated cells' names
+alone.
 
 ``make handoff-rename-check``, part of ``make handoff-check``, holds the
 hand-off GDS and netlist to the layout's ``final.gds`` and ``final.v``,
-which the sign-off checked. The GDS must hold the same structures, each
-with the same shapes on each layer and the same placements, and differ only
-in the top structure's name. The netlist must give the same tokens but for
-the module's name, so the same instances, pins and nets. On run r36's
-derivative layout it compared 299 structures, 935,735 shapes and 1,169,097
-placements, and 2,764,399 netlist tokens (161,495 instances, fill and tap
-cells included).
+which the sign-off checked, and the hand-off LEF to the router's abstract.
+With the names of the next section applied to ``final.gds``, the two GDS
+files must hold the same structures, each with the same shapes on each
+layer and the same placements. The check reads the kit's files and applies
+the rule itself, so a kit cell that was renamed, or a generated cell that
+was not, is a structure missing from the hand-off's GDS. The netlist must
+give the same tokens but for the module's name, so the same instances, pins
+and nets, and the LEF the same tokens but for the macro's name and its own
+vias' names. On release 3.0's layouts it compared (record r41 in
+``runs/``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Configuration
+     - GDS
+     - Netlist
+     - LEF
+   * - block
+     - 310 structures (62 generated, 247 of the kit), 1,043,584 shapes,
+       1,344,255 placements
+     - 3,236,527 tokens, 188,708 instances
+     - 2,553,919 tokens, 55 own vias
+   * - derivative
+     - 299 structures (52 generated, 246 of the kit), 935,483 shapes,
+       1,169,003 placements
+     - 2,764,749 tokens, 161,495 instances
+     - 2,172,226 tokens, 45 own vias
+
+The instance counts include the fill and tap cells.
 
 ``make handoff-check`` holds the views to the layout they came from: the
 abstract's size, and every signal pin's name, layer and shape, against the
@@ -1171,13 +1198,120 @@ constraints). ``make handoff-check-faults`` shows it refusing damaged copies:
 equal corners, a pin on the wrong edge, a cut-off SPEF, a moved abstract pin,
 a pin moved by 0.1 um in both the DEF and the abstract, an output that the FF
 model turns into an input, a ground strap on M9 moved by 0.1 um, a
-hand-off GDS with one M2 shape of the top moved by 1 nm, a hand-off netlist
-with one instance renamed, an
+hand-off GDS with one M3 shape of the top moved by one database unit
+(0.25 nm), a hand-off GDS renamed without the standard cells' files, a
+hand-off netlist with one instance renamed, an
 equalizer input budget of 275 ps in place of 276 ps, a hand-off file that
 sources the helper, a functional file without the bound on ``rst_n``, one
 without the output budget of ``eq_x`` and ``eq_coef``, release 1.1's
 shift file at SS, and a netlist with one spare flop clocked from ``clk``.
 Each of the three pin moves is refused by the pin list alone.
+
+Cell names in the GDS and LEF
+-----------------------------
+
+A chip merges our GDS with the GDS of its other blocks into one library,
+in which a cell name can stand for one cell only. Our GDS holds four kinds
+of cells, and the hand-off step names them as follows:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cells
+     - Name in the hand-off GDS
+     - Example (derivative)
+   * - the top
+     - the hand-off name
+     - ``nahanni_adp_t16``
+   * - the kit's standard cells
+     - unchanged
+     - ``SDFHx1_ASAP7_75t_R``
+   * - the SRAMs and the ADC, placed by name but not defined in our GDS
+     - unchanged
+     - ``fakeregfile_32x46``, ``rx_adc``
+   * - every other cell, which the layout's GDS merge generated from the
+       vias of the routed DEF and of the kit's technology LEF
+     - the hand-off name, an underscore and the merge's name
+     - ``nahanni_adp_t16_VIA_via1_2_43956_18_1_1221_36_36``,
+       ``nahanni_adp_t16_VIA_VIA12``
+
+A kit cell is a structure of the kit's standard-cell GDS or a macro of a
+LEF file that the GDS merge reads (the standard cells, the three memories
+and ``views/rx_adc.lef``), so the rule needs no list of names and follows
+the kit. The chip takes the kit's cells and the macros from the same files
+as every other block, so those names must stay. The SRAMs and the ADC have
+no layout in our GDS, and the chip merges the memories' GDS and the analog
+team's ADC GDS under those names.
+
+The generated names must change because the router names a via after its
+layers and cut array, not after the design. Where two vias of one layout
+share those and differ in their metal, the second gets a suffix. In both
+our layouts, ``VIA45_1_4_114_114`` has an M4 plate 0.9 um long and
+``VIA45_1_4_114_114_v1`` one of 0.404 um, so another block from the same
+router can define either name with other shapes. Our two configurations
+happen to define their 24 shared generated names alike, because they share
+the grid script (record r41). With the prefix, no generated cell of ours
+can meet one of another block, and the two configurations never share one.
+The router's names begin with ``via`` or ``VIA``, so no name that starts
+``nahanni_adp_`` and goes on with one of them can start
+``nahanni_adp_t16_``.
+
+In the LEF, the abstract defines its own vias for the supply pins (55 in
+the block, 45 in the derivative). The router names them after the layout's
+top (``nahanni_adp_via1_2_...``), and the hand-off step gives each
+definition and every reference the hand-off name in place of that prefix
+(``nahanni_adp_t16_via1_2_...``). The vias of the kit's technology LEF
+(``VIA89`` and others) keep their names. The macro's ``FOREIGN`` statement
+names the GDS top cell, that is the hand-off name. Up to release 3.0 the
+derivative's abstract still gave ``FOREIGN nahanni_adp``.
+
+Note that many generated names are longer than the 32 characters of the
+original stream format (up to 49 characters in the derivative). KLayout and
+the OpenROAD flow read them, and a tool held to that limit needs a check.
+
+``make handoff-merge-check`` reads two or more hand-off GDS files into one
+library with KLayout (``HANDOFF_MERGE_GDS``, by default the block's and the
+derivative's). It fails when a name that more than one file defines holds
+other content in one of them, meaning other shapes on some layer (kind,
+exact coordinates and properties) or other placed cells (cell,
+transformation, array and properties). It also fails when the files' units
+differ or a file can't be read. It reads the files as they stand and builds
+none of them. Equal kit cells pass, and the cells that every file leaves
+undefined (the SRAMs and the ADC) are listed. ``make
+handoff-merge-check-faults`` shows it refusing the two layouts' own GDS,
+whose tops share the name ``nahanni_adp``, and both layouts named as
+release 3.0 named them (the top alone) with one M4 shape of the shared via
+``VIA_VIA45_1_4_114_114`` moved by one database unit in the derivative's
+file. The results on release 3.0's layouts are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pair
+     - Cells in the merged library
+     - Names defined twice
+     - With other content
+     - Result
+   * - hand-off GDS of both configurations, named as here
+     - 383
+     - 226, all kit cells
+     - 0
+     - pass
+   * - release 3.0's hand-off GDS of both configurations
+     - 359
+     - 250, of which 24 generated
+     - 0
+     - pass
+   * - the two layouts' ``final.gds``
+     - 358
+     - 251
+     - 1 (``nahanni_adp``)
+     - refused
+   * - release 3.0's naming, one via shape moved
+     - 359
+     - 250
+     - 1 (``VIA_VIA45_1_4_114_114``)
+     - refused
 
 The derivative at 16 taps
 =========================
@@ -1238,12 +1372,11 @@ layout and the sign-off keep the top module ``nahanni_adp``:
      - ``tests/cases/nahanni_adp_pins_release_1.2.txt``
      - ``tests/cases/nahanni_adp_t16_pins.txt``
 
-The TT and FF files follow the SS ones. The abstract's own vias carry the
-name too (``nahanni_adp_t16_via1_2_...``), so that the two abstracts define
-no via twice. The GDS keeps the layout's cell names below the top (the
-kit's cells and memories, the ADC's abstract and the vias of the routed
-DEF, ``VIA_...``), and a library that merges both GDS files must take
-cells of equal names as equal.
+The TT and FF files follow the SS ones. The abstract's own vias and the
+GDS cells that the layout's GDS merge generated carry the name too
+(``nahanni_adp_t16_via1_2_...`` and ``nahanni_adp_t16_VIA_...``), so that
+the two configurations define no via or cell twice (see Cell names in the
+GDS and LEF).
 
 Outline and pins
 ----------------
