@@ -76,3 +76,4 @@ r37-t16,eco,7.7,0.0,7.5,0,0,11427.9,"16-tap derivative, the same trial: three ro
 r39,sim,,,,,,,"the bench writes every coefficient set before it reads or selects it (de3ef90): in the four-state simulator workload passes (17 and 22 unknown reads before, at 20 and 16 taps) and reset_clk sends no unknown beat (1,116 and 992 before); preamble_2t still fails on the \r escape; the sign-off's bench 17 of 17, coverage 100/100%, mutants 26/30 and 18/20 at 20 taps and 27/30 and 18/20 at 16, faults 2 of 2, both as before; gatesim 24 of 24 at both sizes, 870 s against 718 s at 20 taps since reset_clk now simulates 277 us against 85 us; workload power 167.917 and 148.971 mW against 167.915 and 148.970 mW before on the same layouts (see r39_workload_firmware_rule.rst)"
 rel3.0,signoff,6.1,0.0,7.8,0,0,13594.5,"release 3.0's release run, make release on a fresh clone of 2822fd1, 9,019 s on 15 CPUs: releases 1.0 to 2.0 rebuilt byte for byte, the block's 17 inputs passed and SIGNOFF PASS nahanni_adp with --release (31 passed); sign-off setup SS +6.05 ps, hold SS/TT/FF +18.33/+13.13/+7.79 ps, 167.87 mW; hold-compare within 0.47 ps, hand-off rows within +0.001 ps (see release_3.0.rst)"
 rel3.0-t16,signoff,7.8,0.0,7.0,0,0,11498.4,"16-tap derivative in the same release run: 17 inputs passed and SIGNOFF PASS nahanni_adp_t16 with --release (31 passed); sign-off setup SS +7.79 ps, hold SS/TT/FF +21.97/+13.17/+7.04 ps, 148.93 mW, die 31,282 um2 within its goal; hold-compare within 0.54 ps, hand-off rows within +0.001 ps (see release_3.0.rst)"
+r41,handoff,,,,,,,"hand-off GDS and LEF names on release 3.0's layouts at 6e3a131: every cell that the GDS merge generated takes the hand-off name as a prefix (62 in the block, 52 in the derivative; 247 and 246 kit cells kept), and the derivative's FOREIGN cell is nahanni_adp_t16; make handoff-rename-check passed on both with the new rule and the LEF, make handoff-merge-check passed on the new pair (226 names defined twice, all standard cells) and also on release 3.0's pair (250, of which 24 generated vias, all equal), make handoff-merge-check-faults refused both its pairs, and handoff-check-faults 16 of 16 on both (see r41_handoff_cell_names.rst)"
