@@ -1252,7 +1252,7 @@ router can define either name with other shapes. Our two configurations
 happen to define their 24 shared generated names alike, because they share
 the grid script (record r41). With the prefix, no generated cell of ours
 can meet one of another block, and the two configurations never share one.
-The router's names begin with ``via`` or ``VIA``, so no name that starts
+The generated names begin with ``VIA`` or ``via``, so no name that starts
 ``nahanni_adp_`` and goes on with one of them can start
 ``nahanni_adp_t16_``.
 
@@ -1266,8 +1266,8 @@ names the GDS top cell, that is the hand-off name. Up to release 3.0 the
 derivative's abstract still gave ``FOREIGN nahanni_adp``.
 
 Note that many generated names are longer than the 32 characters of the
-original stream format (up to 49 characters in the derivative). KLayout and
-the OpenROAD flow read them, and a tool held to that limit needs a check.
+original stream format (up to 49 characters in the derivative). KLayout
+reads them, and a tool held to that limit needs a check.
 
 ``make handoff-merge-check`` reads two or more hand-off GDS files into one
 library with KLayout (``HANDOFF_MERGE_GDS``, by default the block's and the
