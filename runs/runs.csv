@@ -79,3 +79,4 @@ rel3.0-t16,signoff,7.8,0.0,7.0,0,0,11498.4,"16-tap derivative in the same releas
 r40,sim,,,,,,,"the bench's model fails a select of an entry with a coefficient never written and a read of such a coefficient, and finds the case files' blanks by character code (cdc3751): a scratch bench whose entries lack one coefficient passed the sign-off's bench 17 of 17 before and 7 of 17 after at both sizes; make fourstate, now in CI, passes 12 of 12 in 25 s at 20 taps and 20 s at 16, preamble_2t included; the sign-off's bench 17 of 17, coverage 100/100%, mutants 26/30 and 18/20 at 20 taps and 27/30 and 18/20 at 16, faults 2 of 2, all as before; release 3.1's ID patch for the bench passed with the RTL's change at both sizes (see r40_bench_firmware_rule.rst)"
 r42,handoff,,,,,,,"the timing models at a top against the sign-off's rows, functional mode at SS and FF and once at TT (make handoff-model-compare): release 3.0's models pass on both configurations, most optimistic +5.114, +5.418 and +4.940 ps hold at det_bit[0] at SS, TT and FF on the block and at most +1.479 ps (det_llr[5] at TT) on the derivative, each within 0.1 ps plus its interpolation, wire and reference bounds; the FF model with its delays at 90% refused on both; r36's models on the router's extraction refused (+18.057 ps hold at eq_coef[38] at SS); r38's 29 ps growth of apb_pready at FF was the hand-off check reading the middle table entry at another load, the arc having shrunk by 4.7 to 5.0 ps at equal points (see r42_model_timing.rst)"
 r43,check,,,,,,,"metal-only check (scripts/metal_only_check.py, make metal-only-check) on release 3.0's layouts: each against itself passes 38 of 38 comparisons (243 s block, 184 s derivative, 2.3 GB); one spare moved by one site and a NAND2 in a DECAPx2's place refused by name on both configurations, one net's M2 wire lengthened and a spare input rewired pass, one VDD stack taken out of SPECIALNETS refused on M2, V2 and M3; make metal-only-check-faults 966 s and 866 s, 919 s on the block at 120f7cd (see r43_metal_only_check.rst)"
+r41,handoff,,,,,,,"hand-off GDS and LEF names on release 3.0's layouts at 6e3a131: every cell that the GDS merge generated takes the hand-off name as a prefix (62 in the block, 52 in the derivative; 247 and 246 kit cells kept), and the derivative's FOREIGN cell is nahanni_adp_t16; make handoff-rename-check passed on both with the new rule and the LEF, make handoff-merge-check passed on the new pair (226 names defined twice, all standard cells) and also on release 3.0's pair (250, of which 24 generated vias, all equal), make handoff-merge-check-faults refused both its pairs, and handoff-check-faults 16 of 16 on both (see r41_handoff_cell_names.rst)"
