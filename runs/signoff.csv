@@ -16,6 +16,23 @@ nahanni_adp,setup_slack_ns,0.006052
 nahanni_adp,synth_cells,75539
 nahanni_adp,timed_endpoints,70231
 nahanni_adp,wire_length_um,627503
+nahanni_adp_eco,bench_axi_beats_per_cycle,1
+nahanni_adp_eco,bench_axi_latency_cycles,2
+nahanni_adp_eco,bench_drain_cycles,48
+nahanni_adp_eco,bench_samples_per_cycle,2
+nahanni_adp_eco,cell_area_um2,13594.5
+nahanni_adp_eco,core_area_um2,35701.8
+nahanni_adp_eco,die_area_um2,36545.1
+nahanni_adp_eco,excepted_endpoints,388
+nahanni_adp_eco,exceptions,20
+nahanni_adp_eco,hold_slack_ns,0.007868
+nahanni_adp_eco,max_delays_ns,16.3563
+nahanni_adp_eco,period_ns,0.68965
+nahanni_adp_eco,power_mw,167.871
+nahanni_adp_eco,setup_slack_ns,0.004796
+nahanni_adp_eco,synth_cells,77168
+nahanni_adp_eco,timed_endpoints,70231
+nahanni_adp_eco,wire_length_um,627861
 nahanni_adp_t16,bench_axi_beats_per_cycle,1
 nahanni_adp_t16,bench_axi_latency_cycles,2
 nahanni_adp_t16,bench_drain_cycles,48
@@ -33,3 +50,20 @@ nahanni_adp_t16,setup_slack_ns,0.007794
 nahanni_adp_t16,synth_cells,65041
 nahanni_adp_t16,timed_endpoints,60073
 nahanni_adp_t16,wire_length_um,537824
+nahanni_adp_t16_eco,bench_axi_beats_per_cycle,1
+nahanni_adp_t16_eco,bench_axi_latency_cycles,2
+nahanni_adp_t16_eco,bench_drain_cycles,48
+nahanni_adp_t16_eco,bench_samples_per_cycle,2
+nahanni_adp_t16_eco,cell_area_um2,11498.4
+nahanni_adp_t16_eco,core_area_um2,30501.8
+nahanni_adp_t16_eco,die_area_um2,31281.7
+nahanni_adp_t16_eco,excepted_endpoints,388
+nahanni_adp_t16_eco,exceptions,20
+nahanni_adp_t16_eco,hold_slack_ns,0.007039
+nahanni_adp_t16_eco,max_delays_ns,16.3563
+nahanni_adp_t16_eco,period_ns,0.68965
+nahanni_adp_t16_eco,power_mw,148.928
+nahanni_adp_t16_eco,setup_slack_ns,0.007794
+nahanni_adp_t16_eco,synth_cells,64521
+nahanni_adp_t16_eco,timed_endpoints,60073
+nahanni_adp_t16_eco,wire_length_um,538116
