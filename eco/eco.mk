@@ -192,9 +192,28 @@ eco-start-check: $(PNR_DIR)/final.def $(PNR_DIR)/final.v
 	$(PYTHON) scripts/rebuild_releases.py --table $(RELEASE_TABLE) --work $(RELEASE_DIR) --cpus $(CPUS) \
 	  --environment "" --built-here --only $(SAME_AS_RELEASE) --files-under $(PNR_DIR)
 
+# Metal-only check of the ECO's DEF and GDS against release 3.0's, with the
+# plan's nets as the only ones whose connections may change
+METAL_NETS := $(ECO_PNR_DIR)/reports/eco_nets.txt
+include eco/metal_only.mk
+
+# Both configurations' ECO hand-off GDS in one library
+ECO_MERGE_GDS = build/eco/handoff/gds/nahanni_adp.gds build/t16/eco/handoff/gds/nahanni_adp_t16.gds
+
+eco-handoff-merge-check:
+	$(SUBMAKE) handoff-merge-check HANDOFF_MERGE_GDS="$(ECO_MERGE_GDS)" HANDOFF_MERGE_DIR=build/eco/merge
+	$(SUBMAKE) handoff-merge-check-faults HANDOFF_MERGE_DIR=build/eco/merge
+
 # The ECO's build from release 3.0's layout, with every own check
 ECO_OWN_CHECKS = eco-equiv eco-equiv-refuses-old eco-layout-gate eco-check-layout eco-scan-shift eco-xcheck eco-error-lag \
-  eco-select-bounds eco-fourstate eco-gate-report eco-adc-dout-slack eco-handoff-check metal-only-check metal-only-check-faults
+  eco-select-bounds eco-fourstate eco-gate-report eco-adc-dout-slack eco-handoff-check metal-only-check
+
+# The metal-only check's faults take a quarter of an hour. They run with the
+# block's checks, which finish while the derivative is signed off, and are
+# left out of the derivative's, which lie on the release's longest path.
+ifeq ($(CONFIG),nahanni_adp)
+ECO_OWN_CHECKS += metal-only-check-faults
+endif
 
 define eco-signoff-input-steps
 step views $(SUBMAKE) macro-views; \
