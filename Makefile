@@ -58,6 +58,7 @@ ROUTED_NETLIST      ?= $(BUILD)/pnr/final.v
 .PHONY: xcheck xcheck-routed fourstate error-lag select-bounds enable-shares power-breakdown handoff handoff-gds handoff-lef handoff-lib handoff-spef handoff-netlist
 .PHONY: handoff-sdc handoff-adc handoff-pins handoff-check handoff-sdc-check handoff-check-faults adc-dout-slack
 .PHONY: handoff-signoff-compare same-as-release signoff-inputs signoff-command final-all handoff-rename-check handoff-signoff-compare-faults
+.PHONY: eco-final-all
 .PHONY: handoff-model-compare handoff-model-compare-faults
 
 all: synth
@@ -974,6 +975,11 @@ releases:
 final-all:
 	$(SUBMAKE) CONFIG=nahanni_adp final
 	$(SUBMAKE) CONFIG=nahanni_adp_t16 final
+
+# Both configurations' ECO layouts on release 3.0's, for the release table
+eco-final-all:
+	$(SUBMAKE) CONFIG=nahanni_adp final eco-gds
+	$(SUBMAKE) CONFIG=nahanni_adp_t16 final eco-gds
 
 # The head against the last release
 # The head must build the final DEF and netlist of the release named here,
