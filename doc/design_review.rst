@@ -13,7 +13,7 @@ testbench in the four-state simulator. Rows D1 to D5 come from a reading
 of the 16-tap derivative's part of the plan. Rows E1 to E3 are faults that
 runs found while both configurations were prepared for release 3.0, and
 rows E4 and H1 are faults of release 3.0's hand-off that runs found after
-it. The plan, the interface specification and, for E4 and H1, the
+it. Rows F1 and F2 belong to release 3.1's change of the ``ID`` register. The plan, the interface specification and, for E4 and H1, the
 integration notes carry every fix below but those of rows B3, B4 and E3,
 which are the testbench's own, and no requirement was eased.
 
@@ -384,3 +384,27 @@ and in the sign-off's pending list, not here.
      - ``make handoff-model-compare`` at SS and FF on both configurations,
        and ``make handoff-model-compare-faults`` (the FF model with its
        delays at 90%)
+   * - F1
+     - Both configurations read ``ID`` as 0x4E41_0001, while a coefficient
+       set holds 45 coefficients at 20 taps and 37 at 16, and no register
+       gives the tap count. Firmware that drives both parts cannot size a
+       set from the block.
+     - medium
+     - ``ID`` holds TAPS in [15:8] and the layout revision in [7:0]
+       (0x4E41_1402 and 0x4E41_1002 from release 3.1), made as a metal-only
+       ECO on release 3.0's layouts from the spare cells.
+     - the bench's runs, which read ``ID`` at start-up, at 20 and 16
+       taps on the patched copy, ``make eco-equiv`` and
+       ``make eco-equiv-refuses-old``, ``make metal-only-check`` and the
+       sign-off's frozen check
+   * - F2
+     - The ECO's first trials took each register term from the register's
+       QN net. At 16 taps the extra load on ``reset_update_n``'s QN net,
+       which leads its reset tree, gave ``u_update.step[2]`` -1.1 ps of
+       setup at SS.
+     - medium
+     - Each term comes from the net of the register's buffer and inverter
+       tree with the most setup slack, through a spare inverter where that
+       net has the other polarity.
+     - the ECO stage's timing in both modes at SS, TT and FF, and the
+       sign-off's slack check on each ECO configuration

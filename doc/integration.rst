@@ -899,14 +899,25 @@ releases 1.1 and 1.2 did with new cells:
 #. For the flop, connect ``CLK`` to the nearest leaf net of its clock and
    ``D``, and keep ``SE`` and ``SI`` on the tie net. The flop then stays off
    the scan chains, and its ``QN`` output is inverted.
-#. Route only the touched nets, with every other net within 10 um held as
-   fixed metal, as release 1.2's ECO stage does. No cell is added or moved,
-   so the base layers stay as they are.
+#. Route only the touched nets. No cell is added or moved, so the base
+   layers stay as they are. The detailed router may move a few nets beside
+   the new wires; release 3.1's stage moved two in each configuration,
+   which changed their wiring on the signal layers and nothing else.
 #. Prove the ECO's netlist equivalent to the patched RTL, and give the
    ECO's sign-off configuration a ``[frozen]`` table that keeps
    ``base_layers``. A flop put into use is a new sink of its clock tree,
    which a ``clock_tree`` keep counts, so name it in the table's
    ``except`` list with a reason.
+
+Release 3.1's ID change (``eco/layout.tcl``) is such a stage. It takes 18
+spares from 7 groups at 20 taps and 17 from 6 groups at 16 taps, none of
+them a flop, and leaves 267 and 228 free, 47 and 38 of them in the update
+unit's box. Its plan (``make eco-plan``) names each spare, how far it lies
+from the cells it joins, and the nets that change, before the stage edits
+anything. ``make metal-only-check`` then compares the ECO's DEF and GDS
+with release 3.0's: every instance, the pins, the power grid and every GDS
+layer but the signal layers must be equal, and only the plan's nets may
+change their connections.
 
 Timing at the top
 =================

@@ -8,8 +8,10 @@ configuration's release 3.0 database from the spare cells that release 2.0
 placed, and only connections change. This record covers the plan, three
 trial runs of the ECO stage on the head's build of release 3.0 (whose final
 DEF and netlist equal the release run's, ``make eco-start-check``), and the
-checks of the third. The figures come from the work tree at commit 04a462e
-with ``eco/layout.tcl`` as committed in the next commit.
+checks of the third. The trials ran in the work tree before the stage was
+first committed (b5865d3). The stage as committed at ab31f72 gave the third
+trial's final DEF and netlist again, byte for byte at both sizes, so the
+figures below are those of the committed stage.
 
 The logic
 ---------

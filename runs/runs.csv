@@ -80,3 +80,4 @@ r40,sim,,,,,,,"the bench's model fails a select of an entry with a coefficient n
 r42,handoff,,,,,,,"the timing models at a top against the sign-off's rows, functional mode at SS and FF and once at TT (make handoff-model-compare): release 3.0's models pass on both configurations, most optimistic +5.114, +5.418 and +4.940 ps hold at det_bit[0] at SS, TT and FF on the block and at most +1.479 ps (det_llr[5] at TT) on the derivative, each within 0.1 ps plus its interpolation, wire and reference bounds; the FF model with its delays at 90% refused on both; r36's models on the router's extraction refused (+18.057 ps hold at eq_coef[38] at SS); r38's 29 ps growth of apb_pready at FF was the hand-off check reading the middle table entry at another load, the arc having shrunk by 4.7 to 5.0 ps at equal points (see r42_model_timing.rst)"
 r43,check,,,,,,,"metal-only check (scripts/metal_only_check.py, make metal-only-check) on release 3.0's layouts: each against itself passes 38 of 38 comparisons (243 s block, 184 s derivative, 2.3 GB); one spare moved by one site and a NAND2 in a DECAPx2's place refused by name on both configurations, one net's M2 wire lengthened and a spare input rewired pass, one VDD stack taken out of SPECIALNETS refused on M2, V2 and M3; make metal-only-check-faults 966 s and 866 s, 919 s on the block at 120f7cd (see r43_metal_only_check.rst)"
 r41,handoff,,,,,,,"hand-off GDS and LEF names on release 3.0's layouts at 6e3a131: every cell that the GDS merge generated takes the hand-off name as a prefix (62 in the block, 52 in the derivative; 247 and 246 kit cells kept), and the derivative's FOREIGN cell is nahanni_adp_t16; make handoff-rename-check passed on both with the new rule and the LEF, make handoff-merge-check passed on the new pair (226 names defined twice, all standard cells) and also on release 3.0's pair (250, of which 24 generated vias, all equal), make handoff-merge-check-faults refused both its pairs, and handoff-check-faults 16 of 16 on both (see r41_handoff_cell_names.rst)"
+r44,eco,1.2,0.0,7.9,0,0,13594.5,"release 3.1's metal-only ID ECO on release 3.0's layouts, trial 3, whose DEF and netlist the stage at ab31f72 gave again byte for byte: 18 spares at 20 taps and 17 at 16, no cell added, removed, moved or resized; the flow's SS setup +1.2 ps at reg_rdata[10]/D on the block (+6.0 before) and +7.7 ps on the derivative, the sign-off's +4.796 and +7.794 ps, hold +7.868 and +7.039 ps at FF; frozen 7 of 7 on both, 47 and 42 nets rerouted; equivalent to the patched RTL and not to release 3.0's; trial 2 had -1.1 ps on the derivative from the load on reset_update_n's QN net (see r44_id_register_eco.rst)"
