@@ -848,8 +848,16 @@ endef
 CPU_HALVES = $(shell $(PYTHON) -c 'import sys; cpus = [n for part in sys.argv[1].split(",") for n in range(int(part.split("-")[0]), int(part.split("-")[-1]) + 1)]; half = (len(cpus) + 1) // 2; print(",".join(map(str, cpus[:half])), ",".join(map(str, cpus[half:])))' "$(CPUS)")
 CI_DIR := build/ci-both
 
+# Free space
+# Both configurations' builds took 5 GB in CI. A full disk stops a stage
+# with a write error deep in its log, so the run is refused up front.
+CI_MIN_FREE_GB ?= 10
+
 ci:
 	@mkdir -p $(CI_DIR)
+	@free=$$(df -Pk $(CI_DIR) | awk 'NR == 2 { print int($$4 / 1048576) }'); \
+	echo "== $$free GB free for the build"; \
+	[ "$$free" -ge $(CI_MIN_FREE_GB) ] || { echo "ci: $$free GB free for the build, and both configurations need $(CI_MIN_FREE_GB) GB"; exit 1; }
 	@set -- $(CPU_HALVES); [ -n "$$2" ] || { echo "ci: two configurations need two CPUs at least"; exit 1; }; \
 	start=$$(date +%s); \
 	echo "== nahanni_adp on CPUs $$1, nahanni_adp_t16 on CPUs $$2"; \
