@@ -38,8 +38,8 @@ define run-synthesis
 	@grep -E "^(cells|registers|area|worst slack|total negative slack) " $(SYN_DIR)/reports/results.txt
 endef
 
-# Equivalence of netlist $(1) with the RTL, or with the RTL files $(3) where
-# given. The checker refuses linked paths
+# Equivalence of netlist $(1) with the RTL, or with the RTL files $(3) and the
+# hints of the synthesis in $(4) where given. The checker refuses linked paths
 # and inputs in its own folder, so it runs in the real build folder with its
 # inputs one level below. A netlist with stitched chains is compared with scan
 # held off and scan_out taken off both sides. The RTL reads a few arrays past
@@ -55,7 +55,7 @@ define run-equivalence
 	  $(if $(2),--remove-port scan_out) -o $(EQUIV_DIR)/in/ref.v --findings $(EQUIV_DIR)/in/findings.txt \
 	  $(SYNTH_DEFINE_ARGS) $(or $(3),$(SYNTH_FILES)) > $(EQUIV_DIR)/ref.log 2>&1 || { tail -20 $(EQUIV_DIR)/ref.log; exit 1; }
 	$(if $(2),$(PYTHON) tools/drop_output.py $(1) $(EQUIV_DIR)/in/net.v scan_out,cp $(1) $(EQUIV_DIR)/in/net.v)
-	cp -r $(SYN_DIR)/stages $(EQUIV_DIR)/in/stages
+	cp -r $(or $(4),$(SYN_DIR))/stages $(EQUIV_DIR)/in/stages
 	{ echo "input_paths:"; \
 	  echo "  - ['in/ref.v', 'in/ref.v.boxes']"; \
 	  echo "  - ['in/net.v', 'in/ref.v.boxes']"; \
