@@ -115,15 +115,15 @@ eco-scan-shift: $(ECO_PNR_DIR)/eco.odb
 	  --cells $(PLATFORM_DIR)/verilog/stdcell --work $(ECO_PNR_DIR)/scan_shift --simulator "$(SCAN_SIM)"
 
 # The ECO's netlist against the patched RTL
-# The proof takes its hints from release 3.0's synthesis, whose netlist the
-# ECO edits, so it needs no synthesis of the patched copy. The patched files
-# go to the proof as an argument. A target-specific SYNTH_FILES would also
-# reach the prerequisites, and so resynthesize release 3.0's netlist from
-# the patched RTL and rebuild its whole layout.
+# The patched files and the patched copy's synthesis hints go to the proof
+# as arguments. A target-specific SYNTH_FILES would also reach the
+# prerequisites, and so resynthesize release 3.0's netlist from the patched
+# RTL and rebuild its whole layout. With release 3.0's hints the proof was
+# still searching after 15 minutes; with the patched copy's it took 36 s.
 eco-equiv: EQUIV_DIR = $(realpath $(BUILD))/eco/equiv
-eco-equiv: eco-src $(SYN_DIR)/$(TOP).v $(ECO_PNR_DIR)/eco.odb
+eco-equiv: eco-src eco-synth $(ECO_PNR_DIR)/eco.odb
 	@echo "equivalence of $(ECO_PNR_DIR)/final.v with the patched RTL"; sha256sum $(ECO_PNR_DIR)/final.v
-	$(call run-equivalence,$(ECO_PNR_DIR)/final.v,$(ECO_PNR_DIR)/final.v,$(ECO_RTL))
+	$(call run-equivalence,$(ECO_PNR_DIR)/final.v,$(ECO_PNR_DIR)/final.v,$(ECO_RTL),$(ECO_SYN_DIR))
 
 # The release's own RTL tests on the patched copy
 eco-xcheck: eco-synth $(ECO_PNR_DIR)/eco.odb
