@@ -408,3 +408,22 @@ and in the sign-off's pending list, not here.
        net has the other polarity.
      - the ECO stage's timing in both modes at SS, TT and FF, and the
        sign-off's slack check on each ECO configuration
+   * - F3
+     - The ECO's equivalence target set the patched RTL as a
+       target-specific variable, which make also gives to the target's
+       prerequisites. Each run resynthesized release 3.0's netlist from the
+       patched RTL, rebuilt its layout and the ECO on it, and proved that
+       netlist, not the released one.
+     - high
+     - The patched RTL and the patched copy's synthesis hints are passed to
+       the proof as arguments, and the step prints the SHA-256 of the
+       netlist that it proves.
+     - ``make eco-equiv`` in CI and in the release run, whose printed
+       hashes must equal the release table's ECO netlists (run r45)
+   * - F4
+     - CI failed in its layout step when the disk was full, with no message
+       that said so.
+     - low
+     - ``make ci`` reads the free space under ``build/`` first and stops
+       below 10 GB.
+     - ``make ci CI_MIN_FREE_GB=100000`` refused (run r45)
