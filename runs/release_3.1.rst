@@ -1,15 +1,19 @@
-Release 3.1: the release build at ab31f72
-=========================================
+Release 3.1: the release builds at ab31f72 and 8a202bb
+=======================================================
 
-A fresh clone of commit ``ab31f72e3b93467b6f57eb344e912bf2067ac42d``, with
+A fresh clone of commit ``8a202bb4272a3626cea054b73d32ac7e692253ac``, with
 ``build`` linked to an empty cache folder, ran ``make release`` on 15 CPUs
-from 08:02:30 UTC on 2026-12-23, in 11,229 s. CI ran on CPUs 0-4 at low
-priority during the first 52 minutes.
+with nothing else on the machine, from 14:35:11 UTC on 2026-12-23, in
+9,531 s. Releases 1.0 to 3.0 were rebuilt on CPUs 0-4 while the block (CPUs
+5-9) and the derivative (CPUs 10-14) built release 3.0's layout, the ECO,
+its hand-off views and every own check. The derivative's sign-off then ran
+with ``--release``, the merge check of both hand-off GDS files after it,
+and the block's sign-off last.
 
 .. code-block:: text
 
-   releases: PASS, 5 of 5 rebuilt with equal files, in 2239 s
-   nahanni_adp_t16 inputs: 21 passed, 0 failed (4,109 s)
+   releases: PASS, 5 of 5 rebuilt with equal files, in 1786 s
+   nahanni_adp_t16 inputs: 21 passed, 0 failed (2,394 s)
    SIGNOFF PASS nahanni_adp_t16_eco: 32 passed; not applicable: antenna, levels
    nahanni_adp_t16 sign-off command: 4 passed, 0 failed
    nahanni_adp inputs: 22 passed, 0 failed
@@ -17,9 +21,8 @@ priority during the first 52 minutes.
    SIGNOFF PASS nahanni_adp_eco: 32 passed; not applicable: antenna, levels
    nahanni_adp sign-off command: 4 passed, 0 failed
 
-Both configurations built release 3.0's layout again and found its final
-DEF and netlist equal to release 3.0's. Each ECO's final DEF and netlist
-equal trial r44's byte for byte:
+Each ECO's equivalence step printed the released netlist's hash and ended
+EQUIVALENT, and its refusal of release 3.0's RTL ended NOT-EQUIVALENT:
 
 ===================  ==========================================================
 File                 SHA-256
@@ -30,17 +33,37 @@ derivative DEF       d39e8837ffc2c28a5d94101685a536f64ee7eaa694c18cd9d8568b5c5b6
 derivative netlist   7459410d366f72e6cd404283ddec0e3fc18bf29f8796080df9a16d1ce0cb5320
 ===================  ==========================================================
 
-==========================  ===================  ===================
-Figure                      ``nahanni_adp_eco``  ``nahanni_adp_t16_eco``
-==========================  ===================  ===================
-setup SS                    +4.80 ps             +7.79 ps
-hold FF                     +7.87 ps             +7.04 ps
-power at TT                 167.87 mW            148.93 mW
-nets rerouted (goal)        47 (47)              42 (42)
-cells added, moved          0, 0                 0, 0
-==========================  ===================  ===================
+These are the files of trial r44 and of the first build at ab31f72, byte
+for byte. Both configurations also built release 3.0's layout again and
+found its final DEF and netlist equal to release 3.0's.
 
-The derivative's hand-off rows were within +0.001 ps of the sign-off's, and
-its models passed ``make eco-handoff-model-compare`` with the 90% fault
-refused. Only the summary lines were read for the block's comparisons,
-which passed.
+=============================  ==========================  ==========================
+Figure                         ``nahanni_adp_eco``         ``nahanni_adp_t16_eco``
+=============================  ==========================  ==========================
+setup SS / TT / FF             +4.80 / +118.8 / +147.7 ps  +7.79 / +154.6 / +215.8 ps
+hold SS / TT / FF, functional  +18.31 / +13.13 / +7.87 ps  +21.97 / +13.17 / +7.04 ps
+hold SS / TT / FF, shift       +18.31 / +13.13 / +7.87 ps  +17.49 / +11.47 / +7.04 ps
+scan shift setup SS            +485.9 ps                   +455.2 ps
+power at TT                    167.87 mW                   148.93 mW
+static IR drop, worst net      1.58%                       1.83%
+nets rerouted (goal)           47 (47)                     42 (42)
+cells added, removed, moved    0, 0, 0                     0, 0, 0
+mutants caught, all, control   26 of 30, 18 of 20          27 of 30, 18 of 20
+=============================  ==========================  ==========================
+
+No step rebuilt a layout this time, so the derivative's inputs took
+2,394 s against 4,109 s in the first build.
+
+The first build at ab31f72
+--------------------------
+
+A fresh clone of ``ab31f72e3b93467b6f57eb344e912bf2067ac42d`` ran ``make
+release`` from 08:02:30 UTC on 2026-12-23 in 11,229 s, with CI on CPUs 0-4
+at low priority during its first 52 minutes. Every step passed and both
+ECO configurations ended in ``SIGNOFF PASS`` (32 passed each) with the same
+DEFs and netlists as above. Its ECO equivalence step, however, rebuilt
+release 3.0's synthesis and layout from the patched RTL and proved the ECO
+of that layout (``final.v`` 1d73e6b3... at 20 taps, 38e0ba68... at 16).
+The next step put release 3.0's files back, so the sign-off read the
+released files, but the release's own proof of the released netlist was
+missing (record r45). That build is not a release.
