@@ -50,7 +50,7 @@ final DEF was again 0e4b7008..., as in trial r44). The hand-off views, the
 metal-only check and the sign-off all read the released files, and the
 sign-off's ``rtl`` and ``equiv`` checks prove the released netlist through
 the patched synthesis. What the run did not give is the release's own
-eqcheck proof of the released ECO netlist, which the release asks for. In
+equivalence proof of the released ECO netlist, which the release asks for. In
 CI, where no step follows that rebuilds release 3.0's layout, the steps
 after the proof (the metal-only check, the early sign-off, the floorplan
 check and the four-state checks of the netlists) read the layout of the
