@@ -1,7 +1,7 @@
 # Nahanni-ADP, one flat level in ASAP7: the specification's limits
 kind = "block"
 kit = "asap7"
-cells = 160000                 # ceiling, twice the planned 80,000
+cells = 80000                  # planned size
 
 [limits]
 ir_drop_pct = 2                # VDD and VDDA alike
