@@ -19,7 +19,7 @@ package adp_tb_pkg;
   localparam logic [11:0] REG_WEIGHT0     = 12'h040;
   localparam logic [11:0] REG_COEF_ADDR   = 12'h080;
   localparam logic [11:0] REG_COEF_DATA   = 12'h084;
-  localparam logic [31:0] ID_VALUE        = 32'h4E41_0001;
+  localparam logic [31:0] ID_VALUE        = {16'h4E41, 8'(TAPS), 8'h03};
 
   // timing
   localparam int PERIOD_PAIRS = WINDOW + L_DRAIN;
