@@ -18,7 +18,8 @@ set_false_path -hold -from [get_clocks apb_clk] -to [get_cells {u_apb_bridge.reg
 # The acknowledge level enters the APB side through its synchronizer.
 set_max_delay -ignore_clock_latency 689.65 -from [get_clocks clk] -to [get_cells u_apb_bridge.u_acknowledge_sync.stage1*]
 set_false_path -hold -from [get_clocks clk] -to [get_cells u_apb_bridge.u_acknowledge_sync.stage1*]
-# The response is still from the acknowledge until the request falls, and the
-# APB side takes it once its synchronized acknowledge is seen.
+# The response is loaded with the acknowledge's rise and held until the request
+# falls, through a clk reset too, and the APB side takes it once its
+# synchronized acknowledge is seen.
 set_max_delay -ignore_clock_latency 689.65 -from [get_clocks clk] -to [get_cells {u_apb_bridge.apb_prdata* u_apb_bridge.apb_pslverr*}]
 set_false_path -hold -from [get_clocks clk] -to [get_cells {u_apb_bridge.apb_prdata* u_apb_bridge.apb_pslverr*}]

@@ -2,7 +2,9 @@
 // the access in flops and raises a request level, the clk side takes the held access
 // once its synchronized request is high, serves it and raises an acknowledge level with
 // the response, and both levels then fall in turn. A clk-side reset makes a request that
-// is still high afterwards stale, and it is answered with an error and not performed.
+// is still high afterwards stale, and it is answered with an error and not performed. A
+// clk-side reset leaves an acknowledge that is already high, and its response, until the
+// request falls, so the APB side completes that access normally.
 
 module adp_apb_bridge (
   input  logic        apb_clk,
@@ -132,10 +134,12 @@ module adp_apb_bridge (
     .q     (request_sync)
   );
 
+  // The APB side may load the response while the acknowledge is high, so the reset
+  // keeps both until the request falls.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      clk_state <= CLK_IDLE;
-      acknowledge <= 1'b0;
+      clk_state <= (acknowledge && request_sync) ? CLK_ACKNOWLEDGE : CLK_IDLE;
+      acknowledge <= acknowledge & request_sync;
       stale <= 1'b1;
       dropped <= 1'b0;
       request_pulse <= 1'b0;

@@ -127,7 +127,7 @@ reason = "the held APB access is still while the request is high; the clk side l
 [[crossing]]
 scheme = "qualified"
 from = ["u_apb_bridge.response_*"]
-reason = "the response is still from the acknowledge until the request falls; the APB side loads it on its synchronized acknowledge"
+reason = "the response is loaded with the acknowledge's rise and held, through a clk reset too, until the request falls; the APB side loads it on its synchronized acknowledge"
 
 # Structure
 [[allow]]

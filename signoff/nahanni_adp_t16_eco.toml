@@ -165,7 +165,7 @@ reason = "the held APB access is still while the request is high; the clk side l
 [[crossing]]
 scheme = "qualified"
 from = ["u_apb_bridge.response_*"]
-reason = "the response is still from the acknowledge until the request falls; the APB side loads it on its synchronized acknowledge"
+reason = "the response is still from the acknowledge until the request falls, except where a clk reset starts in that time: release 3.1's bridge then loads the stale answer while the APB side may load the response, a fault that release 3.2 mends; the APB side loads it on its synchronized acknowledge"
 
 # Structure
 [[allow]]
