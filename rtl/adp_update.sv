@@ -44,7 +44,8 @@ module adp_update
   input  logic         window_done,
   input  logic [27:0]  grad_data,
   input  logic         pair_lost,
-  input  logic         drain_busy
+  input  logic         drain_busy,
+  input  logic         window_closing
 );
 
   localparam int TAP_COEFS = 2 * TAPS;
@@ -173,7 +174,10 @@ module adp_update
   assign update_request = (window_done & active_valid) | update_pending;
   assign change_ready = zone_pending & ~run & (run_history == 3'b000) & ~drain_busy
                         & ~window_done & ~update_pending & ~sweep_busy;
-  assign access_ready = coef_request & ~drain_busy & ~zone_pending;
+  // An access accepted before the window's last five pairs ends before the window's
+  // last pair is counted, so a write to the active entry stops that window. From
+  // then on it waits until the update has been sent.
+  assign access_ready = coef_request & ~drain_busy & ~window_closing & ~zone_pending;
   assign restart_allowed = ~zone_pending & ~zone_write;
   assign invalidate = coef_done & coef_write & active_valid & (coef_entry == zone_active);
 
@@ -300,10 +304,12 @@ module adp_update
         update_pending <= 1'b1;
       end
 
-      if (zone_write) begin
-        zone_pending <= 1'b1;
-      end else if (start_change) begin
+      // A ZONE write in the cycle in which a select starts is already in the ZONE
+      // register that the select takes, so it collapses into that select.
+      if (start_change) begin
         zone_pending <= 1'b0;
+      end else if (zone_write) begin
+        zone_pending <= 1'b1;
       end
 
       if (start_change) begin

@@ -19,6 +19,7 @@ module adp_window
   output logic        window_done,
   output logic        pair_lost,
   output logic        drain_busy,
+  output logic        window_closing,
 
   // pair in the det register
   input  logic        pair_valid,
@@ -189,5 +190,22 @@ module adp_window
   end
 
   assign drain_busy = busy_q;
+
+  // High over the window's last five pairs. A coefficient access that the update
+  // unit accepts before them ends in time for a write to the active entry to stop
+  // the window before its last pair is counted.
+  localparam int CLOSING_FIRST = WINDOW - 5;
+
+  logic closing_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      closing_q <= 1'b0;
+    end else begin
+      closing_q <= carry_on & (pos_next >= 12'(CLOSING_FIRST)) & (pos_next < 12'(WINDOW));
+    end
+  end
+
+  assign window_closing = closing_q;
 
 endmodule

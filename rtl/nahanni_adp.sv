@@ -209,6 +209,7 @@ module nahanni_adp
   logic [27:0]  grad_data;
   logic         pair_lost;
   logic         drain_busy;
+  logic         window_closing;
 
   // capture and delay line
   logic [15:0] pair_y;
@@ -259,6 +260,7 @@ module nahanni_adp
     .window_done  (window_done),
     .pair_lost    (pair_lost),
     .drain_busy   (drain_busy),
+    .window_closing (window_closing),
     .pair_valid   (pair_valid),
     .pair_tag     (pair_tag),
     .param_load   (param_load),
@@ -390,7 +392,8 @@ module nahanni_adp
     .window_done   (window_done),
     .grad_data     (grad_data),
     .pair_lost     (pair_lost),
-    .drain_busy    (drain_busy)
+    .drain_busy    (drain_busy),
+    .window_closing (window_closing)
   );
 
   // The bridge holds its response bit from one completion to the next. From
