@@ -63,9 +63,9 @@ sections that use them give only the formula.
      - 52
      - 61
    * - wait of a ``COEF_DATA`` access behind an update, at most
-     - N + B + 124 ``clk`` cycles
-     - 169 (116.6 ns)
-     - 178 (122.8 ns)
+     - N + B + 128 ``clk`` cycles
+     - 173 (119.3 ns)
+     - 182 (125.5 ns)
    * - wait states of that access in all, about
      - 3 + the wait in ``apb_clk`` cycles, rounded up
      - 15
@@ -773,7 +773,14 @@ at the edge that ends its setup phase. ``apb_pready`` is low during the
 setup phase and for every wait state. After an access completes, both
 handshake levels must fall again before the next one is taken, so the
 bridge takes the next access no earlier than the end of the third
-``apb_clk`` cycle after the ``apb_pready`` cycle. The wait states below
+``apb_clk`` cycle after the ``apb_pready`` cycle. A ``clk`` reset does not
+shorten this, because it keeps a raised acknowledge until the request
+falls. The ``clk`` logic raises the
+acknowledge of a register access at edge 5 after the ``apb_clk`` edge
+that passes its request on (edge 6 when the request synchronizer misses
+edge 1, counted as in `Head/zone select`_), and that of a ``COEF_DATA``
+access at edge 9 (10) when the update unit is idle, later by any wait
+behind an update or a select. The wait states below
 follow from the two synchronizers and the handshake. Only the wait behind
 an update depends on ``TAPS``, and it is given here by its rule.
 
@@ -792,14 +799,22 @@ an update depends on ``TAPS``, and it is given here by its rule.
    * - setup phase in the second cycle after it
      - 4
    * - ``COEF_DATA`` behind an update
-     - 3 plus the wait from the first drain pair until the update's last
-       beat, at most N + B + 124 ``clk`` cycles (see `Conventions`_ for
+     - 3 plus the wait from the window's last four pairs until the
+       update's last beat, at most N + B + 128 ``clk`` cycles (see `Conventions`_ for
        both sizes)
    * - access whose request is raised during a ``clk`` reset
      - completes with ``apb_pslverr``, with ``apb_pready`` high from the
        third ``apb_clk`` edge after the ``clk`` logic's release (the
        fourth when that edge falls within one ``clk`` cycle of the
        release)
+   * - access pending when the ``clk`` logic reset starts, whose
+       acknowledge the ``clk`` logic raised at an earlier edge
+     - completes normally, at the edge it has without the reset, also
+       while the reset is still asserted: the reset keeps the acknowledge
+       and the response until the request falls
+   * - any other access pending when the ``clk`` logic reset starts
+     - completes with ``apb_pslverr``, as one whose request is raised
+       during the reset
 
 After an APB reset the bridge takes no access before the third
 ``apb_clk`` edge after its logic release, because its acknowledge
@@ -895,8 +910,7 @@ Resets of one domain
        contents. The active set is invalid. After the release the context
        sums and target gradients are cleared in 32 cycles, and nothing
        adapts until a select. An APB access that was pending across the
-       reset, or started during it, waits and then completes with
-       ``apb_pslverr`` and has no effect (see `APB timing`_). The delay
+       reset, or started during it, completes as `APB timing`_ gives. The delay
        line refills in its first 102 cycles after the release, and no
        pair read from it in that time can be valid or start a window.
    * - ``apb_rst_n``
@@ -931,11 +945,13 @@ is free, every listed outcome is correct and a test must accept each.
    * - Requests
      - Outcome
    * - APB ``COEF_DATA`` access and an update, on the coefficient memory
-     - The update has priority from the first drain pair of its window to
+     - The update has priority from the last four pairs of its window,
+       pair time *s*\ :sub:`k` + 2,044 on (see `Windows and drain`_), to
        its write-through. An APB access that reaches the ``clk`` logic in
        that time waits, and then reads or writes after the write-through.
        One that reaches it earlier completes first. If it writes the
-       active entry, the window is discarded and no update follows.
+       active entry, the window is discarded: no update follows, and
+       ``WINDOWS`` and ``LOST_PAIRS`` keep their values.
    * - APB ``COEF_DATA`` access and a select, on the coefficient memory
      - The access waits while a select is held or in progress and
        completes after the select has sent its set. A write to the new
@@ -988,15 +1004,13 @@ is free, every listed outcome is correct and a test must accept each.
        the ``clk`` logic until ``apb_pready``. That edge ends the setup
        phase, or comes later when the access follows closely on the
        previous one (see `APB timing`_).
-     - The access completes with ``apb_pslverr`` after the reset, even
-       when the ``clk`` logic had already served it, because the bridge
-       takes the response only at the ``apb_clk`` edge that raises
-       ``apb_pready`` and the reset replaces it before then. Only when
-       ``rst_n`` falls less than six ``clk`` cycles before that edge can
-       the access complete normally (free). A coefficient write that was
-       served before the reset started can have landed (free), so a test
-       reads the word back. Register writes are undone by the reset in
-       either case.
+     - The access completes normally when the ``clk`` logic raised its
+       acknowledge before the edge at which its logic reset starts, and
+       otherwise with ``apb_pslverr`` after the reset, with no effect on
+       the registers (see `APB timing`_ for both). A coefficient write
+       that was served before the reset started can have landed (free),
+       so a test reads the word back. Register writes are undone by the
+       reset in either case.
    * - ``rst_n`` pulse that falls before the bridge passes the request on
      - The outcome depends on the ``clk`` edge after which the request is
        passed on, counted from the rise of ``rst_n``, because the logic is
