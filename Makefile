@@ -46,7 +46,6 @@ include tools/tools.mk
 include tools/handoff.mk
 -include tools/pnr.mk
 -include flow/flow.mk
-include eco/eco.mk
 
 # Layout stages that the flow's include may name
 FLOW_CI_TARGET      ?= eco
@@ -58,7 +57,6 @@ ROUTED_NETLIST      ?= $(BUILD)/pnr/final.v
 .PHONY: xcheck xcheck-routed fourstate error-lag select-bounds enable-shares power-breakdown handoff handoff-gds handoff-lef handoff-lib handoff-spef handoff-netlist
 .PHONY: handoff-sdc handoff-adc handoff-pins handoff-check handoff-sdc-check handoff-check-faults adc-dout-slack
 .PHONY: handoff-signoff-compare same-as-release signoff-inputs signoff-command final-all handoff-rename-check handoff-signoff-compare-faults
-.PHONY: eco-final-all
 .PHONY: handoff-model-compare handoff-model-compare-faults
 
 all: synth
@@ -897,9 +895,9 @@ ci-one:
 	step layout-gate-cases $(SUBMAKE) layout-gate-cases; \
 	step equivalence $(SUBMAKE) equiv; \
 	case " $$failures " in \
-	  *" layout "*) echo "== gds, eco: not run, since the layout did not finish"; \
-	    failed=$$((failed+2)); failures="$$failures gds eco";; \
-	  *) step gds $(SUBMAKE) gds; $(eco-ci-steps);; \
+	  *" layout "*) echo "== gds: not run, since the layout did not finish"; \
+	    failed=$$((failed+1)); failures="$$failures gds";; \
+	  *) step gds $(SUBMAKE) gds;; \
 	esac; \
 	if [ -f $(PLACED_DEF) ]; then early=$(PLACED_DEF); else early=$(SYN_DIR)/$(TOP).v; fi; \
 	step early $(SIGNOFF_RUN) --early $$early --out $(BUILD)/ci/so-early; \
@@ -945,7 +943,9 @@ define signoff-command-steps
 step signoff $(SIGNOFF_RUN) $(SIGNOFF_FLAGS); \
 step hold-compare $(SUBMAKE) hold-compare HOLD_COMPARE_RUN=$(SIGNOFF_OUT); \
 step handoff-signoff-compare $(SUBMAKE) handoff-signoff-compare SIGNOFF_COMPARE_RUN=$(SIGNOFF_OUT); \
-step handoff-signoff-compare-faults $(SUBMAKE) handoff-signoff-compare-faults SIGNOFF_COMPARE_RUN=$(SIGNOFF_OUT)
+step handoff-signoff-compare-faults $(SUBMAKE) handoff-signoff-compare-faults SIGNOFF_COMPARE_RUN=$(SIGNOFF_OUT); \
+step handoff-model-compare $(SUBMAKE) handoff-model-compare SIGNOFF_COMPARE_RUN=$(SIGNOFF_OUT); \
+step handoff-model-compare-faults $(SUBMAKE) handoff-model-compare-faults SIGNOFF_COMPARE_RUN=$(SIGNOFF_OUT)
 endef
 
 signoff:
@@ -984,16 +984,11 @@ final-all:
 	$(SUBMAKE) CONFIG=nahanni_adp final
 	$(SUBMAKE) CONFIG=nahanni_adp_t16 final
 
-# Both configurations' ECO layouts on release 3.0's, for the release table
-eco-final-all:
-	$(SUBMAKE) CONFIG=nahanni_adp final eco-gds
-	$(SUBMAKE) CONFIG=nahanni_adp_t16 final eco-gds
-
 # The head against the last release
 # The head must build the final DEF and netlist of the release named here,
 # byte for byte, in every configuration that the release table lists for it.
-# Release 2.0's layout is no longer the head's since the ECO stage's rounds.
-SAME_AS_RELEASE := 3.0
+# The release table gets a release's rows after its release run.
+SAME_AS_RELEASE := 3.2
 
 same-as-release:
 	$(SUBMAKE) final-all
@@ -1002,9 +997,8 @@ same-as-release:
 
 # Release build
 # The earlier releases are rebuilt from their commits while both
-# configurations build release 3.0's layout, check it against release 3.0's
-# hashes, and build the ECO with its hand-off views and own checks, side by
-# side, each on a third of the CPUs. Each configuration's ECO sign-off runs
+# configurations build their layouts, hand-off views and own checks side by
+# side, each on a third of the CPUs. Each configuration's whole sign-off runs
 # with the release bars as soon as its own inputs are ready, one sign-off at
 # a time: the derivative's first, since its inputs finish first. The merge
 # check of both hand-off GDS files runs once both are written.
@@ -1018,21 +1012,21 @@ release:
 	start=$$(date +%s); status=0; \
 	echo "== releases on CPUs $$1, nahanni_adp on CPUs $$2, nahanni_adp_t16 on CPUs $$3"; \
 	$(SUBMAKE) releases CPUS=$$1 > $(RELEASE_LOG)/releases.log 2>&1 & releases=$$!; \
-	$(SUBMAKE) eco-signoff-inputs CONFIG=nahanni_adp CPUS=$$2 > $(RELEASE_LOG)/nahanni_adp.inputs.log 2>&1 & block=$$!; \
-	$(SUBMAKE) eco-signoff-inputs CONFIG=nahanni_adp_t16 CPUS=$$3 > $(RELEASE_LOG)/nahanni_adp_t16.inputs.log 2>&1 || status=1; \
+	$(SUBMAKE) signoff-inputs CONFIG=nahanni_adp CPUS=$$2 > $(RELEASE_LOG)/nahanni_adp.inputs.log 2>&1 & block=$$!; \
+	$(SUBMAKE) signoff-inputs CONFIG=nahanni_adp_t16 CPUS=$$3 > $(RELEASE_LOG)/nahanni_adp_t16.inputs.log 2>&1 || status=1; \
 	echo "release: nahanni_adp_t16 inputs at $$(( $$(date +%s) - start )) s"; \
-	$(SUBMAKE) eco-signoff-command CONFIG=nahanni_adp_t16 SIGNOFF_FLAGS=--release \
+	$(SUBMAKE) signoff-command CONFIG=nahanni_adp_t16 SIGNOFF_FLAGS=--release \
 	  > $(RELEASE_LOG)/nahanni_adp_t16.signoff.log 2>&1 || status=1; \
 	echo "release: nahanni_adp_t16 signed off at $$(( $$(date +%s) - start )) s"; \
 	wait $$block || status=1; \
 	echo "release: nahanni_adp inputs at $$(( $$(date +%s) - start )) s"; \
-	$(SUBMAKE) eco-handoff-merge-check > $(RELEASE_LOG)/merge.log 2>&1 || status=1; \
-	$(SUBMAKE) eco-signoff-command CONFIG=nahanni_adp SIGNOFF_FLAGS=--release \
+	{ $(SUBMAKE) handoff-merge-check && $(SUBMAKE) handoff-merge-check-faults; } > $(RELEASE_LOG)/merge.log 2>&1 || status=1; \
+	$(SUBMAKE) signoff-command CONFIG=nahanni_adp SIGNOFF_FLAGS=--release \
 	  > $(RELEASE_LOG)/nahanni_adp.signoff.log 2>&1 || status=1; \
 	echo "release: nahanni_adp signed off at $$(( $$(date +%s) - start )) s"; \
 	wait $$releases || status=1; \
 	for log in $(RELEASE_LOGS); do \
-	  echo "== $$log"; grep -E '^(-- |failed:|[0-9]+ passed|release |releases: |SIGNOFF |merge)' $(RELEASE_LOG)/$$log.log; \
+	  echo "== $$log"; grep -E '^(-- |failed:|[0-9]+ passed|release |releases: |SIGNOFF |merge|handoff-merge)' $(RELEASE_LOG)/$$log.log; \
 	done; \
 	echo "release: in $$(( $$(date +%s) - start )) s"; \
 	[ $$status -eq 0 ]
