@@ -2,6 +2,11 @@
 include = ["signoff/nahanni_adp.limits.toml", "signoff/nahanni_adp.sources.toml"]
 design = "design.json"
 
+# The plan's hold margin at every corner in both modes
+[[goal]]
+figure = "hold_slack_ns"
+min = 0.005
+
 # Release 2.0's own target: the workload's power at TT, 10% of release 1.2's
 # 74.9 mW of logic and clock tree below its 179.5 mW
 [[goal]]

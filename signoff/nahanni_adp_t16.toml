@@ -3,6 +3,11 @@
 include = ["signoff/nahanni_adp_t16.limits.toml", "signoff/nahanni_adp_t16.sources.toml"]
 design = "design_t16.json"
 
+# The plan's hold margin at every corner in both modes
+[[goal]]
+figure = "hold_slack_ns"
+min = 0.005
+
 # The bench must catch both a pair sum loaded outside its drain cycle and
 # release 1.2's held-select fix taken out, at 16 taps as at 20.
 [[fault]]
