@@ -128,7 +128,8 @@ therefore starts and ends on a clock edge:
 The extra edge in the bound covers a pin that changes close to an edge.
 Every valid, ready and ``apb_pready`` output and every memory write enable
 is gated by the synchronized reset, so from the edge at which the logic
-reset starts nothing is accepted, sent or written. In test mode
+reset starts nothing is accepted or sent, and from the edge after it no
+memory is written. In test mode
 (``test_mode`` = 1) the synchronizers are bypassed and the pins act
 directly, so that scan controls reset.
 
@@ -154,7 +155,8 @@ Read channel (east edge, ``clk``)
      - out
      - 1
      - high with every pair captured while the ``clk`` logic is out of
-       reset, low from the edge where the reset starts
+       reset, low from the edge where the reset starts, and first high in
+       the third cycle after the logic release
    * - ``eq_y``
      - in
      - 16
@@ -360,7 +362,8 @@ its decisions are in the ``det_`` input register, that is in cycle
 logic during cycle *c* has pair time *t* = *c* - ``EQ_LAG`` - 104. Pairs
 numbered below *t* are handled under the old state and pairs from *t* on
 under the new one. A register write takes effect in the first cycle in
-which the register holds the new value.
+which the register holds the new value. A ``ZONE`` write acts from pair
+time *t* + 1 (see `Head/zone select`_).
 
 ``EQ_LAG`` can only be written while the active set is invalid (see
 `Registers`_), so it never changes during a window. Pairs whose y arrives
@@ -494,9 +497,9 @@ Adaptation runs only while the active set is valid. It starts with a
 
 The drain costs 48 pairs, within the specification's limit of 64 cycles.
 Outside the drains the block takes two samples per reader every cycle.
-Window *k* counts as completed, and ``WINDOWS`` adds one, at the end of
-its drain. Let *t0* be that cycle, which is pair time
-*s* + 2,096\ *k* + 2,091. Update *k* then runs in the background while
+Window *k* counts as completed at the end of its drain, cycle *t0*, and
+``WINDOWS`` holds the new count from cycle *t0* + 2. Cycle *t0* is pair
+time *s* + 2,096\ *k* + 2,091. Update *k* then runs in the background while
 window *k* + 1 accumulates. It writes its set through at the edge that
 launches beat 0, and its last beat is on ``eq_coef`` in cycle
 *t0* + N + 81 + B, or *t0* + N + 7 + B when the normalization floor is
@@ -619,7 +622,7 @@ bits read 0.
      - RO
      - [31:16] block code 0x4E41, [15:8] TAPS, [7:0] layout revision
        (see `ID register`_)
-     - 0x4E41_1402 at 20 taps, 0x4E41_1002 at 16 taps
+     - 0x4E41_1403 at 20 taps, 0x4E41_1003 at 16 taps
    * - 0x004
      - ``ZONE``
      - RW
@@ -715,6 +718,11 @@ The reset weight table is W[i] = 255 - 16\*i. ``apb_paddr[1:0]`` are
 ignored. A ``ZONE`` write with ``apb_pstrb[0]`` low starts no select.
 ``UPDATE_BUSY`` is high from the first drain pair of a window (pair time)
 and falls in the cycle in which its update's last beat is on ``eq_coef``.
+``ACTIVE_VALID`` rises in the cycle before the select's beat 0, and
+``NORM_FLOOR`` is set in the cycle before the floor update's beat 0.
+``CHANGE_BUSY`` rises in the cycle after the ``ZONE`` write takes effect.
+``LOST_PAIRS`` holds each count from two cycles after the drain pair's
+pair time.
 ``CHANGE_BUSY`` is high while a select is held or in progress, and falls
 in cycle B\ :sub:`last` + ``COEF_SETTLE`` of the last select (see
 `Head/zone select`_).
@@ -724,8 +732,8 @@ ID register
 
 ``ID`` tells firmware which part it drives. Bits [15:8] hold TAPS, so a
 coefficient set has N = 2 * TAPS + 5 coefficients (45 at 20 taps, 37 at
-16), and bits [7:0] hold the layout revision, which a metal-only change
-raises. Releases up to 3.0 read one value at both sizes, so firmware must
+16), and bits [7:0] hold the layout revision, which every new layout or
+metal-only change raises. Releases up to 3.0 read one value at both sizes, so firmware must
 take a revision of 0x01 as a part without the tap count in ``ID``.
 
 .. list-table::
@@ -743,6 +751,9 @@ take a revision of 0x01 as a part without the tap count in ``ID``.
    * - 3.1
      - 0x4E41_1402
      - 0x4E41_1002
+   * - 3.2
+     - 0x4E41_1403
+     - 0x4E41_1003
 
 Coefficient access
 ------------------
@@ -751,7 +762,8 @@ Coefficient access
 ``COEF_ADDR``. After every ``COEF_DATA`` access that completes without
 error the index i in ``COEF_ADDR`` adds one, so a whole set can be written
 or read with one ``COEF_ADDR`` write and N data accesses. An access with
-i above 2\ ``TAPS`` + 4 is refused and leaves the index as it is. A
+i above 2\ ``TAPS`` + 4 is refused at once, also while an update or a
+select holds the memories, and leaves the index as it is. A
 ``COEF_DATA`` write changes bits [7:0] of the coefficient when
 ``apb_pstrb[0]`` is high and bits [9:8] when ``apb_pstrb[1]`` is high. It
 counts as an access (the index moves on, and the active-entry rule below
@@ -835,9 +847,9 @@ logic during the APB access, between the edge that ends its setup phase
 and ``apb_pready``. From then on:
 
 1. No new window starts and the window in progress is discarded. If the
-   last pair of a window was accumulated before the select took effect,
-   that window's drain and update finish first, with the update's set
-   sent and written through.
+   last pair of a window has a pair time no later than the select's, that
+   window's drain and update finish first, with the update's set sent and
+   written through.
 2. Entry z is read and becomes the active set, which is valid from then
    on. It is sent on ``eq_coef`` with entry field z. There is no separate
    save, because every update has already written its set through to the
@@ -847,7 +859,8 @@ and ``apb_pready``. From then on:
    beat of the set. The restart pair *s* is the pair that ``eq_x`` carries
    in cycle B\ :sub:`last` + ``COEF_SETTLE``, which is pair
    B\ :sub:`last` + ``COEF_SETTLE`` - 2. Window 0 of the new zone starts
-   at pair *s*.
+   at pair *s*. The select uses the value that ``COEF_SETTLE`` holds in
+   cycle B\ :sub:`last` - 1.
 
 So the first window only holds pairs that the equalizer has equalized with
 the new set. The select ends (``CHANGE_BUSY`` falls) in cycle
@@ -865,7 +878,8 @@ edge 1. When adaptation was already stopped (an invalid set) it is three
 cycles earlier, at edge 9 or 10. So beat 0 starts at most 19 ns (27.5
 ``clk`` cycles) after the ``apb_clk`` edge that starts the setup phase.
 Behind an update, beat 0 is on ``eq_coef`` four cycles after that update's
-last beat.
+last beat, or eight cycles after the ``ZONE`` write takes effect if that is
+later.
 
 A select clears the context sums and target gradients in the 43 cycles
 that follow the cycle in which it starts. For a select whose beat 0 is in
@@ -874,12 +888,13 @@ cycle *b*, the start is cycle *b* - 4 and the clearing takes cycles
 `Where requests meet`_) starts in cycle *b* + 40 at the earliest, the
 cycle after that clearing ends. Its beat 0 is therefore on ``eq_coef`` in
 cycle *b* + 44, or at the edge that the rules above give for its own
-``ZONE`` write if that is later. This holds at every ``COEF_SETTLE``
+``ZONE`` write if that is later. Collapsed writes are timed from the first
+of them. This holds at every ``COEF_SETTLE``
 value, because the earlier select ends (``CHANGE_BUSY`` falls) in cycle
 *b* + 23 at the latest, before its clearing does.
 
 A select costs the pairs of the discarded partial window plus the pairs
-from its pair time to *s*. With no drain or update in progress that is
+after its pair time up to *s*. With no drain or update in progress that is
 B + ``COEF_SETTLE`` + ``EQ_LAG`` + 108 pairs (see `Conventions`_ for the
 figure at the reset values).
 
@@ -969,7 +984,8 @@ is free, every listed outcome is correct and a test must accept each.
      - As in `Head/zone select`_: a completed window finishes its drain
        and update first, and a partial window is discarded.
    * - ``ZONE`` writes before a held select starts
-     - They collapse to the last one.
+     - They collapse to the last one. A write that takes effect in the
+       cycle in which the held select starts is one of them.
    * - ``ZONE`` write while a select is in progress
      - The write is held. The held select starts once the select in
        progress and its clearing have ended. Both sets are sent, in order,
@@ -1004,13 +1020,11 @@ is free, every listed outcome is correct and a test must accept each.
        the ``clk`` logic until ``apb_pready``. That edge ends the setup
        phase, or comes later when the access follows closely on the
        previous one (see `APB timing`_).
-     - The access completes normally when the ``clk`` logic raised its
-       acknowledge before the edge at which its logic reset starts, and
-       otherwise with ``apb_pslverr`` after the reset, with no effect on
-       the registers (see `APB timing`_ for both). A coefficient write
-       that was served before the reset started can have landed (free),
-       so a test reads the word back. Register writes are undone by the
-       reset in either case.
+     - As `APB timing`_ gives: normally when the ``clk`` logic raised its
+       acknowledge before its logic reset started, and otherwise with
+       ``apb_pslverr``. A coefficient write that was served before the
+       reset started can have landed (free), so a test reads the word
+       back. Register writes are undone by the reset in either case.
    * - ``rst_n`` pulse that falls before the bridge passes the request on
      - The outcome depends on the ``clk`` edge after which the request is
        passed on, counted from the rise of ``rst_n``, because the logic is

@@ -299,16 +299,17 @@ only while the sequencer is idle, no sweep is pending and ``adapt_run``
 is high.
 
 The update runs in the background during the next window. With
-``window_done`` high in cycle *t0*, it collects the N = 45 gradients one a
+``window_done`` high in cycle *t0* + 1, it collects the N = 45 gradients one a
 cycle, steps them through a four-stage pipeline, tests the floor, runs one
 sequential division of 15 quotient bits and scales the five target taps
 by shift and add in 12 cycles each. It then sends the B = 9 beats and
 writes the set through at the edge that launches beat 0. The last beat is
 on ``eq_coef`` in cycle *t0* + N + 81 + B = *t0* + 135, or
-*t0* + N + 7 + B = *t0* + 61 when the floor is hit. Counted from the
-first drain pair, which is 43 cycles before ``window_done``, the update
-holds the coefficient memories for at most N + B + 124 = 178 cycles, 8% of
-a window period, and it is done long before the window after next needs
+*t0* + N + 7 + B = *t0* + 61 when the floor is hit. An APB coefficient
+access waits from the window's last four pairs, 48 cycles before
+``window_done`` and four before the first drain pair. Counted from there,
+the update holds the coefficient memories for at most N + B + 128 = 182
+cycles, 9% of a window period, and it is done long before the window after next needs
 its target. A reset of ``clk`` clears only the target part of the active
 set, since the set is invalid until a select reloads all of it.
 
