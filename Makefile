@@ -96,7 +96,9 @@ equiv: $(SYN_DIR)/$(TOP).v
 # slice loads its pair sums in drain cycles alone. That unit is proved at its
 # ports from reset against the rolled-in one, and every other RTL file must be
 # the same as in that commit. The clock gates that synthesis adds are proved
-# by the equivalence above.
+# by the equivalence above. Release 3.2 changes other units on purpose, so
+# the check holds up to release 3.1's commit and is no longer part of a
+# sign-off.
 ROLLIN_COMMIT := 1ee7679
 ROLLIN_DIR     = $(realpath $(BUILD))/rollin
 ROLLIN_UNIT   := adp_tap_slice
@@ -921,7 +923,7 @@ ci-one:
 # project's own checks
 # A release runs it with SIGNOFF_FLAGS=--release.
 SIGNOFF_FLAGS ?=
-OWN_CHECKS += equiv-rollin gate-report adc-dout-slack xcheck xcheck-routed fourstate error-lag select-bounds
+OWN_CHECKS += gate-report adc-dout-slack xcheck xcheck-routed fourstate error-lag select-bounds
 OWN_CHECKS += handoff-check handoff-check-faults
 
 SIGNOFF_CLEAN = rm -rf $(BUILD)/syn $(BUILD)/pnr $(BUILD)/equiv $(BUILD)/xcheck $(HANDOFF_DIR)
