@@ -176,6 +176,46 @@ module nahanni_adp_tb;
     end
   end
 
+  // Recent edge times of clk and apb_clk, so that a test can count the edges
+  // after an event once the event is over
+  localparam int EDGE_LOG = 512;
+  real clk_edge_log[EDGE_LOG];
+  real apb_edge_log[EDGE_LOG];
+  longint clk_edges_logged = 0;
+  longint apb_edges_logged = 0;
+
+  always @(posedge clk) begin
+    clk_edge_log[clk_edges_logged % EDGE_LOG] = $realtime;
+    clk_edges_logged++;
+  end
+
+  always @(posedge apb_clk) begin
+    apb_edge_log[apb_edges_logged % EDGE_LOG] = $realtime;
+    apb_edges_logged++;
+  end
+
+  // Time of the n-th edge of clk (or apb_clk) after time t, a time far ahead
+  // when that edge has not come yet, and a negative one when t is older than
+  // the log
+  function automatic real edge_after(bit apb, real t, int n);
+    longint logged;
+    longint first;
+    real edge_time;
+    int count;
+    logged = apb ? apb_edges_logged : clk_edges_logged;
+    first = logged > EDGE_LOG ? logged - EDGE_LOG : 0;
+    count = 0;
+    for (longint i = first; i < logged; i++) begin
+      edge_time = apb ? apb_edge_log[i % EDGE_LOG] : clk_edge_log[i % EDGE_LOG];
+      if (i == first && edge_time > t) return -1.0e12;
+      if (edge_time > t + 0.0001) begin
+        count++;
+        if (count == n) return edge_time;
+      end
+    end
+    return 1.0e12;
+  endfunction
+
   // apb_pslverr is low whenever apb_pready is low and in every cycle of an APB
   // reset. Each access checks the response in its own apb_pready cycle. Nothing
   // is judged before the first reset has acted, at the second edge with the pin low.
@@ -600,6 +640,7 @@ module nahanni_adp_tb;
   real apb_take_time = 0;
   bit apb_take_idle = 0;
   bit apb_take_known = 0;
+  real apb_setup_time = 0;
 
   always @(posedge apb_rst_n) apb_release_time = $realtime;
 
@@ -624,6 +665,7 @@ module nahanni_adp_tb;
     end
     apb_psel = 1;
     apb_penable = 0;
+    apb_setup_time = $realtime;
     apb_pwrite = write;
     apb_paddr = address;
     apb_pwdata = write ? data : traffic.word();
@@ -1364,38 +1406,197 @@ module nahanni_adp_tb;
     apb_check(REG_EQ_LAG);
   endtask
 
-  // A register read from an idle bridge has its acknowledge taken at the
-  // first apb_clk edge after the setup phase (three wait states), and the
-  // pulse falls just after that edge. The bridge takes the response only at
-  // the edge that raises apb_pready, so the read ends with an error unless
-  // rst_n fell within six clk cycles of that edge.
-  task automatic read_across_reset(int cycles);
+  // rst_n swept across the service of one read
+  localparam real SWEEP_FIRST_NS = -1.5;
+  localparam real SWEEP_STEP_NS = 0.17;
+  localparam int SWEEP_STEPS = 212;
+  localparam real SWEEP_RISE_NS = 29.0;
+  localparam real SWEEP_PULSE_NS = 4.5;
+
+  int sweep_normal = 0;
+  int sweep_error = 0;
+  int sweep_either = 0;
+  real sweep_normal_first = 1.0e9;
+  real sweep_error_last = -1.0e9;
+
+  // The access that prepares the next read also follows the last one: it
+  // sets TARGET, or COEF_ADDR to a random coefficient. Its setup phase starts
+  // in the second apb_clk cycle after the last read's apb_pready cycle, so
+  // the bridge takes it at the end of the third, and apb_pready rises three
+  // cycles later. The reset pulse has ended early enough that the access
+  // must complete normally.
+  task automatic sweep_prepare(input bit coefficient, input real last_ready_edge, input real last_rise);
+    logic [11:0] address;
+    logic [31:0] value;
     logic [31:0] rdata;
     bit error;
     bit aborted;
-    int value;
-    real pready_edge;
-    value = traffic.range(1, 65535);
-    apb_write(REG_TRIM, 32'(value));
-    wait_apb(4);
+    real ready_edge;
+    real earliest;
+    bit either;
+    if (coefficient) begin
+      address = REG_COEF_ADDR;
+      value = (32'(traffic.range(0, ZONES - 1)) << 8) | 32'(traffic.range(0, SET_COEFS - 1));
+    end else begin
+      address = REG_TARGET;
+      value = 32'(traffic.range(1, 511)) | (32'(traffic.range(0, 4)) << 16);
+    end
+    apb_raw(1, address, value, 4'hF, rdata, error, aborted);
+    if (aborted) begin
+      fail($sformatf("write to %h after a read across rst_n cut off", address));
+      return;
+    end
+    ready_edge = apb_ready_time - apb_period;
+    either = 0;
+    if (last_ready_edge > 0.0) begin
+      earliest = last_ready_edge + real'(NEXT_TAKE_CYCLES + 1 + ACCESS_WAITS) * apb_period;
+      if (ready_edge < earliest - 0.01)
+        fail($sformatf("write to %h after a read across rst_n completed %0.2f ns after that read's apb_pready, not before %0.2f ns",
+                       address, ready_edge - last_ready_edge, earliest - last_ready_edge));
+      either = apb_setup_time < edge_after(1, last_rise, 1) + apb_period;
+    end
+    if (error && !either)
+      fail($sformatf("write to %h set up %0.2f ns after rst_n rose answered pslverr", address, apb_setup_time - last_rise));
+    if (!error && ready_edge > apb_take_time + real'(ACCESS_WAITS) * apb_period + 0.01)
+      fail($sformatf("write to %h completed %0.2f ns after it was taken", address, ready_edge - apb_take_time));
+    if (!error) model.apply_write(address, value, 4'hF);
+  endtask
+
+  // A read whose setup phase starts just after an apb_clk edge is passed on at
+  // the next edge, T, and rst_n falls offset_ns after T. The clk logic raises
+  // the acknowledge at clk edge ack_edge after T, or one edge later, and its
+  // reset starts at the fourth or fifth clk edge after the fall. The read
+  // completes normally, at the edge it has without the reset, when the
+  // acknowledge comes first at every count of the two. It completes with
+  // pslverr, from the third apb_clk edge after the clk logic's release (the
+  // fourth when the first lies within a clk cycle of it), when the reset comes
+  // first at every count. Otherwise either outcome is correct, but always a
+  // whole one.
+  task automatic read_reset_step(input bit coefficient, input real offset_ns, output real ready_edge,
+                                 output real rise_time);
+    logic [11:0] address;
+    logic [31:0] rdata;
+    logic [31:0] expected;
+    bit error;
+    bit aborted;
+    int entry;
+    int index;
+    int ack_edge;
+    real fall_time;
+    real take;
+    real ack_first;
+    real ack_last;
+    real reset_first;
+    real reset_last;
+    real release_edge;
+    real normal_edge;
+    bit normal_due;
+    bit error_due;
+    bit error_edge;
+    string name;
+
+    address = coefficient ? REG_COEF_DATA : REG_TARGET;
+    name = coefficient ? "COEF_DATA" : "TARGET";
+    ack_edge = coefficient ? COEF_ACK_EDGE : REGISTER_ACK_EDGE;
+    entry = model.coef_entry;
+    index = model.coef_index;
+    expected = coefficient ? 32'(model.mem[entry][index]) : model.register_image(REG_TARGET);
+    rise_time = 0.0;
     fork
-      apb_raw(0, REG_TRIM, 0, 0, rdata, error, aborted, null, 1);
+      apb_raw(0, address, 0, 0, rdata, error, aborted, null, 1);
       begin
         @(posedge apb_clk);
-        #(2 * apb_period + 0.5);
-        pulse_rst(200, cycles);
+        #(apb_period + offset_ns);
+        rst_n = 0;
+        fall_time = $realtime;
+        rise_time = fall_time - offset_ns + SWEEP_RISE_NS;
+        if (rise_time < fall_time + SWEEP_PULSE_NS) rise_time = fall_time + SWEEP_PULSE_NS;
+        #(rise_time - fall_time);
+        rst_n = 1;
       end
     join
-    pready_edge = apb_ready_time - apb_period;
-    if (!apb_take_idle) fail("TRIM read across rst_n was not taken by an idle bridge");
-    if (aborted || (!error && rdata !== 32'(value)))
-      fail($sformatf("TRIM read across a %0d-cycle rst_n pulse gave %h, expected %h", cycles, rdata, value));
-    if (!error && pready_edge - clk_reset_fall_time > 6 * clk_period)
-      fail($sformatf("TRIM read pending as rst_n fell %0.2f ns before apb_pready completed without pslverr",
-                     pready_edge - clk_reset_fall_time));
+    ready_edge = apb_ready_time - apb_period;
+    if (aborted) begin
+      fail($sformatf("%s read across rst_n cut off", name));
+      return;
+    end
+    take = apb_take_time;
+    if (!apb_take_idle) fail($sformatf("%s read across rst_n was not taken by an idle bridge", name));
+
+    ack_first = edge_after(0, take, ack_edge);
+    ack_last = edge_after(0, take, ack_edge + 1);
+    reset_first = edge_after(0, fall_time, RESET_START_EDGE);
+    reset_last = edge_after(0, fall_time, RESET_START_EDGE + 1);
+    normal_due = ack_last < reset_first - 0.0001;
+    error_due = ack_first > reset_last - 0.0001;
+    normal_edge = take + real'(ACCESS_WAITS) * apb_period;
+    error_edge = 0;
+    for (int late = 0; late <= 1; late++) begin
+      release_edge = edge_after(0, rise_time, RESET_RELEASE_EDGE + late);
+      if (ready_edge > edge_after(1, release_edge, ERROR_READY_EDGE) - 0.01 &&
+          ready_edge < edge_after(1, release_edge, ERROR_READY_EDGE) + 0.01)
+        error_edge = 1;
+      if (edge_after(1, release_edge, 1) - release_edge < clk_period + 0.0001 &&
+          ready_edge > edge_after(1, release_edge, ERROR_READY_EDGE + 1) - 0.01 &&
+          ready_edge < edge_after(1, release_edge, ERROR_READY_EDGE + 1) + 0.01)
+        error_edge = 1;
+    end
+
+    if (!normal_due && !error_due) sweep_either++;
+    if (error === 0 && ready_edge > normal_edge - 0.01 && ready_edge < normal_edge + 0.01) begin
+      sweep_normal++;
+      if (fall_time - ack_first < sweep_normal_first) sweep_normal_first = fall_time - ack_first;
+      if (error_due)
+        fail($sformatf("%s read completed normally with rst_n falling %0.2f ns after it was passed on, acknowledge edge %0.2f ns after the reset started",
+                       name, offset_ns, ack_first - reset_last));
+      if (coefficient) begin
+        if (rdata !== 32'(sext(rdata, 10)) || !model.coefficient_matches(entry, index, sext(rdata, 10)))
+          fail($sformatf("COEF_DATA read with rst_n falling %0.2f ns after it was passed on gave %h, entry %0d coefficient %0d is %0d",
+                         offset_ns, rdata, entry, index, sext(expected, 10)));
+      end else if (rdata !== expected) begin
+        fail($sformatf("TARGET read with rst_n falling %0.2f ns after it was passed on gave %h, expected %h", offset_ns,
+                       rdata, expected));
+      end
+    end else if (error === 1 && error_edge) begin
+      sweep_error++;
+      if (fall_time - ack_first > sweep_error_last) sweep_error_last = fall_time - ack_first;
+      if (normal_due)
+        fail($sformatf("%s read answered pslverr with rst_n falling %0.2f ns after it was passed on, its acknowledge due %0.2f ns before the reset",
+                       name, offset_ns, reset_first - ack_last));
+    end else begin
+      fail($sformatf("%s read with rst_n falling %0.2f ns after it was passed on: pslverr %b with apb_pready %0.2f ns after it was passed on (%0.2f ns after rst_n rose)",
+                     name, offset_ns, error, ready_edge - take, ready_edge - rise_time));
+    end
     if (verbose)
-      $display("TRACE cycle %0d: TRIM read across a %0d-cycle rst_n pulse answered pslverr %b", clk_cycle, cycles, error);
-    apb_check(REG_TRIM);
+      $display("TRACE cycle %0d: %s read, rst_n falls %0.2f ns after T (%0.2f clk cycles after the acknowledge edge, %0.0f ps after a clk edge, T %0.0f ps after one), pslverr %b, apb_pready at T + %0.2f ns%s%s",
+               clk_cycle, name, offset_ns, (fall_time - ack_first) / clk_period,
+               1000.0 * (fall_time - (edge_after(0, fall_time, 1) - clk_period)),
+               1000.0 * (take - (edge_after(0, take, 1) - clk_period)), error, ready_edge - take,
+               normal_due ? ", normal due" : "", error_due ? ", error due" : "");
+  endtask
+
+  // A read of TARGET, or of a coefficient, with the fall of rst_n placed at
+  // every step from just before the request is passed on to after apb_pready,
+  // and the access after each one timed
+  task automatic read_reset_sweep(bit coefficient);
+    real ready_edge;
+    real rise_time;
+    ready_edge = -1.0;
+    rise_time = 0.0;
+    sweep_normal = 0;
+    sweep_error = 0;
+    sweep_either = 0;
+    sweep_normal_first = 1.0e9;
+    sweep_error_last = -1.0e9;
+    for (int step = 0; step < SWEEP_STEPS; step++) begin
+      sweep_prepare(coefficient, ready_edge, rise_time);
+      wait_apb(2);
+      read_reset_step(coefficient, SWEEP_FIRST_NS + real'(step) * SWEEP_STEP_NS, ready_edge, rise_time);
+    end
+    sweep_prepare(coefficient, ready_edge, rise_time);
+    $display("NOTE %0d %s reads across rst_n: %0d normal, %0d with pslverr, %0d where either was correct; normal from a fall %0.2f ns, pslverr up to a fall %0.2f ns after the first acknowledge edge",
+             SWEEP_STEPS, coefficient ? "COEF_DATA" : "TARGET", sweep_normal, sweep_error, sweep_either,
+             sweep_normal_first, sweep_error_last);
   endtask
 
   task automatic wait_apb(int cycles);
@@ -1517,8 +1718,9 @@ module nahanni_adp_tb;
       trim_near_reset(near_launch[i], near_offset[i], near_phase[i], near_cycles[i], near_case[i]);
     end
 
-    // reads whose acknowledge the bridge took before rst_n fell
-    for (int i = 0; i < 2; i++) read_across_reset(i == 0 ? 40 : 6);
+    // reads with rst_n falling at every point of their service
+    read_reset_sweep(0);
+    read_reset_sweep(1);
 
     // reset while an update is on eq_coef, then a select of the same zone
     apb_write(REG_EQ_LAG, 12);
