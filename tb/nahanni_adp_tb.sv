@@ -1872,6 +1872,78 @@ module nahanni_adp_tb;
     check_counters();
   endtask
 
+  // A COEF_DATA write of the active entry that reaches the clk logic at a
+  // given pair of the window's last eight. From the last four pairs on, the
+  // update has priority: it is sent and counted, the drain's pairs are lost,
+  // and the write lands after the write-through and then makes the set
+  // invalid. Before them, the write lands first and the window is discarded.
+  task automatic window_end_write(int zone, int pair);
+    longint window_start;
+    longint acts;
+    longint windows;
+    longint lost;
+    longint update_last;
+    int updates;
+    int value;
+    bit waits;
+    logic [31:0] rdata;
+    bit error;
+    bit aborted;
+
+    if (model.state == ADAPT_INVALID) begin
+      select_zone(zone);
+      wait_active();
+    end
+    apb_write(REG_COEF_ADDR, (32'(zone) << 8) | 32'd7);
+    wait_position(WINDOW - 150, WINDOW - 140);
+    window_start = model.restart_pair + longint'(model.window_index) * PERIOD_PAIRS;
+    acts = window_start + pair + model.eq_lag + DETECTOR_LAG;
+    update_last = window_start + DRAIN_END_PAIR + model.eq_lag + DETECTOR_LAG + SET_COEFS + UPDATE_CYCLES + BEATS;
+    windows = model.windows_done;
+    lost = model.lost_pairs;
+    updates = updates_seen;
+    value = -300 - 25 * (pair - WINDOW + 8);
+    waits = pair >= WINDOW - UPDATE_PRIORITY_PAIRS;
+
+    align_apb(acts - WRITE_ACT_EDGE);
+    if (waits) begin
+      apb_raw(1, REG_COEF_DATA, 32'(value), 4'hF, rdata, error, aborted);
+      if (aborted || error) fail($sformatf("COEF_DATA write at window pair %0d answered pslverr %b", pair, error));
+      model.write_coefficient(32'(value), 4'hF);
+    end else begin
+      apb_write(REG_COEF_DATA, 32'(value));
+    end
+    if (apb_take_cycle != acts - WRITE_ACT_EDGE)
+      fail($sformatf("COEF_DATA write meant for window pair %0d was passed on at cycle %0d, not %0d", pair,
+                     apb_take_cycle, acts - WRITE_ACT_EDGE));
+
+    // the update, sent before the write completed, or never
+    if (waits && updates_seen != updates + 1)
+      fail($sformatf("COEF_DATA write at window pair %0d completed with %0d updates sent, one due first", pair,
+                     updates_seen - updates));
+    while (clk_cycle < update_last + 20) @(negedge clk);
+    if (updates_seen != updates + (waits ? 1 : 0))
+      fail($sformatf("COEF_DATA write at window pair %0d: %0d updates sent, %0d due", pair, updates_seen - updates,
+                     waits ? 1 : 0));
+
+    // counters, the word and the set's state
+    apb_read(REG_WINDOWS, rdata);
+    if (rdata !== 32'(windows + (waits ? 1 : 0)))
+      fail($sformatf("COEF_DATA write at window pair %0d: WINDOWS went from %0d to %0d", pair, windows, rdata));
+    apb_read(REG_LOST_PAIRS, rdata);
+    if (rdata !== 32'(lost + (waits ? DRAIN_PAIRS : 0)))
+      fail($sformatf("COEF_DATA write at window pair %0d: LOST_PAIRS went from %0d to %0d", pair, lost, rdata));
+    apb_read(REG_ZONE, rdata);
+    if (rdata[8] !== 1'b0) fail($sformatf("COEF_DATA write at window pair %0d left the set valid", pair));
+    apb_write(REG_COEF_ADDR, (32'(zone) << 8) | 32'd7);
+    apb_read(REG_COEF_DATA, rdata);
+    if (sext(rdata, 10) != value)
+      fail($sformatf("COEF_DATA write at window pair %0d: the entry holds %0d, written %0d", pair, sext(rdata, 10), value));
+    if (verbose)
+      $display("TRACE cycle %0d: COEF_DATA write at window pair %0d, %0d updates, passed on at %0d", clk_cycle, pair,
+               updates_seen - updates, apb_take_cycle);
+  endtask
+
   task automatic test_drain_edges();
     start_up();
     fill_entry(20, 1);
@@ -1887,6 +1959,12 @@ module nahanni_adp_tb;
     set_step(8, 5);
     wait_updates(4);
     wait_position(400, 1200);
+    check_counters();
+
+    // writes of the active entry in the window's last eight pairs, then a
+    // whole period in which the invalid set sends nothing
+    for (int pair = WINDOW - 8; pair < WINDOW && errors + model.errors == 0; pair++) window_end_write(20, pair);
+    wait_clk(PERIOD_PAIRS + 200);
     check_counters();
   endtask
 
