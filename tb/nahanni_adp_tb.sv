@@ -273,6 +273,8 @@ module nahanni_adp_tb;
   longint earlier_load_first_beat = -1000000;
   longint last_update_shift = 0;
   int last_update_window = -1;
+  int set_log_zone[$];
+  longint set_log_first[$];
 
   always @(negedge clk) begin
     longint pair_x;
@@ -409,6 +411,8 @@ module nahanni_adp_tb;
     if (beat_count < BEATS) return;
     beat_count = 0;
     sets_seen++;
+    set_log_zone.push_back(set_zone);
+    set_log_first.push_back(set_first_beat);
     if (model.expected.size() > 0) begin
       head = model.expected[0];
       if (head.is_load) begin
@@ -1292,6 +1296,8 @@ module nahanni_adp_tb;
   endtask
 
   task automatic test_zone_change();
+    int zones[3] = '{5, 9, 12};
+    int active;
     start_up();
     set_step(9, 7);
     apb_write(REG_COEF_SETTLE, 0);
@@ -1344,6 +1350,120 @@ module nahanni_adp_tb;
     wait_position(400, 1200);
     check_counters();
     read_entry(5);
+
+    // A ZONE write near the cycle in which a held select starts. Each case's
+    // update is that of window 0 of the zone that the case before selected.
+    for (int offset = -2; offset <= 2 && errors + model.errors == 0; offset++) begin
+      active = 0;
+      foreach (zones[i]) if (zones[i] == model.active_zone) active = i;
+      select_start_write(offset, zones[(active + 1) % 3], zones[(active + 2) % 3]);
+      if (offset > -2 && last_update_window != 0)
+        fail($sformatf("update before the ZONE write acting %0d cycles after the held select starts was of window %0d, not 0",
+                       offset, last_update_window));
+    end
+    wait_updates(1);
+    if (last_update_window != 0) fail($sformatf("the last select's first update was of window %0d", last_update_window));
+    wait_position(400, 1200);
+    check_counters();
+  endtask
+
+  // Two ZONE writes against a held select. Write A acts at the pair time of
+  // the window's second drain pair, so its select is held behind the window's
+  // update and starts in cycle u, that of the update's last beat. Write B acts
+  // in cycle u + offset. Up to cycle u it collapses into A's select, which
+  // then sends zone b from cycle u + 4. Later, A's select sends zone a and B's
+  // select, held until A's clearing has ended, sends zone b from cycle u + 48.
+  // Zone b's window 0 starts from its own set, which the next update shows.
+  task automatic select_start_write(int offset, int zone_a, int zone_b);
+    longint window_start;
+    longint a_acts;
+    longint u;
+    longint b_acts;
+    int zone_x;
+    int sets;
+    int first;
+    int zones_due[$];
+    longint beats_due[$];
+    logic [31:0] rdata;
+    bit error;
+    bit aborted;
+    string name;
+
+    name = $sformatf("ZONE write acting %0d cycles after the held select starts", offset);
+    zone_x = model.active_zone;
+    wait_position(WINDOW - 70, WINDOW - 60);
+    window_start = model.restart_pair + longint'(model.window_index) * PERIOD_PAIRS;
+    a_acts = window_start + WINDOW + 1 + model.eq_lag + DETECTOR_LAG;
+    sets = set_log_zone.size();
+
+    // write A; the model takes it once the window's last pair is counted
+    align_apb(a_acts - WRITE_ACT_EDGE);
+    fork
+      apb_raw(1, REG_ZONE, 32'(zone_a), 4'hF, rdata, error, aborted);
+      begin
+        for (int guard = 0; !(model.state == ADAPT_ACTIVE && model.window_pos >= WINDOW); guard++) begin
+          if (guard > PERIOD_PAIRS) begin
+            fail($sformatf("%s: window %0d never ended", name, model.window_index));
+            break;
+          end
+          @(negedge clk);
+        end
+        model.now = clk_cycle;
+        model.select_zone(zone_a);
+      end
+    join
+    if (aborted || error) fail($sformatf("%s: write A answered pslverr %b", name, error));
+    if (apb_take_cycle != a_acts - WRITE_ACT_EDGE)
+      fail($sformatf("%s: write A passed on at cycle %0d, not %0d", name, apb_take_cycle, a_acts - WRITE_ACT_EDGE));
+    u = -1;
+    foreach (model.expected[i])
+      if (!model.expected[i].is_load) u = model.expected[i].last_beat_due;
+    if (u < 0) begin
+      fail($sformatf("%s: no update behind window %0d", name, model.window_index));
+      return;
+    end
+
+    // write B; collapsed writes leave one select, of the last zone
+    b_acts = u + offset;
+    align_apb(b_acts - WRITE_ACT_EDGE);
+    model.now = clk_cycle;
+    model.select_zone(zone_b);
+    if (offset <= 0)
+      foreach (model.expected[i])
+        if (model.expected[i].is_load && model.expected[i].zone == zone_a) begin
+          model.expected.delete(i);
+          break;
+        end
+    apb_raw(1, REG_ZONE, 32'(zone_b), 4'hF, rdata, error, aborted);
+    if (aborted || error) fail($sformatf("%s: write B answered pslverr %b", name, error));
+    if (apb_take_cycle != b_acts - WRITE_ACT_EDGE)
+      fail($sformatf("%s: write B passed on at cycle %0d, not %0d", name, apb_take_cycle, b_acts - WRITE_ACT_EDGE));
+
+    // the sets after the update
+    zones_due = '{zone_x};
+    beats_due = '{u - BEATS + 1};
+    if (offset > 0) begin
+      zones_due.push_back(zone_a);
+      beats_due.push_back(u + SELECT_AFTER_UPDATE);
+      zones_due.push_back(zone_b);
+      beats_due.push_back(u + SELECT_AFTER_UPDATE + SELECT_HELD_GAP);
+    end else begin
+      zones_due.push_back(zone_b);
+      beats_due.push_back(u + SELECT_AFTER_UPDATE);
+    end
+    while (clk_cycle < u + SELECT_AFTER_UPDATE + 2 * SELECT_HELD_GAP) @(negedge clk);
+    if (set_log_zone.size() - sets != zones_due.size())
+      fail($sformatf("%s: %0d sets sent, %0d due", name, set_log_zone.size() - sets, zones_due.size()));
+    first = sets;
+    foreach (zones_due[i]) begin
+      if (first + i >= set_log_zone.size()) break;
+      if (set_log_zone[first + i] != zones_due[i] || set_log_first[first + i] != beats_due[i])
+        fail($sformatf("%s: set %0d of zone %0d has beat 0 in cycle %0d, due for zone %0d in cycle %0d", name, i,
+                       set_log_zone[first + i], set_log_first[first + i], zones_due[i], beats_due[i]));
+    end
+    if (verbose)
+      $display("TRACE cycle %0d: %s, held select from cycle %0d, zones %0d, %0d and %0d", clk_cycle, name, u, zone_x,
+               zone_a, zone_b);
   endtask
 
   // Outcome of an APB access near a clk reset pulse, from where the pulse lies
