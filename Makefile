@@ -55,7 +55,7 @@ PLACED_DEF          ?= $(BUILD)/pnr/2_place.def
 ROUTED_NETLIST      ?= $(BUILD)/pnr/final.v
 
 .PHONY: all synth equiv equiv-rollin ci ci-one signoff release releases clean macro-views FORCE
-.PHONY: xcheck xcheck-routed fourstate error-lag select-bounds enable-shares power-breakdown handoff handoff-gds handoff-lef handoff-lib handoff-spef handoff-netlist
+.PHONY: xcheck xcheck-routed fourstate error-lag select-bounds bridge-reset enable-shares power-breakdown handoff handoff-gds handoff-lef handoff-lib handoff-spef handoff-netlist
 .PHONY: handoff-sdc handoff-adc handoff-pins handoff-check handoff-sdc-check handoff-check-faults adc-dout-slack
 .PHONY: handoff-signoff-compare same-as-release signoff-inputs signoff-command final-all handoff-rename-check handoff-signoff-compare-faults
 .PHONY: eco-final-all
@@ -205,6 +205,23 @@ select-bounds:
 	grep -E '^(NOTE|ERROR|SELECT BOUNDS)' $$log; \
 	if [ $$status -ne 0 ] || ! grep -q '^SELECT BOUNDS PASS' $$log; then \
 	  echo "select-bounds: failed, see $$log"; exit 1; \
+	fi
+
+# APB bridge against a clk reset
+# The bridge alone, with a register responder on its clk side, and its clk
+# reset falling at every point of an access. The test reads the bridge's
+# response register by name, so it runs here on the RTL.
+BRIDGE_RESET_DIR ?= $(BUILD)/bridge_reset
+BRIDGE_RESET_SIM ?= $(ERROR_LAG_SIM)
+
+bridge-reset:
+	@mkdir -p $(BRIDGE_RESET_DIR)
+	@log=$(BRIDGE_RESET_DIR)/bridge_reset.log; \
+	$(BRIDGE_RESET_SIM) $(SIM_DEFINES) $(addprefix -v ,$(ERROR_LAG_CELLS)) $(ERROR_LAG_MODELS) $(RTL_FILES) tests/bridge_reset_tb.sv \
+	  --top bridge_reset_tb > $$log 2>&1; status=$$?; \
+	grep -E '^(NOTE|ERROR|BRIDGE RESET)' $$log; \
+	if [ $$status -ne 0 ] || ! grep -q '^BRIDGE RESET PASS' $$log; then \
+	  echo "bridge-reset: failed, see $$log"; exit 1; \
 	fi
 
 # Bench in four states
@@ -917,13 +934,14 @@ ci-one:
 	esac; \
 	step error-lag $(SUBMAKE) error-lag; \
 	step select-bounds $(SUBMAKE) select-bounds; \
+	step bridge-reset $(SUBMAKE) bridge-reset; \
 	$(steps-end)
 
 # Whole sign-off from a clean build, with the hand-off views and the
 # project's own checks
 # A release runs it with SIGNOFF_FLAGS=--release.
 SIGNOFF_FLAGS ?=
-OWN_CHECKS += equiv-rollin gate-report adc-dout-slack xcheck xcheck-routed fourstate error-lag select-bounds
+OWN_CHECKS += equiv-rollin gate-report adc-dout-slack xcheck xcheck-routed fourstate error-lag select-bounds bridge-reset
 OWN_CHECKS += handoff-check handoff-check-faults
 
 SIGNOFF_CLEAN = rm -rf $(BUILD)/syn $(BUILD)/pnr $(BUILD)/equiv $(BUILD)/xcheck $(HANDOFF_DIR)
