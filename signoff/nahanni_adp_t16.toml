@@ -13,6 +13,22 @@ fails = "bench"
 patch = "tests/faults/held_select_stale_restart.patch"
 fails = "bench"
 
+# Release 3.1's three faults put back: a clk reset that drops a raised APB
+# acknowledge and rewrites its response, a coefficient write of the active
+# entry taken in the window's last four pairs ahead of the update, and a ZONE
+# write in the cycle a held select starts that holds a second select, at 16 taps as at 20.
+[[fault]]
+patch = "tests/faults/apb_reset_drops_acknowledge.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/coef_write_window_end.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/zone_write_at_select_start.patch"
+fails = "bench"
+
 [files]
 synth = "build/t16/syn/nahanni_adp.v"
 def = "build/t16/pnr/final.def"
