@@ -176,6 +176,46 @@ module nahanni_adp_tb;
     end
   end
 
+  // Recent edge times of clk and apb_clk, so that a test can count the edges
+  // after an event once the event is over
+  localparam int EDGE_LOG = 512;
+  real clk_edge_log[EDGE_LOG];
+  real apb_edge_log[EDGE_LOG];
+  longint clk_edges_logged = 0;
+  longint apb_edges_logged = 0;
+
+  always @(posedge clk) begin
+    clk_edge_log[clk_edges_logged % EDGE_LOG] = $realtime;
+    clk_edges_logged++;
+  end
+
+  always @(posedge apb_clk) begin
+    apb_edge_log[apb_edges_logged % EDGE_LOG] = $realtime;
+    apb_edges_logged++;
+  end
+
+  // Time of the n-th edge of clk (or apb_clk) after time t, a time far ahead
+  // when that edge has not come yet, and a negative one when t is older than
+  // the log
+  function automatic real edge_after(bit apb, real t, int n);
+    longint logged;
+    longint first;
+    real edge_time;
+    int count;
+    logged = apb ? apb_edges_logged : clk_edges_logged;
+    first = logged > EDGE_LOG ? logged - EDGE_LOG : 0;
+    count = 0;
+    for (longint i = first; i < logged; i++) begin
+      edge_time = apb ? apb_edge_log[i % EDGE_LOG] : clk_edge_log[i % EDGE_LOG];
+      if (i == first && edge_time > t) return -1.0e12;
+      if (edge_time > t + 0.0001) begin
+        count++;
+        if (count == n) return edge_time;
+      end
+    end
+    return 1.0e12;
+  endfunction
+
   // apb_pslverr is low whenever apb_pready is low and in every cycle of an APB
   // reset. Each access checks the response in its own apb_pready cycle. Nothing
   // is judged before the first reset has acted, at the second edge with the pin low.
@@ -233,6 +273,8 @@ module nahanni_adp_tb;
   longint earlier_load_first_beat = -1000000;
   longint last_update_shift = 0;
   int last_update_window = -1;
+  int set_log_zone[$];
+  longint set_log_first[$];
 
   always @(negedge clk) begin
     longint pair_x;
@@ -369,6 +411,8 @@ module nahanni_adp_tb;
     if (beat_count < BEATS) return;
     beat_count = 0;
     sets_seen++;
+    set_log_zone.push_back(set_zone);
+    set_log_first.push_back(set_first_beat);
     if (model.expected.size() > 0) begin
       head = model.expected[0];
       if (head.is_load) begin
@@ -600,6 +644,7 @@ module nahanni_adp_tb;
   real apb_take_time = 0;
   bit apb_take_idle = 0;
   bit apb_take_known = 0;
+  real apb_setup_time = 0;
 
   always @(posedge apb_rst_n) apb_release_time = $realtime;
 
@@ -624,6 +669,7 @@ module nahanni_adp_tb;
     end
     apb_psel = 1;
     apb_penable = 0;
+    apb_setup_time = $realtime;
     apb_pwrite = write;
     apb_paddr = address;
     apb_pwdata = write ? data : traffic.word();
@@ -1250,6 +1296,8 @@ module nahanni_adp_tb;
   endtask
 
   task automatic test_zone_change();
+    int zones[3] = '{5, 9, 12};
+    int active;
     start_up();
     set_step(9, 7);
     apb_write(REG_COEF_SETTLE, 0);
@@ -1302,6 +1350,120 @@ module nahanni_adp_tb;
     wait_position(400, 1200);
     check_counters();
     read_entry(5);
+
+    // A ZONE write near the cycle in which a held select starts. Each case's
+    // update is that of window 0 of the zone that the case before selected.
+    for (int offset = -2; offset <= 2 && errors + model.errors == 0; offset++) begin
+      active = 0;
+      foreach (zones[i]) if (zones[i] == model.active_zone) active = i;
+      select_start_write(offset, zones[(active + 1) % 3], zones[(active + 2) % 3]);
+      if (offset > -2 && last_update_window != 0)
+        fail($sformatf("update before the ZONE write acting %0d cycles after the held select starts was of window %0d, not 0",
+                       offset, last_update_window));
+    end
+    wait_updates(1);
+    if (last_update_window != 0) fail($sformatf("the last select's first update was of window %0d", last_update_window));
+    wait_position(400, 1200);
+    check_counters();
+  endtask
+
+  // Two ZONE writes against a held select. Write A acts at the pair time of
+  // the window's second drain pair, so its select is held behind the window's
+  // update and starts in cycle u, that of the update's last beat. Write B acts
+  // in cycle u + offset. Up to cycle u it collapses into A's select, which
+  // then sends zone b from cycle u + 4. Later, A's select sends zone a and B's
+  // select, held until A's clearing has ended, sends zone b from cycle u + 48.
+  // Zone b's window 0 starts from its own set, which the next update shows.
+  task automatic select_start_write(int offset, int zone_a, int zone_b);
+    longint window_start;
+    longint a_acts;
+    longint u;
+    longint b_acts;
+    int zone_x;
+    int sets;
+    int first;
+    int zones_due[$];
+    longint beats_due[$];
+    logic [31:0] rdata;
+    bit error;
+    bit aborted;
+    string name;
+
+    name = $sformatf("ZONE write acting %0d cycles after the held select starts", offset);
+    zone_x = model.active_zone;
+    wait_position(WINDOW - 70, WINDOW - 60);
+    window_start = model.restart_pair + longint'(model.window_index) * PERIOD_PAIRS;
+    a_acts = window_start + WINDOW + 1 + model.eq_lag + DETECTOR_LAG;
+    sets = set_log_zone.size();
+
+    // write A; the model takes it once the window's last pair is counted
+    align_apb(a_acts - WRITE_ACT_EDGE);
+    fork
+      apb_raw(1, REG_ZONE, 32'(zone_a), 4'hF, rdata, error, aborted);
+      begin
+        for (int guard = 0; !(model.state == ADAPT_ACTIVE && model.window_pos >= WINDOW); guard++) begin
+          if (guard > PERIOD_PAIRS) begin
+            fail($sformatf("%s: window %0d never ended", name, model.window_index));
+            break;
+          end
+          @(negedge clk);
+        end
+        model.now = clk_cycle;
+        model.select_zone(zone_a);
+      end
+    join
+    if (aborted || error) fail($sformatf("%s: write A answered pslverr %b", name, error));
+    if (apb_take_cycle != a_acts - WRITE_ACT_EDGE)
+      fail($sformatf("%s: write A passed on at cycle %0d, not %0d", name, apb_take_cycle, a_acts - WRITE_ACT_EDGE));
+    u = -1;
+    foreach (model.expected[i])
+      if (!model.expected[i].is_load) u = model.expected[i].last_beat_due;
+    if (u < 0) begin
+      fail($sformatf("%s: no update behind window %0d", name, model.window_index));
+      return;
+    end
+
+    // write B; collapsed writes leave one select, of the last zone
+    b_acts = u + offset;
+    align_apb(b_acts - WRITE_ACT_EDGE);
+    model.now = clk_cycle;
+    model.select_zone(zone_b);
+    if (offset <= 0)
+      foreach (model.expected[i])
+        if (model.expected[i].is_load && model.expected[i].zone == zone_a) begin
+          model.expected.delete(i);
+          break;
+        end
+    apb_raw(1, REG_ZONE, 32'(zone_b), 4'hF, rdata, error, aborted);
+    if (aborted || error) fail($sformatf("%s: write B answered pslverr %b", name, error));
+    if (apb_take_cycle != b_acts - WRITE_ACT_EDGE)
+      fail($sformatf("%s: write B passed on at cycle %0d, not %0d", name, apb_take_cycle, b_acts - WRITE_ACT_EDGE));
+
+    // the sets after the update
+    zones_due = '{zone_x};
+    beats_due = '{u - BEATS + 1};
+    if (offset > 0) begin
+      zones_due.push_back(zone_a);
+      beats_due.push_back(u + SELECT_AFTER_UPDATE);
+      zones_due.push_back(zone_b);
+      beats_due.push_back(u + SELECT_AFTER_UPDATE + SELECT_HELD_GAP);
+    end else begin
+      zones_due.push_back(zone_b);
+      beats_due.push_back(u + SELECT_AFTER_UPDATE);
+    end
+    while (clk_cycle < u + SELECT_AFTER_UPDATE + 2 * SELECT_HELD_GAP) @(negedge clk);
+    if (set_log_zone.size() - sets != zones_due.size())
+      fail($sformatf("%s: %0d sets sent, %0d due", name, set_log_zone.size() - sets, zones_due.size()));
+    first = sets;
+    foreach (zones_due[i]) begin
+      if (first + i >= set_log_zone.size()) break;
+      if (set_log_zone[first + i] != zones_due[i] || set_log_first[first + i] != beats_due[i])
+        fail($sformatf("%s: set %0d of zone %0d has beat 0 in cycle %0d, due for zone %0d in cycle %0d", name, i,
+                       set_log_zone[first + i], set_log_first[first + i], zones_due[i], beats_due[i]));
+    end
+    if (verbose)
+      $display("TRACE cycle %0d: %s, held select from cycle %0d, zones %0d, %0d and %0d", clk_cycle, name, u, zone_x,
+               zone_a, zone_b);
   endtask
 
   // Outcome of an APB access near a clk reset pulse, from where the pulse lies
@@ -1364,38 +1526,197 @@ module nahanni_adp_tb;
     apb_check(REG_EQ_LAG);
   endtask
 
-  // A register read from an idle bridge has its acknowledge taken at the
-  // first apb_clk edge after the setup phase (three wait states), and the
-  // pulse falls just after that edge. The bridge takes the response only at
-  // the edge that raises apb_pready, so the read ends with an error unless
-  // rst_n fell within six clk cycles of that edge.
-  task automatic read_across_reset(int cycles);
+  // rst_n swept across the service of one read
+  localparam real SWEEP_FIRST_NS = -1.5;
+  localparam real SWEEP_STEP_NS = 0.17;
+  localparam int SWEEP_STEPS = 212;
+  localparam real SWEEP_RISE_NS = 29.0;
+  localparam real SWEEP_PULSE_NS = 4.5;
+
+  int sweep_normal = 0;
+  int sweep_error = 0;
+  int sweep_either = 0;
+  real sweep_normal_first = 1.0e9;
+  real sweep_error_last = -1.0e9;
+
+  // The access that prepares the next read also follows the last one: it
+  // sets TARGET, or COEF_ADDR to a random coefficient. Its setup phase starts
+  // in the second apb_clk cycle after the last read's apb_pready cycle, so
+  // the bridge takes it at the end of the third, and apb_pready rises three
+  // cycles later. The reset pulse has ended early enough that the access
+  // must complete normally.
+  task automatic sweep_prepare(input bit coefficient, input real last_ready_edge, input real last_rise);
+    logic [11:0] address;
+    logic [31:0] value;
     logic [31:0] rdata;
     bit error;
     bit aborted;
-    int value;
-    real pready_edge;
-    value = traffic.range(1, 65535);
-    apb_write(REG_TRIM, 32'(value));
-    wait_apb(4);
+    real ready_edge;
+    real earliest;
+    bit either;
+    if (coefficient) begin
+      address = REG_COEF_ADDR;
+      value = (32'(traffic.range(0, ZONES - 1)) << 8) | 32'(traffic.range(0, SET_COEFS - 1));
+    end else begin
+      address = REG_TARGET;
+      value = 32'(traffic.range(1, 511)) | (32'(traffic.range(0, 4)) << 16);
+    end
+    apb_raw(1, address, value, 4'hF, rdata, error, aborted);
+    if (aborted) begin
+      fail($sformatf("write to %h after a read across rst_n cut off", address));
+      return;
+    end
+    ready_edge = apb_ready_time - apb_period;
+    either = 0;
+    if (last_ready_edge > 0.0) begin
+      earliest = last_ready_edge + real'(NEXT_TAKE_CYCLES + 1 + ACCESS_WAITS) * apb_period;
+      if (ready_edge < earliest - 0.01)
+        fail($sformatf("write to %h after a read across rst_n completed %0.2f ns after that read's apb_pready, not before %0.2f ns",
+                       address, ready_edge - last_ready_edge, earliest - last_ready_edge));
+      either = apb_setup_time < edge_after(1, last_rise, 1) + apb_period;
+    end
+    if (error && !either)
+      fail($sformatf("write to %h set up %0.2f ns after rst_n rose answered pslverr", address, apb_setup_time - last_rise));
+    if (!error && ready_edge > apb_take_time + real'(ACCESS_WAITS) * apb_period + 0.01)
+      fail($sformatf("write to %h completed %0.2f ns after it was taken", address, ready_edge - apb_take_time));
+    if (!error) model.apply_write(address, value, 4'hF);
+  endtask
+
+  // A read whose setup phase starts just after an apb_clk edge is passed on at
+  // the next edge, T, and rst_n falls offset_ns after T. The clk logic raises
+  // the acknowledge at clk edge ack_edge after T, or one edge later, and its
+  // reset starts at the fourth or fifth clk edge after the fall. The read
+  // completes normally, at the edge it has without the reset, when the
+  // acknowledge comes first at every count of the two. It completes with
+  // pslverr, from the third apb_clk edge after the clk logic's release (the
+  // fourth when the first lies within a clk cycle of it), when the reset comes
+  // first at every count. Otherwise either outcome is correct, but always a
+  // whole one.
+  task automatic read_reset_step(input bit coefficient, input real offset_ns, output real ready_edge,
+                                 output real rise_time);
+    logic [11:0] address;
+    logic [31:0] rdata;
+    logic [31:0] expected;
+    bit error;
+    bit aborted;
+    int entry;
+    int index;
+    int ack_edge;
+    real fall_time;
+    real take;
+    real ack_first;
+    real ack_last;
+    real reset_first;
+    real reset_last;
+    real release_edge;
+    real normal_edge;
+    bit normal_due;
+    bit error_due;
+    bit error_edge;
+    string name;
+
+    address = coefficient ? REG_COEF_DATA : REG_TARGET;
+    name = coefficient ? "COEF_DATA" : "TARGET";
+    ack_edge = coefficient ? COEF_ACK_EDGE : REGISTER_ACK_EDGE;
+    entry = model.coef_entry;
+    index = model.coef_index;
+    expected = coefficient ? 32'(model.mem[entry][index]) : model.register_image(REG_TARGET);
+    rise_time = 0.0;
     fork
-      apb_raw(0, REG_TRIM, 0, 0, rdata, error, aborted, null, 1);
+      apb_raw(0, address, 0, 0, rdata, error, aborted, null, 1);
       begin
         @(posedge apb_clk);
-        #(2 * apb_period + 0.5);
-        pulse_rst(200, cycles);
+        #(apb_period + offset_ns);
+        rst_n = 0;
+        fall_time = $realtime;
+        rise_time = fall_time - offset_ns + SWEEP_RISE_NS;
+        if (rise_time < fall_time + SWEEP_PULSE_NS) rise_time = fall_time + SWEEP_PULSE_NS;
+        #(rise_time - fall_time);
+        rst_n = 1;
       end
     join
-    pready_edge = apb_ready_time - apb_period;
-    if (!apb_take_idle) fail("TRIM read across rst_n was not taken by an idle bridge");
-    if (aborted || (!error && rdata !== 32'(value)))
-      fail($sformatf("TRIM read across a %0d-cycle rst_n pulse gave %h, expected %h", cycles, rdata, value));
-    if (!error && pready_edge - clk_reset_fall_time > 6 * clk_period)
-      fail($sformatf("TRIM read pending as rst_n fell %0.2f ns before apb_pready completed without pslverr",
-                     pready_edge - clk_reset_fall_time));
+    ready_edge = apb_ready_time - apb_period;
+    if (aborted) begin
+      fail($sformatf("%s read across rst_n cut off", name));
+      return;
+    end
+    take = apb_take_time;
+    if (!apb_take_idle) fail($sformatf("%s read across rst_n was not taken by an idle bridge", name));
+
+    ack_first = edge_after(0, take, ack_edge);
+    ack_last = edge_after(0, take, ack_edge + 1);
+    reset_first = edge_after(0, fall_time, RESET_START_EDGE);
+    reset_last = edge_after(0, fall_time, RESET_START_EDGE + 1);
+    normal_due = ack_last < reset_first - 0.0001;
+    error_due = ack_first > reset_last - 0.0001;
+    normal_edge = take + real'(ACCESS_WAITS) * apb_period;
+    error_edge = 0;
+    for (int late = 0; late <= 1; late++) begin
+      release_edge = edge_after(0, rise_time, RESET_RELEASE_EDGE + late);
+      if (ready_edge > edge_after(1, release_edge, ERROR_READY_EDGE) - 0.01 &&
+          ready_edge < edge_after(1, release_edge, ERROR_READY_EDGE) + 0.01)
+        error_edge = 1;
+      if (edge_after(1, release_edge, 1) - release_edge < clk_period + 0.0001 &&
+          ready_edge > edge_after(1, release_edge, ERROR_READY_EDGE + 1) - 0.01 &&
+          ready_edge < edge_after(1, release_edge, ERROR_READY_EDGE + 1) + 0.01)
+        error_edge = 1;
+    end
+
+    if (!normal_due && !error_due) sweep_either++;
+    if (error === 0 && ready_edge > normal_edge - 0.01 && ready_edge < normal_edge + 0.01) begin
+      sweep_normal++;
+      if (fall_time - ack_first < sweep_normal_first) sweep_normal_first = fall_time - ack_first;
+      if (error_due)
+        fail($sformatf("%s read completed normally with rst_n falling %0.2f ns after it was passed on, acknowledge edge %0.2f ns after the reset started",
+                       name, offset_ns, ack_first - reset_last));
+      if (coefficient) begin
+        if (rdata !== 32'(sext(rdata, 10)) || !model.coefficient_matches(entry, index, sext(rdata, 10)))
+          fail($sformatf("COEF_DATA read with rst_n falling %0.2f ns after it was passed on gave %h, entry %0d coefficient %0d is %0d",
+                         offset_ns, rdata, entry, index, sext(expected, 10)));
+      end else if (rdata !== expected) begin
+        fail($sformatf("TARGET read with rst_n falling %0.2f ns after it was passed on gave %h, expected %h", offset_ns,
+                       rdata, expected));
+      end
+    end else if (error === 1 && error_edge) begin
+      sweep_error++;
+      if (fall_time - ack_first > sweep_error_last) sweep_error_last = fall_time - ack_first;
+      if (normal_due)
+        fail($sformatf("%s read answered pslverr with rst_n falling %0.2f ns after it was passed on, its acknowledge due %0.2f ns before the reset",
+                       name, offset_ns, reset_first - ack_last));
+    end else begin
+      fail($sformatf("%s read with rst_n falling %0.2f ns after it was passed on: pslverr %b with apb_pready %0.2f ns after it was passed on (%0.2f ns after rst_n rose)",
+                     name, offset_ns, error, ready_edge - take, ready_edge - rise_time));
+    end
     if (verbose)
-      $display("TRACE cycle %0d: TRIM read across a %0d-cycle rst_n pulse answered pslverr %b", clk_cycle, cycles, error);
-    apb_check(REG_TRIM);
+      $display("TRACE cycle %0d: %s read, rst_n falls %0.2f ns after T (%0.2f clk cycles after the acknowledge edge, %0.0f ps after a clk edge, T %0.0f ps after one), pslverr %b, apb_pready at T + %0.2f ns%s%s",
+               clk_cycle, name, offset_ns, (fall_time - ack_first) / clk_period,
+               1000.0 * (fall_time - (edge_after(0, fall_time, 1) - clk_period)),
+               1000.0 * (take - (edge_after(0, take, 1) - clk_period)), error, ready_edge - take,
+               normal_due ? ", normal due" : "", error_due ? ", error due" : "");
+  endtask
+
+  // A read of TARGET, or of a coefficient, with the fall of rst_n placed at
+  // every step from just before the request is passed on to after apb_pready,
+  // and the access after each one timed
+  task automatic read_reset_sweep(bit coefficient);
+    real ready_edge;
+    real rise_time;
+    ready_edge = -1.0;
+    rise_time = 0.0;
+    sweep_normal = 0;
+    sweep_error = 0;
+    sweep_either = 0;
+    sweep_normal_first = 1.0e9;
+    sweep_error_last = -1.0e9;
+    for (int step = 0; step < SWEEP_STEPS; step++) begin
+      sweep_prepare(coefficient, ready_edge, rise_time);
+      wait_apb(2);
+      read_reset_step(coefficient, SWEEP_FIRST_NS + real'(step) * SWEEP_STEP_NS, ready_edge, rise_time);
+    end
+    sweep_prepare(coefficient, ready_edge, rise_time);
+    $display("NOTE %0d %s reads across rst_n: %0d normal, %0d with pslverr, %0d where either was correct; normal from a fall %0.2f ns, pslverr up to a fall %0.2f ns after the first acknowledge edge",
+             SWEEP_STEPS, coefficient ? "COEF_DATA" : "TARGET", sweep_normal, sweep_error, sweep_either,
+             sweep_normal_first, sweep_error_last);
   endtask
 
   task automatic wait_apb(int cycles);
@@ -1517,8 +1838,9 @@ module nahanni_adp_tb;
       trim_near_reset(near_launch[i], near_offset[i], near_phase[i], near_cycles[i], near_case[i]);
     end
 
-    // reads whose acknowledge the bridge took before rst_n fell
-    for (int i = 0; i < 2; i++) read_across_reset(i == 0 ? 40 : 6);
+    // reads with rst_n falling at every point of their service
+    read_reset_sweep(0);
+    read_reset_sweep(1);
 
     // reset while an update is on eq_coef, then a select of the same zone
     apb_write(REG_EQ_LAG, 12);
@@ -1670,6 +1992,78 @@ module nahanni_adp_tb;
     check_counters();
   endtask
 
+  // A COEF_DATA write of the active entry that reaches the clk logic at a
+  // given pair of the window's last eight. From the last four pairs on, the
+  // update has priority: it is sent and counted, the drain's pairs are lost,
+  // and the write lands after the write-through and then makes the set
+  // invalid. Before them, the write lands first and the window is discarded.
+  task automatic window_end_write(int zone, int pair);
+    longint window_start;
+    longint acts;
+    longint windows;
+    longint lost;
+    longint update_last;
+    int updates;
+    int value;
+    bit waits;
+    logic [31:0] rdata;
+    bit error;
+    bit aborted;
+
+    if (model.state == ADAPT_INVALID) begin
+      select_zone(zone);
+      wait_active();
+    end
+    apb_write(REG_COEF_ADDR, (32'(zone) << 8) | 32'd7);
+    wait_position(WINDOW - 150, WINDOW - 140);
+    window_start = model.restart_pair + longint'(model.window_index) * PERIOD_PAIRS;
+    acts = window_start + pair + model.eq_lag + DETECTOR_LAG;
+    update_last = window_start + DRAIN_END_PAIR + model.eq_lag + DETECTOR_LAG + SET_COEFS + UPDATE_CYCLES + BEATS;
+    windows = model.windows_done;
+    lost = model.lost_pairs;
+    updates = updates_seen;
+    value = -300 - 25 * (pair - WINDOW + 8);
+    waits = pair >= WINDOW - UPDATE_PRIORITY_PAIRS;
+
+    align_apb(acts - WRITE_ACT_EDGE);
+    if (waits) begin
+      apb_raw(1, REG_COEF_DATA, 32'(value), 4'hF, rdata, error, aborted);
+      if (aborted || error) fail($sformatf("COEF_DATA write at window pair %0d answered pslverr %b", pair, error));
+      model.write_coefficient(32'(value), 4'hF);
+    end else begin
+      apb_write(REG_COEF_DATA, 32'(value));
+    end
+    if (apb_take_cycle != acts - WRITE_ACT_EDGE)
+      fail($sformatf("COEF_DATA write meant for window pair %0d was passed on at cycle %0d, not %0d", pair,
+                     apb_take_cycle, acts - WRITE_ACT_EDGE));
+
+    // the update, sent before the write completed, or never
+    if (waits && updates_seen != updates + 1)
+      fail($sformatf("COEF_DATA write at window pair %0d completed with %0d updates sent, one due first", pair,
+                     updates_seen - updates));
+    while (clk_cycle < update_last + 20) @(negedge clk);
+    if (updates_seen != updates + (waits ? 1 : 0))
+      fail($sformatf("COEF_DATA write at window pair %0d: %0d updates sent, %0d due", pair, updates_seen - updates,
+                     waits ? 1 : 0));
+
+    // counters, the word and the set's state
+    apb_read(REG_WINDOWS, rdata);
+    if (rdata !== 32'(windows + (waits ? 1 : 0)))
+      fail($sformatf("COEF_DATA write at window pair %0d: WINDOWS went from %0d to %0d", pair, windows, rdata));
+    apb_read(REG_LOST_PAIRS, rdata);
+    if (rdata !== 32'(lost + (waits ? DRAIN_PAIRS : 0)))
+      fail($sformatf("COEF_DATA write at window pair %0d: LOST_PAIRS went from %0d to %0d", pair, lost, rdata));
+    apb_read(REG_ZONE, rdata);
+    if (rdata[8] !== 1'b0) fail($sformatf("COEF_DATA write at window pair %0d left the set valid", pair));
+    apb_write(REG_COEF_ADDR, (32'(zone) << 8) | 32'd7);
+    apb_read(REG_COEF_DATA, rdata);
+    if (sext(rdata, 10) != value)
+      fail($sformatf("COEF_DATA write at window pair %0d: the entry holds %0d, written %0d", pair, sext(rdata, 10), value));
+    if (verbose)
+      $display("TRACE cycle %0d: COEF_DATA write at window pair %0d, %0d updates, passed on at %0d", clk_cycle, pair,
+               updates_seen - updates, apb_take_cycle);
+  endtask
+
   task automatic test_drain_edges();
     start_up();
     fill_entry(20, 1);
@@ -1685,6 +2079,12 @@ module nahanni_adp_tb;
     set_step(8, 5);
     wait_updates(4);
     wait_position(400, 1200);
+    check_counters();
+
+    // writes of the active entry in the window's last eight pairs, then a
+    // whole period in which the invalid set sends nothing
+    for (int pair = WINDOW - 8; pair < WINDOW && errors + model.errors == 0; pair++) window_end_write(20, pair);
+    wait_clk(PERIOD_PAIRS + 200);
     check_counters();
   endtask
 
