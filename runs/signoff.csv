@@ -13,7 +13,7 @@ nahanni_adp,max_delays_ns,16.3563
 nahanni_adp,period_ns,0.68965
 nahanni_adp,power_mw,167.871
 nahanni_adp,setup_slack_ns,0.006052
-nahanni_adp,synth_cells,75539
+nahanni_adp,synth_cells,77342
 nahanni_adp,timed_endpoints,70231
 nahanni_adp,wire_length_um,627503
 nahanni_adp_eco,bench_axi_beats_per_cycle,1
@@ -47,7 +47,7 @@ nahanni_adp_t16,max_delays_ns,16.3563
 nahanni_adp_t16,period_ns,0.68965
 nahanni_adp_t16,power_mw,148.928
 nahanni_adp_t16,setup_slack_ns,0.007794
-nahanni_adp_t16,synth_cells,65041
+nahanni_adp_t16,synth_cells,65153
 nahanni_adp_t16,timed_endpoints,60073
 nahanni_adp_t16,wire_length_um,537824
 nahanni_adp_t16_eco,bench_axi_beats_per_cycle,1
