@@ -222,13 +222,12 @@ and in the sign-off's pending list, not here.
        with ``apb_pslverr``, while the specification promised a normal
        completion once the acknowledge had reached the bridge.
      - low
-     - The specification counts the access as pending until
-       ``apb_pready`` and gives ``apb_pslverr`` for every reset that starts
-       while it is pending, with either outcome only when ``rst_n`` falls
-       within six ``clk`` cycles of the ``apb_pready`` edge. The error is
-       the safe answer, since the reset has undone any register write.
-     - ``reset_clk``: ``TRIM`` reads with pulses of 40 and 6 cycles that
-       start just after the acknowledge was taken
+     - The reset keeps a raised acknowledge and the response until the
+       request falls (F5), so a read answered before the reset completes
+       normally, and the specification gives that outcome (Nahanni-ADP
+       interface, APB timing).
+     - ``reset_clk``: ``TARGET`` and ``COEF_DATA`` reads with ``rst_n``
+       falling in 0.17 ns steps across their service
    * - B3
      - The testbench's model marks a coefficient that the run never wrote
        as unknown, accepts whatever the block sends or returns for it, and
@@ -427,3 +426,39 @@ and in the sign-off's pending list, not here.
      - ``make ci`` reads the free space under ``build/`` first and stops
        below 10 GB.
      - ``make ci CI_MIN_FREE_GB=100000`` refused (run r45)
+   * - F5
+     - A ``clk`` reset forced the APB bridge's ``clk`` side to idle while
+       its acknowledge was up, and the stale request then reloaded the
+       unreset response register with an error. The APB side could load
+       that register at the same edge, so in silicon a read could return a
+       partly cleared word without an error.
+     - high
+     - The reset keeps a raised acknowledge, and with it the response,
+       until the request falls. An access that the ``clk`` logic has
+       answered completes normally, at its own edge, and any other pending
+       access completes with ``apb_pslverr`` after the release.
+     - ``make bridge-reset`` (the bridge alone, with ``rst_n`` stepped
+       across an access's service), the bench's ``reset_clk`` run, and
+       the sign-off's fault that takes the mend out
+   * - F6
+     - A ``COEF_DATA`` write to the active entry stopped adaptation four
+       cycles after the update unit had taken it, at the end of its
+       read-modify-write. A write taken in a window's last four pairs let
+       that window complete and count, while its update was dropped.
+     - medium
+     - A coefficient access waits from the window's last four pairs until
+       the update has been sent. One taken earlier ends in time to stop
+       the window before its last pair is counted.
+     - the bench's ``drain_edges`` run at the last eight pair times of a
+       window, and the sign-off's fault that takes the mend out
+   * - F7
+     - A ``ZONE`` write in the cycle in which a held select started was
+       taken by that select, whose zone the register already held, and
+       also kept pending, so its set went out twice and the earlier zone's
+       not at all.
+     - medium
+     - The starting select clears the pending flag in that cycle, so the
+       write collapses into it.
+     - the bench's ``zone_change`` run from two cycles before to two
+       cycles after the select's start, and the sign-off's fault that
+       takes the mend out

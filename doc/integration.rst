@@ -79,14 +79,31 @@ set (Nahanni-ADP interface, ID register):
    * - 3.1
      - 0x4E41_1402
      - 0x4E41_1002
+   * - 3.2
+     - 0x4E41_1403
+     - 0x4E41_1003
 
 The change was made as a metal-only ECO on each configuration's release
 3.0 layout. Spare cells that release 2.0 placed build the new read value,
 and only the signal wiring changed. Every instance keeps its master and
 place, fill and tap cells included, and the power grid, pins and outline
 are release 3.0's (see Spare cells). Release 3.1's hand-off comes from
-``make eco-handoff`` and lands in ``build/eco/handoff/`` for the block and
+``make eco-handoff`` at its commit (8a202bb) and lands in ``build/eco/handoff/`` for the block and
 ``build/t16/eco/handoff/`` for the derivative.
+
+Release 3.2 mends three faults in both configurations and is a new layout
+of each, on the same outlines and pins. A ``clk`` reset keeps the APB
+bridge's raised acknowledge and its response until the request falls, so
+an access that the ``clk`` logic has answered completes normally, at its
+own ``apb_pready`` edge, where release 3.1 could return an error or, in
+silicon, a partly cleared word. A ``COEF_DATA`` access waits from the last
+four pairs of a window until the update has been sent, and a ``ZONE`` write
+in the cycle in which a held select starts collapses into it (Nahanni-ADP
+interface, APB timing and Where requests meet). ``ID`` reads 0x4E41_1403
+and 0x4E41_1003. The views are written again from the new layouts, so every
+timing arc, the SPEF and the GDS change, and the hand-off comes from
+``make handoff`` into ``build/handoff/`` and ``build/t16/handoff/`` as at
+release 3.0.
 
 The figures on this page are release 2.0's wherever release 2.0 changed
 them. They come from the candidate run r33, ``make signoff`` from an empty

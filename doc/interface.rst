@@ -820,7 +820,7 @@ an update depends on ``TAPS``, and it is given here by its rule.
        fourth when that edge falls within one ``clk`` cycle of the
        release)
    * - access pending when the ``clk`` logic reset starts, whose
-       acknowledge the ``clk`` logic raised at an earlier edge
+       acknowledge the ``clk`` logic raised at that edge or earlier
      - completes normally, at the edge it has without the reset, also
        while the reset is still asserted: the reset keeps the acknowledge
        and the response until the request falls
@@ -1021,8 +1021,8 @@ is free, every listed outcome is correct and a test must accept each.
        phase, or comes later when the access follows closely on the
        previous one (see `APB timing`_).
      - As `APB timing`_ gives: normally when the ``clk`` logic raised its
-       acknowledge before its logic reset started, and otherwise with
-       ``apb_pslverr``. A coefficient write that was served before the
+       acknowledge no later than the edge at which its logic reset
+       starts, and otherwise with ``apb_pslverr``. A coefficient write that was served before the
        reset started can have landed (free), so a test reads the word
        back. Register writes are undone by the reset in either case.
    * - ``rst_n`` pulse that falls before the bridge passes the request on
