@@ -83,3 +83,4 @@ r41,handoff,,,,,,,"hand-off GDS and LEF names on release 3.0's layouts at 6e3a13
 r44,eco,1.2,0.0,7.9,0,0,13594.5,"release 3.1's metal-only ID ECO on release 3.0's layouts, trial 3, whose DEF and netlist the stage at ab31f72 gave again byte for byte: 18 spares at 20 taps and 17 at 16, no cell added, removed, moved or resized; the flow's SS setup +1.2 ps at reg_rdata[10]/D on the block (+6.0 before) and +7.7 ps on the derivative, the sign-off's +4.796 and +7.794 ps, hold +7.868 and +7.039 ps at FF; frozen 7 of 7 on both, 47 and 42 nets rerouted; equivalent to the patched RTL and not to release 3.0's; trial 2 had -1.1 ps on the derivative from the load on reset_update_n's QN net (see r44_id_register_eco.rst)"
 r45,ci,,,,,,,"CI at 660373f failed in the block's layout step on a full disk (119 GB of old build folders); at 660373f on a clear disk it passed 24/24 on both in 2118 s, and its log showed make eco-equiv resynthesizing release 3.0's netlist from the patched RTL through a target-specific SYNTH_FILES, rebuilding the layout and the ECO, and proving that netlist (1d73e6b3... in release 3.1's run at ab31f72) rather than the released 4d50de73...; fixed by passing the patched RTL and the patched copy's hints as arguments (release 3.0's hints left the proof searching after 840 and 900 s), both released ECO netlists EQUIVALENT in 66 and 54 s; CI at 4204b92 24/24 on both in 1494 s on 15 idle CPUs; make ci refuses under 10 GB free (see r45_eco_equivalence.rst)"
 r46,check,,,,,,,"the locked limits at cells = 80000 (size bar 120,000 logic cells): lock and size pass for nahanni_adp (75,205 logic cells), nahanni_adp_t16 (64,790), nahanni_adp_eco (76,908) and nahanni_adp_t16_eco (64,244) at 9d7ce6d; the pending row lock-cells removed (see r46_lock_cells.rst)"
+r47,final,12.6,0.0,7.5,0,0,13617.6,"release 3.2's three RTL mends (APB response across a clk reset, coefficient write in a window's last four pairs, ZONE write at a held select's start) with their bench checks and faults, and trial 1 of both new layouts at db4d8de: flow setup SS +12.6 and +7.5 ps, sign-off groups passed with --only (setup +12.49 and +11.37 ps, hold +7.26 and +7.34 ps, 168.15 and 147.79 mW); the derivative's cell area is 11,361.6 um2 (see r47_three_faults.rst)"
