@@ -1,5 +1,5 @@
 r47: three faults of release 3.1 mended, and both configurations laid out again
-==============================================================================
+===============================================================================
 
 Release 3.1's RTL had three faults, in both configurations. Each is mended
 in ``rtl/``, each has a test in the bench that fails on release 3.1's code,

@@ -84,3 +84,5 @@ r44,eco,1.2,0.0,7.9,0,0,13594.5,"release 3.1's metal-only ID ECO on release 3.0'
 r45,ci,,,,,,,"CI at 660373f failed in the block's layout step on a full disk (119 GB of old build folders); at 660373f on a clear disk it passed 24/24 on both in 2118 s, and its log showed make eco-equiv resynthesizing release 3.0's netlist from the patched RTL through a target-specific SYNTH_FILES, rebuilding the layout and the ECO, and proving that netlist (1d73e6b3... in release 3.1's run at ab31f72) rather than the released 4d50de73...; fixed by passing the patched RTL and the patched copy's hints as arguments (release 3.0's hints left the proof searching after 840 and 900 s), both released ECO netlists EQUIVALENT in 66 and 54 s; CI at 4204b92 24/24 on both in 1494 s on 15 idle CPUs; make ci refuses under 10 GB free (see r45_eco_equivalence.rst)"
 r46,check,,,,,,,"the locked limits at cells = 80000 (size bar 120,000 logic cells): lock and size pass for nahanni_adp (75,205 logic cells), nahanni_adp_t16 (64,790), nahanni_adp_eco (76,908) and nahanni_adp_t16_eco (64,244) at 9d7ce6d; the pending row lock-cells removed (see r46_lock_cells.rst)"
 r47,final,12.6,0.0,7.5,0,0,13617.6,"release 3.2's three RTL mends (APB response across a clk reset, coefficient write in a window's last four pairs, ZONE write at a held select's start) with their bench checks and faults, and trial 1 of both new layouts at db4d8de: flow setup SS +12.6 and +7.5 ps, sign-off groups passed with --only (setup +12.49 and +11.37 ps, hold +7.26 and +7.34 ps, 168.15 and 147.79 mW); the derivative's cell area is 11,361.6 um2 (see r47_three_faults.rst)"
+rel3.2,signoff,12.5,0.0,7.3,0,0,13617.6,"release 3.2's release run, make release on a fresh clone of a64f589, 10,662 s on 15 CPUs: releases 1.0 to 3.1 rebuilt byte for byte, 18 inputs passed and SIGNOFF PASS nahanni_adp with --release (31 passed); setup SS +12.49 ps, hold SS/TT/FF +17.90/+11.93/+7.26 ps, 168.15 mW; hold-compare within 0.34 ps, hand-off rows within +0.001 ps, the SS model's setup at s_axi_awready and s_axi_wready over its bound by 0.29 and 0.26 ps (see release_3.2.rst)"
+rel3.2-t16,signoff,11.4,0.0,7.3,0,0,11361.6,"16-tap derivative in the same release run: 18 inputs passed and SIGNOFF PASS nahanni_adp_t16 with --release (31 passed); setup SS +11.37 ps, hold SS/TT/FF +16.53/+12.80/+7.34 ps, 147.79 mW; hold-compare within 0.27 ps, hand-off rows within +0.001 ps, models within their bounds (see release_3.2.rst)"
