@@ -384,12 +384,24 @@ $(HANDOFF_DIR)/spef/$(HANDOFF_NAME)_%.spef: $(HANDOFF_EXTRACTION) scripts/handof
 	@mkdir -p $(@D)
 	$(RENAME) spef $< $@
 
-$(HANDOFF_DIR)/lib/$(HANDOFF_NAME)_%.lib: $(HANDOFF_EXTRACTION) $(LAYOUT_DIR)/final.def flow/handoff.tcl \
+# Timing models
+# The sign-off's timer first writes the output slews of the gates that the
+# functional mode holds in part, and the model's session sets them, because
+# the two timers read those slews apart (see flow/handoff.tcl).
+$(HANDOFF_DIR)/slews/$(HANDOFF_NAME)_%.tcl: $(HANDOFF_EXTRACTION) $(LAYOUT_DIR)/final.def flow/handoff.tcl \
     views/rx_adc.lef views/rx_adc_%.lib $(MODEL_SDCS)
+	$(call run-timer-session,$(HANDOFF_DIR)/logs/slews_$*.log,flow/handoff.tcl,HANDOFF_STEP=slews HANDOFF_CORNER=$* \
+	  HANDOFF_DEF=$(LAYOUT_DIR)/final.def HANDOFF_SPEF=$(HANDOFF_EXTRACTION) \
+	  ADC_LEF=views/rx_adc.lef ADC_LIB=views/rx_adc_$*.lib HANDOFF_SDC=$(HANDOFF_DIR)/model_sdc/$(TOP)_func.sdc \
+	  HANDOFF_SLEWS_OUT=$@)
+	@grep -q '^set_assigned_transition ' $@ || { echo "$@: no slews"; exit 1; }
+
+$(HANDOFF_DIR)/lib/$(HANDOFF_NAME)_%.lib: $(HANDOFF_EXTRACTION) $(LAYOUT_DIR)/final.def flow/handoff.tcl \
+    views/rx_adc.lef views/rx_adc_%.lib $(MODEL_SDCS) $(HANDOFF_DIR)/slews/$(HANDOFF_NAME)_%.tcl
 	$(call run-handoff-session,$(HANDOFF_DIR)/logs/$*.log,HANDOFF_STEP=corner HANDOFF_CORNER=$* \
 	  HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_DEF=$(LAYOUT_DIR)/final.def HANDOFF_SPEF=$(HANDOFF_EXTRACTION) \
 	  ADC_LEF=views/rx_adc.lef ADC_LIB=views/rx_adc_$*.lib HANDOFF_SDC=$(HANDOFF_DIR)/model_sdc/$(TOP)_func.sdc \
-	  HANDOFF_NAME=$(HANDOFF_NAME) HANDOFF_LIB_OUT=$@)
+	  HANDOFF_SLEWS=$(HANDOFF_DIR)/slews/$(HANDOFF_NAME)_$*.tcl HANDOFF_NAME=$(HANDOFF_NAME) HANDOFF_LIB_OUT=$@)
 
 handoff-gds: $(HANDOFF_GDS)
 handoff-lef: $(HANDOFF_LEF)
@@ -751,7 +763,7 @@ MODEL_COMPARE_SESSIONS   = $(foreach corner,$(MODEL_COMPARE_CORNERS),$(MODEL_COM
 model-lib                = $(HANDOFF_DIR)/lib/$(HANDOFF_NAME)_$(1).lib
 model-sdc                = $(HANDOFF_DIR)/sdc/$(HANDOFF_NAME)_func_$(1).sdc
 
-.PRECIOUS: $(MODEL_COMPARE_DIR)/top_%.v $(MODEL_COMPARE_DIR)/flat_func_%.arrivals
+.PRECIOUS: $(HANDOFF_DIR)/slews/$(HANDOFF_NAME)_%.tcl $(MODEL_COMPARE_DIR)/top_%.v $(MODEL_COMPARE_DIR)/flat_func_%.arrivals
 
 # $(1): corner, $(2): model, $(3): run stem
 define model-session
@@ -1022,6 +1034,9 @@ same-as-release:
 # with the release bars as soon as its own inputs are ready, one sign-off at
 # a time: the derivative's first, since its inputs finish first. The merge
 # check of both hand-off GDS files runs once both are written.
+# RELEASE_SIGNOFF_FLAGS='--release --record' also writes both sign-offs'
+# figures into runs/signoff.csv.
+RELEASE_SIGNOFF_FLAGS ?= --release
 CPU_THIRDS = $(shell $(PYTHON) -c 'import sys; cpus = [n for part in sys.argv[1].split(",") for n in range(int(part.split("-")[0]), int(part.split("-")[-1]) + 1)]; size = -(-len(cpus) // 3); print(" ".join(",".join(map(str, cpus[i:i + size])) for i in range(0, len(cpus), size)))' "$(CPUS)")
 RELEASE_LOG := build/release
 RELEASE_LOGS = releases nahanni_adp_t16.inputs nahanni_adp_t16.signoff nahanni_adp.inputs merge nahanni_adp.signoff
@@ -1035,13 +1050,13 @@ release:
 	$(SUBMAKE) signoff-inputs CONFIG=nahanni_adp CPUS=$$2 > $(RELEASE_LOG)/nahanni_adp.inputs.log 2>&1 & block=$$!; \
 	$(SUBMAKE) signoff-inputs CONFIG=nahanni_adp_t16 CPUS=$$3 > $(RELEASE_LOG)/nahanni_adp_t16.inputs.log 2>&1 || status=1; \
 	echo "release: nahanni_adp_t16 inputs at $$(( $$(date +%s) - start )) s"; \
-	$(SUBMAKE) signoff-command CONFIG=nahanni_adp_t16 SIGNOFF_FLAGS=--release \
+	$(SUBMAKE) signoff-command CONFIG=nahanni_adp_t16 SIGNOFF_FLAGS='$(RELEASE_SIGNOFF_FLAGS)' \
 	  > $(RELEASE_LOG)/nahanni_adp_t16.signoff.log 2>&1 || status=1; \
 	echo "release: nahanni_adp_t16 signed off at $$(( $$(date +%s) - start )) s"; \
 	wait $$block || status=1; \
 	echo "release: nahanni_adp inputs at $$(( $$(date +%s) - start )) s"; \
 	{ $(SUBMAKE) handoff-merge-check && $(SUBMAKE) handoff-merge-check-faults; } > $(RELEASE_LOG)/merge.log 2>&1 || status=1; \
-	$(SUBMAKE) signoff-command CONFIG=nahanni_adp SIGNOFF_FLAGS=--release \
+	$(SUBMAKE) signoff-command CONFIG=nahanni_adp SIGNOFF_FLAGS='$(RELEASE_SIGNOFF_FLAGS)' \
 	  > $(RELEASE_LOG)/nahanni_adp.signoff.log 2>&1 || status=1; \
 	echo "release: nahanni_adp signed off at $$(( $$(date +%s) - start )) s"; \
 	wait $$releases || status=1; \

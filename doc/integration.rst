@@ -987,6 +987,23 @@ Each corner also has a session of its own, because with several corners
 loaded every model took the slow corner's clock-to-output, which hides hold
 at the top.
 
+The router's timer and the sign-off's part at gates that the functional
+mode holds in part. Where ``test_mode`` or ``scan_en`` holds one input of a
+gate while its output still switches, the sign-off's timer counts that
+input's arc into the output's slew, and the router's timer leaves it out,
+since the input never switches. The reset synchronizers' bypass gates are
+such gates: ``test_mode`` holds their functional input, whose net is slow,
+and the sign-off reads 33.3 ps of rising slew at the AXI bypass's output
+where the router's timer reads 28.8 ps (block, SS). Each clock to output
+arc behind a synchronized reset then read up to 1.8 ps less delay in the
+model than in the sign-off. So before each corner's model, a session in the
+sign-off's timer (``HANDOFF_STEP=slews`` of ``flow/handoff.tcl``) writes
+the output slews, rise and fall, late and early, of every gate with an
+input that the mode holds and an arc from it to a switching output, and the
+model's session sets them with ``set_assigned_transition``. On both
+configurations that is 61 outputs: the three bypass gates and the 58
+spare flops, whose clock is tied low.
+
 Timing the models at the top
 ----------------------------
 
@@ -1277,7 +1294,8 @@ handoff``, from ``build/t16/pnr/`` into ``build/t16/handoff/``).
        the cell ``NAME``
      - the router's timing model writer, one session a corner with only that
        corner's cells, on the hand-off's SPEF and the functional
-       constraints without ``set_driving_cell``
+       constraints without ``set_driving_cell``, with the sign-off timer's
+       slews at the gates that the mode holds in part
    * - ``spef/NAME_{ss,tt,ff}.spef``
      - parasitics of every routed net, design ``NAME``
      - one extraction with OpenROAD's extractor, the kit's RC rules and

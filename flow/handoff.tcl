@@ -1,4 +1,4 @@
-# Hand-off views of the routed block: the abstract, or one corner's parasitics and timing model
+# Hand-off views of the routed block: the abstract, or one corner's slews at gates that the mode holds in part, or its timing model
 
 set platform $::env(FLOW_HOME)/platforms/asap7
 set lib_dir $platform/lib/NLDM
@@ -57,6 +57,61 @@ read_spef $::env(HANDOFF_SPEF)
 set ::clock_tree_built 1
 read_sdc $::env(HANDOFF_SDC)
 set_propagated_clock [all_clocks]
+
+# Gates that the mode's constants hold in part
+# Where the mode holds one input of a gate constant while its output still
+# switches, the sign-off's timer counts that input's arc into the output's
+# slew, and the router's timer leaves it out, since the input never switches.
+# The reset synchronizers' bypass gates are such gates: test_mode holds their
+# functional input, and the slower slew that the sign-off reads there reaches
+# every clock to output arc behind the synchronized reset. The slews step runs
+# in the sign-off's timer and writes the output slews of every such gate; the
+# corner step sets them before the model is written, so that the model's arcs
+# read the sign-off's delays behind those gates.
+if {$step eq "slews"} {
+  set outputs [dict create]
+  foreach pin [get_pins -hierarchical * -filter "direction == input"] {
+    if {[sta::pin_sim_logic_value $pin] ni {0 1}} {
+      continue
+    }
+    foreach output [get_pins -of_objects [get_cells -of_objects $pin] -filter "direction == output"] {
+      if {[sta::pin_sim_logic_value $output] ni {0 1} && [llength [get_timing_edges -from $pin -to $output]]} {
+        dict set outputs [get_full_name $output] 1
+      }
+    }
+  }
+  file mkdir [file dirname $::env(HANDOFF_SLEWS_OUT)]
+  set out [open $::env(HANDOFF_SLEWS_OUT) w]
+  puts $out "# Output slews of the gates that the functional mode holds in part, [string toupper $corner],"
+  puts $out "# as the sign-off's timer reads them; written by flow/handoff.tcl"
+  foreach name [lsort [dict keys $outputs]] {
+    set pin [get_pins $name]
+    foreach bound {max min} {
+      foreach edge {rise fall} {
+        puts $out [format "set_assigned_transition -%s -%s %.4f \[get_pins {%s}\]" \
+          $edge $bound [get_property $pin slew_${bound}_$edge] $name]
+      }
+    }
+  }
+  close $out
+  puts "slews written: [dict size $outputs] gate outputs"
+  exit
+}
+set assigned 0
+set in [open $::env(HANDOFF_SLEWS)]
+foreach line [split [read $in] \n] {
+  if {[regexp {^set_assigned_transition .*\[get_pins \{([^\}]+)\}\]$} $line -> name]} {
+    if {[llength [get_pins -quiet $name]] != 1} {
+      error "$::env(HANDOFF_SLEWS): no single pin $name"
+    }
+    eval $line
+    incr assigned
+  } elseif {$line ne "" && ![string match "#*" $line]} {
+    error "$::env(HANDOFF_SLEWS): unparsed line: $line"
+  }
+}
+close $in
+puts "slews set: $assigned"
 
 set name $::env(HANDOFF_NAME)
 set reports $::env(HANDOFF_DIR)/reports
