@@ -1034,9 +1034,6 @@ same-as-release:
 # with the release bars as soon as its own inputs are ready, one sign-off at
 # a time: the derivative's first, since its inputs finish first. The merge
 # check of both hand-off GDS files runs once both are written.
-# RELEASE_SIGNOFF_FLAGS='--release --record' also writes both sign-offs'
-# figures into runs/signoff.csv.
-RELEASE_SIGNOFF_FLAGS ?= --release
 CPU_THIRDS = $(shell $(PYTHON) -c 'import sys; cpus = [n for part in sys.argv[1].split(",") for n in range(int(part.split("-")[0]), int(part.split("-")[-1]) + 1)]; size = -(-len(cpus) // 3); print(" ".join(",".join(map(str, cpus[i:i + size])) for i in range(0, len(cpus), size)))' "$(CPUS)")
 RELEASE_LOG := build/release
 RELEASE_LOGS = releases nahanni_adp_t16.inputs nahanni_adp_t16.signoff nahanni_adp.inputs merge nahanni_adp.signoff
@@ -1050,13 +1047,13 @@ release:
 	$(SUBMAKE) signoff-inputs CONFIG=nahanni_adp CPUS=$$2 > $(RELEASE_LOG)/nahanni_adp.inputs.log 2>&1 & block=$$!; \
 	$(SUBMAKE) signoff-inputs CONFIG=nahanni_adp_t16 CPUS=$$3 > $(RELEASE_LOG)/nahanni_adp_t16.inputs.log 2>&1 || status=1; \
 	echo "release: nahanni_adp_t16 inputs at $$(( $$(date +%s) - start )) s"; \
-	$(SUBMAKE) signoff-command CONFIG=nahanni_adp_t16 SIGNOFF_FLAGS='$(RELEASE_SIGNOFF_FLAGS)' \
+	$(SUBMAKE) signoff-command CONFIG=nahanni_adp_t16 SIGNOFF_FLAGS=--release \
 	  > $(RELEASE_LOG)/nahanni_adp_t16.signoff.log 2>&1 || status=1; \
 	echo "release: nahanni_adp_t16 signed off at $$(( $$(date +%s) - start )) s"; \
 	wait $$block || status=1; \
 	echo "release: nahanni_adp inputs at $$(( $$(date +%s) - start )) s"; \
 	{ $(SUBMAKE) handoff-merge-check && $(SUBMAKE) handoff-merge-check-faults; } > $(RELEASE_LOG)/merge.log 2>&1 || status=1; \
-	$(SUBMAKE) signoff-command CONFIG=nahanni_adp SIGNOFF_FLAGS='$(RELEASE_SIGNOFF_FLAGS)' \
+	$(SUBMAKE) signoff-command CONFIG=nahanni_adp SIGNOFF_FLAGS=--release \
 	  > $(RELEASE_LOG)/nahanni_adp.signoff.log 2>&1 || status=1; \
 	echo "release: nahanni_adp signed off at $$(( $$(date +%s) - start )) s"; \
 	wait $$releases || status=1; \
