@@ -79,7 +79,7 @@ set (Nahanni-ADP interface, ID register):
    * - 3.1
      - 0x4E41_1402
      - 0x4E41_1002
-   * - 3.2
+   * - 3.2 and 3.3
      - 0x4E41_1403
      - 0x4E41_1003
 
@@ -104,6 +104,14 @@ and 0x4E41_1003. The views are written again from the new layouts, so every
 timing arc, the SPEF and the GDS change, and the hand-off comes from
 ``make handoff`` into ``build/handoff/`` and ``build/t16/handoff/`` as at
 release 3.0.
+
+Release 3.3 keeps release 3.2's layouts and writes the timing models again.
+The sign-off's timer now gives the model writer the slews at the gates that
+the functional mode holds in part (see Timing at the top), so the clock to
+output arcs behind the synchronized resets carry the sign-off's delays: at
+the block's AXI outputs up to 1.8 ps more at SS and 0.6 ps more at FF than
+release 3.2's models. ``ID`` is release 3.2's, since the layout is. The
+other views come from the same layouts by the same steps.
 
 The figures on this page are release 2.0's wherever release 2.0 changed
 them. They come from the candidate run r33, ``make signoff`` from an empty
@@ -994,9 +1002,10 @@ input's arc into the output's slew, and the router's timer leaves it out,
 since the input never switches. The reset synchronizers' bypass gates are
 such gates: ``test_mode`` holds their functional input, whose net is slow,
 and the sign-off reads 33.3 ps of rising slew at the AXI bypass's output
-where the router's timer reads 28.8 ps (block, SS). Each clock to output
-arc behind a synchronized reset then read up to 1.8 ps less delay in the
-model than in the sign-off. So before each corner's model, a session in the
+where the router's timer reads 28.8 ps (block, SS). Without the mend
+below, each clock to output arc behind a synchronized reset read up to
+1.8 ps less delay at a top than with the sign-off's slews (block, SS; 1.0 ps
+on the derivative). So before each corner's model, a session in the
 sign-off's timer (``HANDOFF_STEP=slews`` of ``flow/handoff.tcl``) writes
 the output slews, rise and fall, late and early, of every gate with an
 input that the mode holds and an arc from it to a switching output, and the
@@ -1087,8 +1096,9 @@ and an arc without a row (the AXI payload inputs' setup, whose registers'
 worst path starts at the channel's valid input) is counted. The bounded
 inputs must read more than the sign-off by their capture clock's insertion,
 within the model's own clock tree tables. ``make handoff-model-compare-faults``
-must see it refuse the FF model with every delay at 90%. On release 3.0 both
-configurations pass at SS and FF (record r42 in ``runs/``):
+must see it refuse the FF model with every delay at 90%. In release 3.3's
+release run both configurations pass at SS and FF (record Release 3.3 in
+``runs/``):
 
 .. list-table::
    :header-rows: 1
@@ -1097,24 +1107,29 @@ configurations pass at SS and FF (record r42 in ``runs/``):
      - Corner
      - Arcs (setup, hold)
      - Most optimistic arc, model less sign-off
+     - Least margin to the bound
    * - block
      - SS
      - 684, 1,041
-     - +5.114 ps, hold at ``det_bit[0]``
+     - +2.912 ps, hold at ``det_valid``
+     - 0.183 ps, setup at ``s_axi_arsize[2]``
    * - block
      - FF
      - 694, 1,041
-     - +4.940 ps, hold at ``det_bit[0]``
+     - +2.934 ps, hold at ``det_valid``
+     - 0.044 ps, setup at ``s_axi_araddr[3]``
    * - derivative
      - SS
-     - 633, 1,041
-     - +1.266 ps, hold at ``det_llr[2]``
+     - 831, 1,041
+     - +1.549 ps, hold at ``det_valid``
+     - 0.169 ps, setup at ``eq_y[14]``
    * - derivative
      - FF
-     - 633, 1,041
-     - +1.378 ps, hold at ``det_llr[1]``
+     - 839, 1,041
+     - +1.609 ps, hold at ``det_valid``
+     - 0.025 ps, setup at ``eq_y[10]``
 
-With ``MODEL_COMPARE_CORNERS="ss tt ff"`` both pass at TT as well, the most
+On release 3.0's layouts, with ``MODEL_COMPARE_CORNERS="ss tt ff"``, both passed at TT as well, the most
 optimistic arcs being +5.418 ps (block, ``det_bit[0]``) and +1.479 ps
 (derivative, ``det_llr[5]``), both hold. The models of run r36's layout on
 the router's own extraction were refused,

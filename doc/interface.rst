@@ -751,7 +751,7 @@ take a revision of 0x01 as a part without the tap count in ``ID``.
    * - 3.1
      - 0x4E41_1402
      - 0x4E41_1002
-   * - 3.2
+   * - 3.2 and 3.3
      - 0x4E41_1403
      - 0x4E41_1003
 
