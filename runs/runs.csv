@@ -86,3 +86,6 @@ r46,check,,,,,,,"the locked limits at cells = 80000 (size bar 120,000 logic cell
 r47,final,12.6,0.0,7.5,0,0,13617.6,"release 3.2's three RTL mends (APB response across a clk reset, coefficient write in a window's last four pairs, ZONE write at a held select's start) with their bench checks and faults, and trial 1 of both new layouts at db4d8de: flow setup SS +12.6 and +7.5 ps, sign-off groups passed with --only (setup +12.49 and +11.37 ps, hold +7.26 and +7.34 ps, 168.15 and 147.79 mW); the derivative's cell area is 11,361.6 um2 (see r47_three_faults.rst)"
 rel3.2,signoff,12.5,0.0,7.3,0,0,13617.6,"release 3.2's release run, make release on a fresh clone of a64f589, 10,662 s on 15 CPUs: releases 1.0 to 3.1 rebuilt byte for byte, 18 inputs passed and SIGNOFF PASS nahanni_adp with --release (31 passed); setup SS +12.49 ps, hold SS/TT/FF +17.90/+11.93/+7.26 ps, 168.15 mW; hold-compare within 0.34 ps, hand-off rows within +0.001 ps, the SS model's setup at s_axi_awready and s_axi_wready over its bound by 0.29 and 0.26 ps (see release_3.2.rst)"
 rel3.2-t16,signoff,11.4,0.0,7.3,0,0,11361.6,"16-tap derivative in the same release run: 18 inputs passed and SIGNOFF PASS nahanni_adp_t16 with --release (31 passed); setup SS +11.37 ps, hold SS/TT/FF +16.53/+12.80/+7.34 ps, 147.79 mW; hold-compare within 0.27 ps, hand-off rows within +0.001 ps, models within their bounds (see release_3.2.rst)"
+r48,check,,,,,,,"the block's SS model over its bound at s_axi_awready and s_axi_wready in release 3.2: the model writer's timer left out the slew of the held functional input of the reset synchronizers' bypass gates (28.8 against 33.3 ps at u_rst_axi.u_bypass/Y), 1.67 ps at the port; the sign-off's timer now writes the slews of the 61 gate outputs that the functional mode holds in part and the model's session sets them; on release 3.2's layouts the comparison passes on both configurations at SS and FF (block SS least margin +0.183 ps) (see r48_model_slews.rst)"
+rel3.3,signoff,12.5,0.0,7.3,0,0,13617.6,"release 3.3's release run, make release on a fresh clone of b06a0bd, 10,639 s on 15 CPUs: releases 1.0 to 3.2 rebuilt byte for byte, 18 inputs passed and SIGNOFF PASS nahanni_adp with --release (31 passed), 6 of 6 comparisons; layouts and sign-off figures equal release 3.2's; the timing models within their bounds, SS least margin +0.183 ps (see release_3.3.rst)"
+rel3.3-t16,signoff,11.4,0.0,7.3,0,0,11361.6,"16-tap derivative in the same release run: 18 inputs passed and SIGNOFF PASS nahanni_adp_t16 with --release (31 passed), 6 of 6 comparisons; figures equal release 3.2's; the timing models within their bounds, FF least margin +0.025 ps (see release_3.3.rst)"
