@@ -52,7 +52,8 @@ allowance (0.52 ps, against 2.42 ps at ``s_axi_arready``).
 
 Tried and set aside:
 
-* The router's ``set_joint_inputs 0`` changed nothing (690.873 ps).
+* The router's setting that times a gate's inputs that carry one signal one
+  by one, in place of together, changed nothing (690.873 ps).
 * The port driving cells on every data input in the writer's session
   changed nothing (690.873 ps): the arc's input is a constant, not a port.
 * OpenROAD's own model writer, which times as the sign-off does, writes
